@@ -1,0 +1,260 @@
+Linaria-EDEC interface
+======================
+
+This document gives what is seen at the ports and registers of
+``edec_top`` and ``edec_part``. Algorithms and formats are in the
+Linaria-EDEC specification.
+
+Streams
+-------
+
+Every data port is a valid/ready stream. A transfer happens in a cycle in
+which both are high at the rising edge of ``clk``. Data is held stable while
+valid is high and ready low, and valid, once raised, is held until the
+transfer. Ready may be raised or dropped at any time.
+
+Top ports
+---------
+
+Lane ``l`` (0 to 7) uses bit ``l`` of each valid and ready bus and the
+``l``-th slice of each data bus.
+
+================= ===== ======= ======= =====================================================
+Port              Dir   Width   Edge    Use
+================= ===== ======= ======= =====================================================
+``clk``           in    1       west    core clock, 1.0 GHz (100 MHz in scan shift)
+``rst_n``         in    1       south   core reset, active low, asynchronous at the pin
+``pclk``          in    1       south   APB clock, 100 MHz, asynchronous to ``clk``
+``prst_n``        in    1       south   APB reset, active low, asynchronous at the pin
+``prm_valid``     in    8       west    hyperprior parameter word valid, per lane
+``prm_data``      in    112     west    lane ``l`` in ``[14l+13:14l]``: mean ``[7:0]``,
+                                        scale class ``[13:8]``
+``prm_ready``     out   8       west    parameter word accepted
+``bs_valid``      in    8       west    bitstream word valid, per lane
+``bs_data``       in    256     west    lane ``l`` in ``[32l+31:32l]``
+``bs_ready``      out   8       west    bitstream word accepted
+``lat_valid``     out   8       east    decoded latent valid, per lane
+``lat_data``      out   64      east    lane ``l`` in ``[8l+7:8l]``, signed
+``lat_ready``     in    8       east    latent accepted downstream
+``apb_psel``      in    1       south   APB3 select
+``apb_penable``   in    1       south   APB3 enable
+``apb_pwrite``    in    1       south   APB3 write
+``apb_paddr``     in    12      south   byte address; bits ``[1:0]`` are ignored
+``apb_pwdata``    in    32      south   write data
+``apb_prdata``    out   32      south   read data
+``apb_pready``    out   1       south   transfer complete
+``apb_pslverr``   out   1       south   transfer refused or cut off
+``sw_en``         out   1       south   request VDD_SW on, to the off-die switch
+``sw_ack``        in    1       south   VDD_SW good, asynchronous
+``scan_en``       in    1       south   scan shift enable
+``test_mode``     in    1       south   test mode, static
+``scan_in``       in    37      south   chain ``4p+c`` is chain ``c`` of partition ``p``;
+                                        32 to 35 are the top's core chains, 36 its ``pclk``
+                                        chain
+``scan_out``      out   37      south   as ``scan_in``
+================= ===== ======= ======= =====================================================
+
+Lanes 4 to 7 hold ``prm_ready``, ``bs_ready`` and ``lat_valid`` low while
+partitions 4 to 7 are not on.
+
+Partition ports
+---------------
+
+=================== ===== ====== ====== ====================================================
+Port                Dir   Width  Edge   Use
+=================== ===== ====== ====== ====================================================
+``clk``             in    1      south  gated core clock
+``rst_n``           in    1      south  restart reset, synchronous, active low
+``prm_valid``       in    1      west   parameter word valid
+``prm_data``        in    14     west   parameter word
+``prm_ready``       out   1      west   parameter word accepted
+``bs_valid``        in    1      west   bitstream word valid
+``bs_data``         in    32     west   bitstream word
+``bs_ready``        out   1      west   bitstream word accepted
+``lat_valid``       out   1      east   latent valid
+``lat_data``        out   8      east   latent
+``lat_ready``       in    1      east   latent accepted
+``ga_wreq_valid``   out   1      north  request to the west neighbor
+``ga_wreq_row``     out   5      north  row of the requested anchor (column 63)
+``ga_wrsp_valid``   in    1      north  response from the west neighbor
+``ga_wrsp_data``    in    64     north  anchor word
+``ga_ereq_valid``   out   1      north  request to the east neighbor
+``ga_ereq_row``     out   5      north  row of the requested anchor (column 0)
+``ga_ersp_valid``   in    1      north  response from the east neighbor
+``ga_ersp_data``    in    64     north  anchor word
+``ga_wsrv_valid``   in    1      north  request from the west neighbor, for column 0
+``ga_wsrv_row``     in    5      north  row
+``ga_wsrv_rsp_valid`` out 1      north  response to the west neighbor
+``ga_wsrv_rsp_data`` out  64     north  anchor word
+``ga_esrv_valid``   in    1      north  request from the east neighbor, for column 63
+``ga_esrv_row``     in    5      north  row
+``ga_esrv_rsp_valid`` out 1      north  response to the east neighbor
+``ga_esrv_rsp_data`` out  64     north  anchor word
+``cfg_valid``       in    1      south  parameter-bus write
+``cfg_addr``        in    10     south  local word address
+``cfg_wdata``       in    32     south  write data
+``ctl_start``       in    1      south  start a pass (one cycle)
+``ctl_pass``        in    1      south  0 anchor pass, 1 non-anchor pass
+``ctl_rows``        in    6      south  valid rows ``R``, 1 to 32
+``ctl_cols``        in    7      south  valid columns ``C``, 2 to 64
+``ctl_west_edge``   in    1      south  west edge flag
+``ctl_east_edge``   in    1      south  east edge flag
+``ctl_done``        out   1      south  pass finished (one cycle)
+``ctl_loaded``      out   1      south  CDF table loaded
+``ctl_stream_err``  out   1      south  final state mismatch at a pass end (one cycle)
+``bist_start``      in    1      south  start March C- (one cycle)
+``bist_done``       out   1      south  march finished (one cycle)
+``bist_fail``       out   5      south  fail per SRAM: bit 0 ``u_cdf``, bits 1 to 4
+                                        ``u_anchor0`` to ``u_anchor3``; held until the
+                                        next start
+``scan_en``         in    1      south  scan shift enable
+``test_mode``       in    1      south  test mode
+``scan_in``         in    4      south  chain inputs
+``scan_out``        out   4      south  chain outputs
+=================== ===== ====== ====== ====================================================
+
+The ``ctl_rows`` to ``ctl_east_edge`` inputs are sampled in the cycle of
+``ctl_start`` and must not change during a tile. ``ctl_start`` comes only
+while the partition is between passes. A partition ignores ``cfg_valid``
+and ``ctl_start`` while in reset and drives every output low.
+
+Gather protocol
+~~~~~~~~~~~~~~~
+
+A request is one cycle of ``*req_valid`` with its row. The requester holds
+at most one request per direction outstanding, and raises the next only in
+or after the cycle of the previous response. The server accepts every
+request and answers it with one cycle of ``*rsp_valid`` and the anchor
+word of the requested row and fixed column, at least 2 and at most 4
+cycles after it saw the request. The top's router between partitions ``p``
+and ``p+1`` registers each direction once, so a partition sees its response
+at most 8 cycles after its request. A partition at the edge of the column
+has its outer gather inputs tied low by the top.
+
+Parameter bus
+~~~~~~~~~~~~~
+
+A write is one cycle of ``cfg_valid`` with its address and data, and is
+always accepted. The top decides beforehand whether a write may reach the
+partition (see the register ``CFG_DATA``).
+
+============== ================= ===========================================================
+Local address  Name              Contents
+============== ================= ===========================================================
+0x000 to 0x007 ``CDF_STAGE[n]``  bits ``[32n+31:32n]`` of the row to write
+0x008          ``CDF_WRITE``     ``[5:0]`` row: writes the staged row to the CDF SRAM
+0x009          ``CDF_DONE``      any value: marks the table loaded
+0x010          ``GAIN_LO``       gains of channels 0 to 3, channel ``c`` in ``[8c+7:8c]``
+0x011          ``GAIN_HI``       gains of channels 4 to 7
+0x100 + 16c    ``W1[c][0]``      ``w1[0][n]`` for n = 0 to 3 (N, S, W, E), in ``[8n+7:8n]``
+0x101 + 16c    ``W1[c][1]``      ``w1[1][n]``
+0x102 + 16c    ``W1[c][2]``      ``w1[2][n]``
+0x103 + 16c    ``W1[c][3]``      ``w1[3][n]``
+0x104 + 16c    ``WM[c]``         ``wm[j]`` for j = 0 to 3, in ``[8j+7:8j]``
+0x105 + 16c    ``WS[c]``         ``ws[j]`` for j = 0 to 3
+0x106 + 16c    ``WH[c]``         ``wmh`` in ``[7:0]``, ``wsh`` in ``[15:8]``
+0x107 + 16c    ``B1A[c]``        ``b1[0]`` in ``[15:0]``, ``b1[1]`` in ``[31:16]``
+0x108 + 16c    ``B1B[c]``        ``b1[2]`` in ``[15:0]``, ``b1[3]`` in ``[31:16]``
+0x109 + 16c    ``B2[c]``         ``bm`` in ``[15:0]``, ``bs`` in ``[31:16]``
+============== ================= ===========================================================
+
+Channel ``c`` runs 0 to 7. Other local addresses are ignored. All of these
+registers are write-only and reset to zero. ``CDF_WRITE`` takes one cycle of
+the SRAM, which is free because CDF writes come only while the partition is
+idle.
+
+APB registers
+-------------
+
+The APB slave is APB3 with wait states. Every access crosses to ``clk`` and
+back, so it takes about four ``pclk`` cycles. A read returns the register's
+value in the cycle of ``apb_pready``. An access to an address that is not in
+the table, and a write to a read-only register, complete with
+``apb_pslverr`` and no effect. A refused write also sets its bit in
+``ERR_STATUS``.
+
+========= ================ ====== ==============================================================
+Address   Name             Access Contents
+========= ================ ====== ==============================================================
+0x000     ``ID``           RO     0x4544_4301
+0x010     ``PWR_CTRL``     WO     bit 0 up request, bit 1 down request (one bit per write)
+0x014     ``PWR_STATUS``   RO     ``[2:0]`` state (0 OFF, 1 UP_WAIT, 2 UP_RESET, 3 ON,
+                                  4 DOWN_WAIT), bit 4 synchronized ``sw_ack``, bit 5 ``sw_en``,
+                                  bit 6 isolation
+0x018     ``ERR_STATUS``   RW1C   bit 0 segment start refused, bit 1 power request refused,
+                                  bit 2 parameter-bus write refused, bit 3 BIST start
+                                  refused, bit 4 ``sw_ack`` time-out, bit 5 ``CTX_READY``
+                                  refused, ``[15:8]`` stream error of partition 0 to 7
+0x020     ``PART_STATUS``  RO     ``[7:0]`` table loaded, ``[15:8]`` in a segment,
+                                  ``[23:16]`` weights ready, ``[31:24]`` descriptor written
+0x040+4p  ``TILE_DESC[p]`` RW     ``[5:0]`` rows, ``[14:8]`` columns, bit 16 west edge,
+                                  bit 17 east edge, bit 18 ``reuse_weights``; a write marks
+                                  the descriptor written
+0x060     ``SEG_START``    WO     ``[7:0]`` partition mask: starts a segment
+0x064     ``CTX_READY``    WO     ``[7:0]`` partition mask: marks weights ready
+0x080     ``CFG_MASK``     RW     ``[7:0]`` partition mask for parameter-bus writes
+0x084     ``CFG_ADDR``     RW     ``[9:0]`` local address of the next parameter-bus write
+0x088     ``CFG_DATA``     WO     writes the data to ``CFG_ADDR`` in every partition of
+                                  ``CFG_MASK``, then increments ``CFG_ADDR``
+0x0A0     ``BIST_CTRL``    WO     bit 0: start BIST
+0x0A4     ``BIST_STATUS``  RO     bit 0 running, bit 1 done, ``[15:8]`` partitions that ran
+0x0A8     ``BIST_FAIL0``   RO     fail bits of partitions 0 to 3, partition ``p`` in
+                                  ``[5p+4:5p]``
+0x0AC     ``BIST_FAIL1``   RO     fail bits of partitions 4 to 7, partition ``p`` in
+                                  ``[5(p-4)+4:5(p-4)]``
+========= ================ ====== ==============================================================
+
+All registers reset to zero under ``rst_n``, except that ``PWR_STATUS``
+reads DOWN_WAIT (then OFF) and ``ID`` is constant.
+
+Refused writes
+~~~~~~~~~~~~~~
+
+========================= ==================================================================
+Write                     Refused when
+========================= ==================================================================
+``PWR_CTRL`` up           state is not OFF, or the same write also asks down
+``PWR_CTRL`` down         state is not UP_WAIT or ON, or any of partitions 4 to 7 is in a
+                          segment or running BIST
+``SEG_START``             any rule of the specification's segment start fails
+``CTX_READY``             any masked partition is not in its anchor pass or waiting for its
+                          non-anchor pass
+``CFG_DATA``, local       any masked partition is off, in a segment, or running BIST
+address below 0x100
+``CFG_DATA``, local       any masked partition is off, running BIST, in its non-anchor
+address 0x100 and above   pass, or has its weights marked ready; or the mask is empty
+``BIST_CTRL``             any partition is in a segment, BIST is running, or the power
+                          state is UP_WAIT, UP_RESET or DOWN_WAIT
+========================= ==================================================================
+
+A refused ``CFG_DATA`` write leaves ``CFG_ADDR`` unchanged.
+
+Where requests meet
+-------------------
+
+================================== =========================================================
+Requests                           Outcome
+================================== =========================================================
+Gather read and own neighbor read  The gather read takes the bank first; the own read
+on one bank                        follows a cycle later. No write happens in the
+                                   non-anchor pass, so both return the stored word.
+Gather reads from both neighbors   Both are served, the west one first. They are for
+in one cycle                       different banks only by chance, so the second may wait
+                                   a cycle.
+CDF write and CDF read             Never meet: a CDF write is refused unless the partition
+                                   is idle, and reads happen only in a pass.
+Weights write and context use      Never meet: a weights write is refused once the weights
+                                   are marked ready or the non-anchor pass has begun.
+APB access and the crossing        One access at a time; ``apb_pready`` stays low until the
+                                   core has performed or refused it.
+APB access and a core reset        The access ends with ``apb_pslverr`` and is not repeated;
+                                   it may or may not have been performed.
+Segment start and power state      The start is judged on the power state of the cycle in
+                                   which the core performs it. A power-down request is
+                                   judged on the segments of that cycle.
+BIST start and tile control        BIST starts only while every partition is idle;
+                                   ``SEG_START`` is refused while BIST runs.
+Parameter-bus write and its        A write completes on APB only after it has reached every
+effect                             partition, so a following ``SEG_START`` sees the table
+                                   loaded.
+================================== =========================================================

@@ -1,0 +1,412 @@
+Linaria-EDEC specification
+==========================
+
+Linaria-EDEC decodes the quantized latents of a learned video codec from
+rANS bitstreams. It sits in the decode engine of a cloud transcoder, between
+the hyper-decoder on its west side and the latent buffer of the synthesis
+network on its east side. A tile is decoded in two passes. The anchor pass
+decodes the positions with even row plus column, using the hyperprior mean
+and scale class. The non-anchor pass decodes the other half, with a mean and
+scale class that a small context network computes from the four decoded
+anchor neighbors of the same channel, fused with the hyperprior.
+
+The block is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. It has two
+levels:
+
+============== ============ ===================================================
+Level          Module       Instances
+============== ============ ===================================================
+Lane partition ``edec_part`` ``u_part0`` to ``u_part7`` in ``edec_top``,
+                            written out one by one
+Top            ``edec_top`` one
+============== ============ ===================================================
+
+Each partition holds one rANS lane, the scale-to-CDF stage with its CDF
+SRAM, the anchor store of four banks, the context MAC array, dequantization,
+its parameter registers and its BIST engine. The top holds the lane
+pipelines, the gather routers between neighboring partitions, parameter
+distribution, the APB registers and their clock-domain crossing, tile
+control, power-state control with the isolation clamps, the partition clock
+gates and BIST control. Ports and registers are specified in the Linaria-EDEC interface document;
+this document gives the algorithms and the plan.
+
+Lanes and throughput
+--------------------
+
+Each partition has exactly one lane, and lane ``p`` is served by partition
+``p``. A lane retires one symbol per cycle in either pass, and every symbol
+needs its own row of the CDF table. The partition's single CDF SRAM
+(``fakeram7_64x256``, one port) gives one row read per cycle, so a second
+lane would halve the rate of both. The requirements accept one to three
+lanes per partition. With one, the block decodes 8 symbols per cycle, half
+of the 16 first planned, which is about twenty 4K60 streams at 192 latent
+channels. Raising the rate to 16 needs a second CDF read port in every
+partition, which means 48 SRAMs.
+
+Tiles and passes
+----------------
+
+A tile is at most 32 rows by 64 columns of 8 channels. Each partition
+decodes one tile per tile step. The tile descriptor of a partition gives its
+valid rows ``R`` (1 to 32), valid columns ``C`` (2 to 64), a west edge flag
+and an east edge flag. Positions outside the valid rows and columns are
+neither coded nor decoded.
+
+Position ``(y, x)`` is an anchor when ``y + x`` is even. Within a pass, the
+lane visits the positions of that pass in raster order (row by row, column
+by column within a row), and the 8 channels of a position in order 0 to 7.
+Symbol ``i`` of a pass is the ``i``-th symbol in this order, counted from 0.
+An anchor pass has ``8 * A`` symbols and a non-anchor pass ``8 * N``, where
+``A`` and ``N`` count the valid anchor and non-anchor positions. With
+``C >= 2`` every row has at least one of each, so neither pass is empty.
+
+Segments
+~~~~~~~~
+
+Partitions whose descriptors link them form a segment, which decodes one
+band of one picture. Partitions ``p`` and ``p+1`` are linked when the east
+flag of ``p`` and the west flag of ``p+1`` are both clear. A segment is
+started with one write of its partition mask (``SEG_START``), and the start
+is refused unless all of the following hold:
+
+- the mask is one contiguous run of partitions;
+- the lowest member has its west flag set and the highest its east flag set,
+  and every inner link is clear on both sides;
+- every member has a descriptor written since its last start, is powered on,
+  is idle, has its CDF table loaded, and is not running BIST;
+- every member that has an east neighbor in the segment has ``C = 64``, and
+  all members have the same ``R``.
+
+The flags come from the picture's geometry, never from the power state, so
+one stream decodes identically on a four-partition segment in ``func`` and
+in ``func_iso``. A segment that includes any of partitions 4 to 7 while they
+are off is refused. Typical use is two segments of four (0 to 3 and 4 to 7)
+in ``func``, one segment of eight for a wide picture, and one segment of
+partitions 0 to 3 in ``func_iso``.
+
+Passes of a segment
+~~~~~~~~~~~~~~~~~~~
+
+Tile control starts the anchor pass in all members of a segment in the same
+cycle. It starts their non-anchor pass in the same cycle once every member
+has finished its anchor pass and every member's context weights are marked
+ready. The weights of a tile are written over the parameter bus while its
+anchor pass runs, and the host then writes ``CTX_READY`` for the
+partitions. A descriptor with the ``reuse_weights`` bit set marks the
+weights ready at the start, for a tile that keeps the previous weights. The
+segment ends, and its members become idle, when every member has finished
+its non-anchor pass. A member that finishes early stays in the segment,
+with its clock running, because its neighbors may still read its anchors.
+
+A partition has finished a pass when its last latent has been accepted at
+its ``lat`` port and, in the anchor pass, its last anchor word has been
+written to its bank.
+
+Anchor store and neighbors
+--------------------------
+
+The anchor store has four banks (``fakeram_256x64``, 256 words of 64 bits).
+A word holds the 8 channels of one anchor position, channel ``c`` in bits
+``[8c+7:8c]``. The anchor at row ``y`` and column ``x`` is stored in bank
+``{y[0], x[1]^y[1]}`` at word ``{y[4:1], x[5:2]}``. The four neighbors of a
+non-anchor, N ``(y-1, x)``, S ``(y+1, x)``, W ``(y, x-1)`` and E
+``(y, x+1)``, are then in four different banks, so one cycle reads all four.
+In the anchor pass one bank is written once every 8 cycles, and in the
+non-anchor pass all four are read once every 8 cycles. The remaining cycles
+serve the neighbors' gather reads.
+
+A neighbor reads zero when it lies outside the tile's valid area: a row
+below 0 or at ``R`` and above, or a column at ``C`` and above. A neighbor in
+column -1 reads zero when the west flag is set and is otherwise the anchor
+at ``(y, 63)`` of partition ``p-1``. A neighbor in column 64 reads zero when
+the east flag is set and is otherwise the anchor at ``(y, 0)`` of partition
+``p+1``. No neighbor is ever taken from a bank word that the current tile's
+anchor pass did not write, so a short or narrow tile after a full one
+decodes as if it were the first.
+
+Gather reads
+~~~~~~~~~~~~
+
+A partition reads a neighbor partition's anchor over its gather port. The
+request carries only the row, since the column is fixed (63 for a request
+to the west neighbor, 0 for one to the east). Each partition has at most one
+request outstanding in each direction, and the serving partition always
+accepts it. The server reads the bank at the next free cycle, giving gather
+reads priority over its own reads, and returns the 64-bit word. The top
+carries requests and responses through one router per link, in the channel
+between the two partitions. A non-anchor at column 0 needs a gather in odd
+rows and one at column 63 in even rows, so a row of 256 cycles holds at
+most one gather in each direction.
+
+Context pipeline
+~~~~~~~~~~~~~~~~
+
+The neighbors of a position depend only on the position, so the partition
+fetches them and computes the context features ahead of the hyperprior
+stream, by at least the gather round trip. The features wait in a short
+queue until the hyperprior parameters of the same symbols arrive.
+
+Bitstream
+---------
+
+Each lane receives its own stream of 32-bit words. A pass begins on a word
+boundary. Its first four words are the initial states of substreams 0 to 3,
+word ``k`` being the 32-bit state of substream ``k``. The 16-bit units
+follow, two to a word, bits ``[15:0]`` first. Units are in the order in
+which the decoder consumes them, which is symbol order, and within a symbol
+the first renormalization before the second. If a pass uses an odd number of
+units, bits ``[31:16]`` of its last word are padding (written as zero,
+ignored). The next pass starts with the next word. The lane may read words
+ahead of the pass it is decoding, and keeps them for the next pass.
+
+rANS decoding
+~~~~~~~~~~~~~
+
+The probability precision is 12 bits (``M = 4096``). States are 32 bits with
+a lower bound of ``L = 2^16``. Symbol ``i`` of a pass is decoded with the
+state of substream ``i mod 4`` and with the CDF row of its scale class.
+
+A CDF row holds the cumulative frequencies ``F[0]`` to ``F[15]`` of 16 bits
+each, ``F[k]`` in bits ``[16k+15:16k]``, with ``F[0] = 0`` and
+``F[16] = 4096`` implied. Symbols 0 to 14 are the residuals -7 to +7
+(``s - 7``), and symbol 15 is the escape. A valid row is strictly
+increasing, so every symbol has a frequency of at least 1. For a row that
+is not, the decoded values are undefined, but the lane neither stalls nor
+loses its place in the stream.
+
+One symbol is decoded as follows, on a state ``x``::
+
+    slot = x mod 4096
+    s    = largest k in 0..15 with F[k] <= slot
+    x    = (F[s+1] - F[s]) * (x >> 12) + slot - F[s]
+    if x < 2^16:  x = (x << 16) | next unit
+    if s == 15:
+        t = x[11:4]
+        x = {x[31:12], x[3:0]}
+        if x < 2^16:  x = (x << 16) | next unit
+        residual = t as a signed 8-bit value
+    else:
+        residual = s - 7
+
+The escape's 8-bit tail is coded with frequency 16 and decoded in the
+escape's own turn, so a symbol uses at most two units (the port's 32 bits)
+and no substream falls behind. The encoder starts each substream at
+``L = 2^16``. After the last symbol of a pass the lane compares all four
+states with ``2^16``, and a mismatch sets the partition's stream error
+flag. After a stream error the lane's position in the bitstream is
+undefined until the next core reset.
+
+The state update gets four cycles, one per substream in turn: symbol search,
+the 12 by 20 bit multiply, the first renormalization with the escape tail,
+and the second renormalization. The CDF row is read from SRAM before the
+loop.
+
+Hyperprior parameters
+---------------------
+
+Each symbol has one 14-bit parameter word: a mean ``m`` in bits ``[7:0]``
+(signed, two fraction bits, so its value is ``m / 4``) and a scale class
+``k`` in bits ``[13:8]`` (0 to 63). Parameter words arrive in symbol order,
+pass by pass, one per symbol. In the anchor pass the symbol is decoded with
+mean ``m`` and class ``k``. In the non-anchor pass both are replaced by the
+context network's outputs.
+
+Context network
+~~~~~~~~~~~~~~~
+
+For a non-anchor symbol of channel ``c``, let ``a0`` to ``a3`` be the
+stored values (signed 8-bit) of its N, S, W and E neighbors in channel
+``c``. All weights are signed 8-bit and all biases signed 16-bit, per
+channel. Shifts are arithmetic (toward minus infinity)::
+
+    acc_j  = b1[j] + sum over n of w1[j][n] * a_n          j = 0..3
+    h_j    = min(max(acc_j, 0) >> 6, 255)                  unsigned 8-bit
+    acc_m  = bm + sum over j of wm[j] * h_j + wmh * m
+    acc_s  = bs + sum over j of ws[j] * h_j + wsh * k
+    mean   = acc_m >> 6, saturated to -128..127
+    class  = acc_s >> 6, clamped to 0..63
+
+The features need 16 multiply-accumulates per symbol and the fusion 10.
+
+Dequantization
+--------------
+
+With the symbol's mean ``m`` (after fusion in the non-anchor pass) and the
+channel's unsigned 8-bit gain ``g`` (64 is unity), the output latent is::
+
+    v = (4 * residual * g + m * g + 128) >> 8, saturated to -128..127
+
+``m * g`` is formed while the symbol is in the rANS loop. The same value
+``v`` leaves on the ``lat`` port and, in the anchor pass, is stored as the
+anchor.
+
+Latency
+-------
+
+The bound is 21 cycles from a parameter word accepted at the west edge to
+its latent valid at the east edge, without back-pressure, escapes included.
+The context row is counted as if it were not fetched ahead, so the bound
+holds for the first symbol of a pass too.
+
+================================================================ ======
+Step                                                             Cycles
+================================================================ ======
+West port register, two top stages, partition input register     4
+Anchor bank read, context features (2), fusion (2), scale class  6
+CDF SRAM read                                                    1
+rANS loop, escape tail included                                  4
+Dequantization                                                   1
+Partition output register, two top stages, east port register    4
+Total                                                            20
+================================================================ ======
+
+Resets
+------
+
+The top has two reset pins, ``rst_n`` for the core and ``prst_n`` for the
+APB side. Both are asynchronous at the pin and are synchronized by two flops
+in their own clock domain. Every flop has a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. Each partition has a synchronous
+``rst_n`` driven by the top, its restart reset.
+
+======================= ================================= ======================================
+Reset                   Scope                             Minimum length
+======================= ================================= ======================================
+``rst_n``               all ``clk`` logic of the top,     32 ``clk`` cycles and 8 ``pclk``
+                        every partition, the core half    cycles, both clocks running
+                        of the APB crossing
+``prst_n``              the APB slave and the ``pclk``    8 ``pclk`` cycles and 32 ``clk``
+                        half of the crossing              cycles, both clocks running
+Partition restart reset one partition                     16 ``clk`` cycles, applied by the top
+======================= ================================= ======================================
+
+The lengths cover the two-flop synchronizer of each domain, the
+synchronizer that carries each reset into the other domain's half of the
+crossing, and the partitions' pipelines, which clear in one cycle of
+synchronous reset. The restart reset is held for at least 16 cycles after
+the core reset is released and through every power-up.
+
+While the core is in reset, ``prm_ready`` and ``bs_ready`` are low,
+``lat_valid`` is low, and an APB access completes with ``apb_pslverr``
+without effect. A pending APB access that the core reset cuts off ends
+with ``apb_pslverr``, whether or not the core had performed it. The access
+is never repeated. While ``prst_n`` is low, ``apb_pready`` is low, and the
+core abandons a transfer that it had not yet acknowledged. The core logic
+keeps decoding through a reset of ``prst_n`` alone. No access is accepted
+until both halves of the crossing are out of reset.
+
+A core reset puts power-state control into its power-down wait state:
+``sw_en`` falls, isolation is applied and the partition resets are held.
+The state reads off only after the synchronized ``sw_ack`` has fallen and
+the minimum off time has passed, so a power-up after a reset never starts
+on a stale ``sw_ack``.
+
+Power and isolation
+-------------------
+
+The UPF has two domains. ``PD_TOP`` on VDD holds the top and ``u_part0`` to
+``u_part3``, and ``PD_SW`` on VDD_SW holds ``u_part4`` to ``u_part7``, each
+with its own grid. Both share VSS. Every output of a switched partition,
+its scan outputs included, is clamped to 0 at the top by an AND2 cell in
+the always-on domain, enabled by the isolation bit of the power-state
+register.
+
+Power-state control runs a four-phase handshake with the off-die switch:
+
+========== ========= ========= ========= ===============================================
+State      ``sw_en`` Isolation Resets    Leaves when
+========== ========= ========= ========= ===============================================
+OFF        0         on        held      an up request
+UP_WAIT    1         on        held      synchronized ``sw_ack`` is high (to UP_RESET),
+                                         or a down request (to DOWN_WAIT)
+UP_RESET   1         on        held      16 cycles with the clocks running (to ON)
+ON         1         off       released  a down request while 4 to 7 are idle
+DOWN_WAIT  0         on        held      synchronized ``sw_ack`` is low and 1024 cycles
+                                         have passed since entry (to OFF)
+========== ========= ========= ========= ===============================================
+
+Core reset enters DOWN_WAIT. In UP_WAIT, a counter sets the sticky
+``ack_timeout`` flag after 16384 cycles without ``sw_ack`` and the state
+keeps waiting. An up request is accepted only in OFF, and a down request
+only in UP_WAIT or in ON with partitions 4 to 7 idle; any other request is
+refused with ``apb_pslverr``. After power-up the CDF tables of partitions 4
+to 7 are marked not loaded. While partitions 4 to 7 are not on, lanes 4 to
+7 hold ``prm_ready`` and ``bs_ready`` low and ``lat_valid`` low.
+
+A partition is idle when it belongs to no segment. Tile control refuses a
+power-down that would cut a running segment, and opens a partition's clock
+gate whenever the partition is in a segment, is in reset, receives a
+parameter-bus write, runs BIST, or holds lane input.
+
+With ``test_mode`` high, the always-on logic forces isolation off,
+``sw_en`` high, all partition clock gates open and the partition resets to
+follow the top's own synchronized reset, which scan controls. Shifting the
+power-state register therefore never cuts a chain or the supply.
+
+Clocking and scan
+-----------------
+
+``clk`` enters the west edge at mid height, between partitions 3 and 4.
+Every partition's clock passes an identical clock gate (``ICGx1`` behind a
+wrapper) at the top, so all eight branches match. Each partition's registers
+sit behind its own tree, so the top balances its flops against each
+partition's register arrival (the clock pin plus the partition's insertion
+delay from its timing view at that corner), not against the pin. Flat
+timing at SS and FF checks the interfaces. ``pclk`` clocks only the APB
+slave and its half of the crossing. In ``shift``, both clocks run at
+100 MHz.
+
+Each partition has four scan chains on its south edge, each brought to its
+own pair of top ports. The top has four core chains and one ``pclk`` chain.
+No chain passes through flops of another clock or power domain, and no
+chain ends on a synchronizer's first stage.
+
+Memory BIST
+-----------
+
+Each partition runs March C- on its five SRAMs in parallel, through the
+SRAM wrappers, with all-zero and all-one backgrounds::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+BIST control at the top starts the march in every partition that is on,
+only while all partitions are idle, and collects a fail bit per SRAM. BIST
+overwrites the CDF tables and the anchors, and marks every table not
+loaded.
+
+Floorplan
+---------
+
+A partition is a rectangle about twice as wide as tall, sized at 54%
+utilization (cells and macros over the core). The CDF SRAM sits west of
+centre, next to the parameter input and the lane. The four anchor banks sit
+along the north edge, beside the gather port, as two pairs whose pin edges
+face a shared logic channel with the context MAC array below them. The lane
+and dequantization run toward the east edge, and control, BIST and the
+clock pin are along the south edge. Signals route on M1 to M6, and the
+partition's power pins are its M6 straps.
+
+The top stacks the eight partitions in one column, unflipped, with
+``u_part0`` at the south and ``u_part7`` at the north. Channels between
+partitions are at most 12 um wide and hold the gather router of that link,
+the parameter bus stage and the clamps. A west column holds the input
+pipelines of each lane beside its partition, and the register block, power
+and BIST control at its south end. A narrower east column holds the output
+pipelines. Top signals route up to M7, which runs over the partitions. M8
+and M9 carry power.
+
+Bumps are at a 50 um pitch. VDD_SW is fed only by the bumps over
+partitions 4 to 7, VDD by those over the rest, and VSS by bumps everywhere.
+Each bump feeds the M9 straps under its whole footprint, at several source
+points. Static drop is linear in power, so the 3% budget at 1.25 times the
+non-anchor pass power is 2.4% at the workload's own power, shared as 0.5%
+in the partition and 1.9% at the top.
+
+Sizes
+~~~~~
+
+The partition's macros take 4,365 um2 by their LEF outlines (one CDF SRAM
+of 33.25 by 46.8 um and four anchor banks of 16.72 by 42.0 um). At an
+average ASAP7 cell of 0.14 um2, 27,000 cells take about 3,800 um2, so 54%
+utilization gives a core of about 15,100 um2, or 174 by 87 um. The figures
+are corrected from the first synthesis in the section below.
