@@ -116,7 +116,7 @@ non-anchor pass all four are read once every 8 cycles. The remaining cycles
 serve the neighbors' gather reads.
 
 A neighbor reads zero when it lies outside the tile's valid area: a row
-below 0 or at ``R`` and above, or a column at ``C`` and above. A neighbor in
+below 0 or at ``R`` and above, or a column from ``C`` to 63. A neighbor in
 column -1 reads zero when the west flag is set and is otherwise the anchor
 at ``(y, 63)`` of partition ``p-1``. A neighbor in column 64 reads zero when
 the east flag is set and is otherwise the anchor at ``(y, 0)`` of partition
