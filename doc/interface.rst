@@ -167,7 +167,10 @@ APB registers
 -------------
 
 The APB slave is APB3 with wait states. Every access crosses to ``clk`` and
-back, so it takes about four ``pclk`` cycles. A read returns the register's
+back, so it takes five or six ``pclk`` cycles. A read of a write-only
+register returns 0 without error. A write that asks for nothing (``PWR_CTRL``
+of 0, ``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask) is accepted
+without effect. A read returns the register's
 value in the cycle of ``apb_pready``. An access to an address that is not in
 the table, and a write to a read-only register, complete with
 ``apb_pslverr`` and no effect. A refused write also sets its bit in

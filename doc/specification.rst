@@ -72,8 +72,9 @@ is refused unless all of the following hold:
 - the mask is one contiguous run of partitions;
 - the lowest member has its west flag set and the highest its east flag set,
   and every inner link is clear on both sides;
-- every member has a descriptor written since its last start, is powered on,
-  is idle, has its CDF table loaded, and is not running BIST;
+- every member has a descriptor with ``R`` from 1 to 32 and ``C`` from 2 to
+  64, written since its last start, and is powered on, idle, not running
+  BIST, with its CDF table loaded;
 - every member that has an east neighbor in the segment has ``C = 64``, and
   all members have the same ``R``.
 
@@ -266,8 +267,10 @@ Resets
 The top has two reset pins, ``rst_n`` for the core and ``prst_n`` for the
 APB side. Both are asynchronous at the pin and are synchronized by two flops
 in their own clock domain. Every flop has a synchronous reset, because no
-ASAP7 scan flop has an asynchronous one. Each partition has a synchronous
-``rst_n`` driven by the top, its restart reset.
+ASAP7 scan flop has an asynchronous one. Control flops are reset, and
+datapath flops whose contents are qualified by a reset valid bit are not.
+Each partition has a synchronous ``rst_n`` driven by the top, its restart
+reset.
 
 ======================= ================================= ======================================
 Reset                   Scope                             Minimum length
@@ -286,12 +289,15 @@ crossing, and the partitions' pipelines, which clear in one cycle of
 synchronous reset. The restart reset is held for at least 16 cycles after
 the core reset is released and through every power-up.
 
-While the core is in reset, ``prm_ready`` and ``bs_ready`` are low,
+A reset acts through its synchronizer, so the ports follow it a few
+cycles late. From the fourth ``clk`` cycle after ``rst_n`` falls until the
+core is out of reset, ``prm_ready`` and ``bs_ready`` are low,
 ``lat_valid`` is low, and an APB access completes with ``apb_pslverr``
 without effect. A pending APB access that the core reset cuts off ends
 with ``apb_pslverr``, whether or not the core had performed it. The access
-is never repeated. While ``prst_n`` is low, ``apb_pready`` is low, and the
-core abandons a transfer that it had not yet acknowledged. The core logic
+is never repeated. From the second ``pclk`` cycle after ``prst_n`` falls
+until it is released, ``apb_pready`` is low, and the core abandons a
+transfer that it had not yet acknowledged. The core logic
 keeps decoding through a reset of ``prst_n`` alone. No access is accepted
 until both halves of the crossing are out of reset.
 
