@@ -99,9 +99,10 @@ segment ends, and its members become idle, when every member has finished
 its non-anchor pass. A member that finishes early stays in the segment,
 with its clock running, because its neighbors may still read its anchors.
 
-A partition has finished a pass when its last latent has been accepted at
-its ``lat`` port and, in the anchor pass, its last anchor word has been
-written to its bank.
+A partition has finished its anchor pass when its last anchor word has
+been written to its bank, and its non-anchor pass when its last latent has
+been accepted at its ``lat`` port. The last anchor latents can still be
+leaving the partition while the non-anchor pass begins, in order.
 
 Anchor store and neighbors
 --------------------------
@@ -328,10 +329,12 @@ UP_WAIT    1         on        held      synchronized ``sw_ack`` is high (to UP_
 UP_RESET   1         on        held      16 cycles with the clocks running (to ON)
 ON         1         off       released  a down request while 4 to 7 are idle
 DOWN_WAIT  0         on        held      synchronized ``sw_ack`` is low and 1024 cycles
-                                         have passed since entry (to OFF)
+                                         have passed since ``sw_en`` fell (to OFF)
 ========== ========= ========= ========= ===============================================
 
-Core reset enters DOWN_WAIT. In UP_WAIT, a counter sets the sticky
+A power-down closes the ports of lanes 4 to 7 first, so ``sw_en`` falls
+four cycles after the state enters DOWN_WAIT. Core reset enters DOWN_WAIT
+with ``sw_en`` low at once. In UP_WAIT, a counter sets the sticky
 ``ack_timeout`` flag after 16384 cycles without ``sw_ack`` and the state
 keeps waiting. An up request is accepted only in OFF, and a down request
 only in UP_WAIT or in ON with partitions 4 to 7 idle; any other request is

@@ -59,7 +59,7 @@ module edec_power_ctrl (
                 end
             end
             default: begin
-                if (!sw_ack_sync && count >= 15'd1023) begin
+                if (!sw_ack_sync && count >= 15'd1027) begin
                     next_state = OFF;
                 end
             end
@@ -70,6 +70,10 @@ module edec_power_ctrl (
     // running, elsewhere it counts time in the state and stops at 16384.
     assign count_step = (state == UP_RESET) ? switched_clock_on : ~count[14];
 
+    // Hold sw_en for the first cycles of a power-down, so that lanes 4 to 7
+    // have closed their ports before the supply starts to fall
+    wire hold_sw_en = (next_state == DOWN_WAIT) & sw_en & ((state != DOWN_WAIT) | (count < 15'd3));
+
     always @(posedge clk) begin
         if (reset) begin
             state       <= DOWN_WAIT;
@@ -79,7 +83,7 @@ module edec_power_ctrl (
             ack_timeout <= 1'b0;
         end else begin
             state       <= next_state;
-            sw_en       <= (next_state == UP_WAIT) | (next_state == UP_RESET) | (next_state == ON);
+            sw_en       <= (next_state == UP_WAIT) | (next_state == UP_RESET) | (next_state == ON) | hold_sw_en;
             isolation   <= next_state != ON;
             ack_timeout <= (state == UP_WAIT) & (next_state == UP_WAIT) & (count == 15'd16383);
             if (next_state != state) begin
