@@ -40,8 +40,13 @@ module edec_pass_ctrl (
     reg latents_done;
     reg writes_done;
     reg lane_done;
+    reg anchor_tail;
 
-    wire finish = active && latents_done && writes_done && lane_done;
+    // Count an end mark in the cycle it arrives, to shorten the pass change
+    wire latents_now = latents_done || (latent_last_accepted && !anchor_tail);
+    wire writes_now  = writes_done || write_last_done;
+    wire lane_now    = lane_done || lane_pass_end;
+    wire finish      = active && !ctl_start && latents_now && writes_now && lane_now;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -63,7 +68,6 @@ module edec_pass_ctrl (
     // non-anchor pass when its last latent has left. The anchor pass's last
     // latents may still drain from the output queue into the next pass, so
     // its last-latent mark is skipped there.
-    reg anchor_tail;
 
     always @(posedge clk) begin
         if (!rst_n) begin

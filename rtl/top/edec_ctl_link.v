@@ -34,7 +34,6 @@ module edec_ctl_link (
 );
 
     reg       reset;
-    reg       done_near;
     reg       loaded_near;
     reg       stream_err_near;
     reg       bist_finished_near;
@@ -65,10 +64,10 @@ module edec_ctl_link (
     end
 
     // Take a pulse only when the partition was clocked in the cycle before,
-    // because a stopped partition holds its last output.
+    // because a stopped partition holds its last output. The pass-done mark
+    // takes one stage only, since it sets the pause between two passes.
     always @(posedge clk) begin
         if (reset) begin
-            done_near          <= 1'b0;
             loaded_near        <= 1'b0;
             stream_err_near    <= 1'b0;
             bist_finished_near <= 1'b0;
@@ -77,11 +76,10 @@ module edec_ctl_link (
             stream_err         <= 1'b0;
             bist_finished      <= 1'b0;
         end else begin
-            done_near          <= ctl_done & part_clocked;
+            done               <= ctl_done & part_clocked;
             loaded_near        <= ctl_loaded;
             stream_err_near    <= ctl_stream_err & part_clocked;
             bist_finished_near <= bist_done & part_clocked;
-            done               <= done_near;
             loaded             <= loaded_near;
             stream_err         <= stream_err_near;
             bist_finished      <= bist_finished_near;
