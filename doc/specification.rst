@@ -248,19 +248,29 @@ Latency
 The bound is 21 cycles from a parameter word accepted at the west edge to
 its latent valid at the east edge, without back-pressure, escapes included.
 The context row is counted as if it were not fetched ahead, so the bound
-holds for the first symbol of a pass too.
+holds for the first symbol of a pass too. In the partition the neighbor
+read and the context features run while the parameter word travels
+through the top, so only part of the context path adds to the latency.
 
-================================================================ ======
-Step                                                             Cycles
-================================================================ ======
-West port register, two top stages, partition input register     4
-Anchor bank read, context features (2), fusion (2), scale class  6
-CDF SRAM read                                                    1
-rANS loop, escape tail included                                  4
-Dequantization                                                   1
-Partition output register, two top stages, east port register    4
-Total                                                            20
-================================================================ ======
+The partition's stages are the input register, the neighbor bank read and
+its register, two feature stages, the feature queue head, two fusion
+stages, the CDF SRAM read and the row register, the four loop stages, the
+dequantization register and the output register. The neighbor read and the
+features depend only on the position, so they run ahead of the parameter
+stream except at the start of a non-anchor pass.
+
+============================================================ ======
+Path                                                         Cycles
+============================================================ ======
+West port register and two top stages                        3
+Partition, input register to output register                 12
+Two top stages and the east port register                    3
+Total for an anchor symbol                                   18
+Added for the first non-anchor symbol after a pass change    2
+Worst case                                                   20
+============================================================ ======
+
+The figures are those of the testbench (runs ``workload`` and ``edges``).
 
 Resets
 ------

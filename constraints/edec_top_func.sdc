@@ -1,0 +1,22 @@
+# Top level, functional mode, all partitions on
+
+# Core and APB clocks
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks pclk]
+
+# Test held off
+# Mission mode holds the scan enable and the test mode low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/edec_top_ports.sdc
+
+# Scan ports
+# While scan_en is low the chains carry no data: the scan flops ignore SI,
+# and scan_out only shows the last flop of each chain.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,32 @@
+# Lane partition settings
+set design edec_part
+set build_dir build/flow/part
+set netlist $build_dir/synth.v
+set sdc_file constraints/edec_part_func.sdc
+
+# SRAMs
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set macro_lefs [list $kit_dir/lef/fakeram7_64x256.lef $kit_dir/lef/fakeram_256x64.lef]
+set macro_libs [list $kit_dir/lib/NLDM/fakeram7_64x256.lib $kit_dir/lib/NLDM/fakeram_256x64.lib]
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 2.0
+set core_margin 1.08
+set macro_halo 2.0
+set cdf_west_strip 12.0
+set cdf_channel 12.0
+set anchor_channel 12.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Placement
+set place_density 0.60
+set vt_return_slack 60.0
+
+# Scan chains of each clock
+set scan_chains {clk {0 1 2 3}}

@@ -1,0 +1,72 @@
+# Placement
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set input_db $build_dir/6_pdn.odb
+source flow/load.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Buffer the ports, so that repair also reaches nets driven by an input
+buffer_ports
+
+# Place globally, timing driven
+global_placement -timing_driven -density $place_density
+write_db $build_dir/7_global.odb
+
+# Stitch the scan chains
+source flow/stitch.tcl
+
+# Repair slew, capacitance and fanout, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Return SLVT cells with slack to spare to LVT, then repair again with
+# SLVT barred. Repair alone left about 29% SLVT, over the limit of 28%.
+set db [ord::get_db]
+set returned 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+        continue
+    }
+    set slack 1e9
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    if {$slack > $vt_return_slack && $twin ne "NULL" && [$inst swapMaster $twin]} {
+        incr returned
+    }
+}
+puts "place: $returned SLVT cells returned to LVT"
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+global_connect
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report at the slow corner
+estimate_parasitics -placement
+report_design_area
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "place: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $total \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/8_place.odb

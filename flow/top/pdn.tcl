@@ -1,0 +1,43 @@
+# Top level power grid
+source flow/top/settings.tcl
+set input_db $build_dir/5_taps.odb
+source flow/load.tcl
+
+# Supply nets: partitions 4 to 7 on the switched VDD_SW, the rest on VDD.
+# The first rule that matches a pin connects it.
+add_global_connection -net VDD_SW -inst_pattern {^u_part[4-7]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS -secondary_power VDD_SW
+
+# Cell grid of the columns and channels: rails on M1 and M2, M5 and M6
+# straps, M7 straps across the whole die
+define_pdn_grid -name core -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 8.64 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default M6 to M7 vias stand 34 nm apart, under the 45 nm that the rules
+# want, so the cut pitch is widened
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Always-on partitions: their M6 pins tie to the M7 straps above
+define_pdn_grid -name partition_on -macro -instances {u_part0 u_part1 u_part2 u_part3} -halo {0 0 0 0}
+add_pdn_connect -grid partition_on -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Switched partitions: M7 straps of VDD_SW and VSS over each, tied to its
+# M6 pins. The M8 and M9 mesh that feeds them from the bumps above
+# partitions 4 to 7 comes with the top's bump plan.
+define_pdn_grid -name partition_switched -macro -instances {u_part4 u_part5 u_part6 u_part7} -halo {0 0 0 0}
+add_pdn_stripe -grid partition_switched -layer M7 -width 0.544 -spacing 0.16 -pitch 8.64 -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_connect -grid partition_switched -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+write_db $build_dir/6_pdn.odb
