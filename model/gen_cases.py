@@ -42,6 +42,10 @@ small
 small8
     The same kind of tile (R = 2, C = 64) on all eight partitions as one
     eight-partition segment, with the same two CDF classes.
+singles
+    Two tile steps of single-partition segments (R = 2, C = 8, both edge
+    flags), first on partitions 0, 2, 4 and 6, then on 1, 3, 5 and 7, so
+    every segment has idle neighbors on both sides.
 
 Usage: gen_cases.py [--out FOLDER] [CASE ...]
 """
@@ -231,6 +235,17 @@ def case_small8():
     return "small8", 0, False, profile, [(tiles, [0xFF])]
 
 
+def case_singles():
+    profile = Profile(seed=7, escape_rate=0.03, classes=[18, 34], fusion="exact")
+    steps = []
+    for first in (0, 1):
+        tiles = [None] * model.PARTITIONS
+        for p in range(first, model.PARTITIONS, 2):
+            tiles[p] = full_tile(2, 8, True, True)
+        steps.append((tiles, [1 << p for p in range(first, model.PARTITIONS, 2)]))
+    return "singles", 0, False, profile, steps
+
+
 CASES = {
     "workload": case_workload,
     "iso": case_iso,
@@ -238,6 +253,7 @@ CASES = {
     "edges": case_edges,
     "small": case_small,
     "small8": case_small8,
+    "singles": case_singles,
 }
 
 

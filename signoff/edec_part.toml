@@ -21,3 +21,20 @@ model = ["rtl/sim/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]
+
+# Port budgets from the top's stage placement (the partition's port SDC
+# derives them). Scan ports reach the top's pins unregistered in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

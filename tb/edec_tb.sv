@@ -1205,6 +1205,11 @@ module edec_tb;
       latency_measure = 1'b1;
       run_case();
       check_rates_and_latency();
+
+      // Segments of one partition beside idle neighbors
+      latency_measure = 1'b0;
+      load_case("singles");
+      run_case();
     endtask
 
     static task automatic test_power();
@@ -1750,6 +1755,27 @@ module edec_tb;
         end
       join
       nonanchor_delay[0] = 0;
+
+      // Link rules on every inner link, tables loaded and partitions on
+      say("link rules on links 0 to 6");
+      for (int p = 0; p < 7; p++) begin
+        logic [11:0] low, high;
+        logic [31:0] mask;
+        low = REG_TILE_DESC + 12'(4 * p);
+        high = REG_TILE_DESC + 12'(4 * (p + 1));
+        mask = 32'h3 << p;
+        reg_write(low, 32'h0001_4004);
+        reg_write(high, 32'h0003_0804);
+        reg_refused(REG_SEG_START, mask, ERR_SEG, $sformatf("link %0d with a west flag above", p));
+        reg_write(high, 32'h0002_0805);
+        reg_refused(REG_SEG_START, mask, ERR_SEG, $sformatf("link %0d with different rows", p));
+        reg_write(high, 32'h0002_0804);
+        reg_write(low, 32'h0003_4004);
+        reg_refused(REG_SEG_START, mask, ERR_SEG, $sformatf("link %0d with an east flag below", p));
+        reg_write(low, 32'h0001_2004);
+        reg_refused(REG_SEG_START, mask, ERR_SEG, $sformatf("link %0d with a narrow member below", p));
+      end
+      reg_expect(REG_PART_STATUS, 32'h0, 32'hFF00, "no segment after the refused link starts");
     endtask
 
   endclass

@@ -70,9 +70,15 @@ module edec_anchor_store (
     wire [7:0] write_word = {write_row[4:1], write_col[5:2]};
     wire       store      = writing && value_valid;
 
+    // Select the byte with constant indices. Yosys writes a variable part-select
+    // target back as a select at a negative offset, which Verilator misreads.
+    integer c;
+
     always @(posedge clk) begin
-        if (store) begin
-            assembly[8*value_channel +: 8] <= value;
+        for (c = 0; c < 8; c = c + 1) begin
+            if (store && (value_channel == c[2:0])) begin
+                assembly[8*c +: 8] <= value;
+            end
         end
     end
 
