@@ -16,10 +16,24 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/edec_top_ports.sdc
 
 # Scan ports
-# While scan_en is low the chains carry no data: the scan flops ignore SI,
-# and scan_out only shows the last flop of each chain.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry data only in shift. Here they keep the budget of a south
+# edge core port, chain 36 against pclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core_outside -max 300 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max 300 [get_ports {scan_in[36]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$apb_outside -max 400 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 
 # Partitions 4 to 7 off
 # Their outputs are clamped to 0 while they are off, so the clamp enables

@@ -121,7 +121,9 @@ and ``ctl_start`` while in reset and drives every output low.
 Gather protocol
 ~~~~~~~~~~~~~~~
 
-A request is one cycle of ``*req_valid`` with its row. The requester holds
+A request is one cycle of ``*req_valid`` with its row. A request to the
+west neighbor is always for an odd row and one to the east neighbor for an
+even row, so the top's routers carry row bits 4 to 1 and tie bit 0. The requester holds
 at most one request per direction outstanding, and raises the next only in
 or after the cycle of the previous response. The server accepts every
 request and answers it with one cycle of ``*rsp_valid`` and the anchor

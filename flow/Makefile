@@ -67,6 +67,7 @@ $(eval $(call stages,top))
 $(BUILD)/part/views.done: $(BUILD)/part/8_place.odb flow/part/views.tcl
 	LEVEL=part $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_lef.log
 	LEVEL=part VIEW_CORNER=slow $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_slow.log
+	LEVEL=part VIEW_CORNER=typical $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_typical.log
 	LEVEL=part VIEW_CORNER=fast $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_fast.log
 	touch $@
 

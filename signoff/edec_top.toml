@@ -25,3 +25,60 @@ model = ["rtl/sim/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]
+
+# Hardened partition, by the views of its latest layout
+[[macro]]
+name = "edec_part"
+lef = "build/flow/part/edec_part.lef"
+gds = "build/part/final.gds"
+lib = { slow = "build/flow/part/edec_part_slow.lib", typical = "build/flow/part/edec_part_typical.lib", fast = "build/flow/part/edec_part_fast.lib" }
+
+# Budgets that the locked limits leave open: the data ports in shift keep
+# their functional budgets, scan ports follow the mode, and the remaining
+# south edge ports take a core budget
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_iso"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "prm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

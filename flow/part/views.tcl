@@ -15,7 +15,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
 
 # Read the corner's cells and the design, without port drivers, which
 # write_timing_model would add to every arc
-set library_corner [dict get {slow SS fast FF} $::env(VIEW_CORNER)]
+set library_corner [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 set ::env(EDEC_TIMING_VIEW) 1
 source flow/load.tcl
 

@@ -7,18 +7,22 @@ module edec_gather_router (
     input  wire        high_clocked,
     // requests of the lower partition to its east neighbor
     input  wire        low_ereq_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [4:0]  low_ereq_row,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         high_wsrv_valid,
-    output reg  [4:0]  high_wsrv_row,
+    output wire [4:0]  high_wsrv_row,
     input  wire        high_wsrv_rsp_valid,
     input  wire [63:0] high_wsrv_rsp_data,
     output reg         low_ersp_valid,
     output reg  [63:0] low_ersp_data,
     // requests of the upper partition to its west neighbor
     input  wire        high_wreq_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [4:0]  high_wreq_row,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg         low_esrv_valid,
-    output reg  [4:0]  low_esrv_row,
+    output wire [4:0]  low_esrv_row,
     input  wire        low_esrv_rsp_valid,
     input  wire [63:0] low_esrv_rsp_data,
     output reg         high_wrsp_valid,
@@ -48,12 +52,21 @@ module edec_gather_router (
         end
     end
 
-    // rows and anchor words
+    // Rows and anchor words. A request to the east neighbor is always for an
+    // even row and one to the west neighbor for an odd row, so the partitions
+    // drive a constant row bit 0, which has no timing arc in their views. The
+    // router carries bits 4 to 1 and ties bit 0.
+    reg [4:1] high_wsrv_row_upper;
+    reg [4:1] low_esrv_row_upper;
+
     always @(posedge clk) begin
-        high_wsrv_row  <= low_ereq_row;
-        low_ersp_data  <= high_wsrv_rsp_data;
-        low_esrv_row   <= high_wreq_row;
-        high_wrsp_data <= low_esrv_rsp_data;
+        high_wsrv_row_upper <= low_ereq_row[4:1];
+        low_ersp_data       <= high_wsrv_rsp_data;
+        low_esrv_row_upper  <= high_wreq_row[4:1];
+        high_wrsp_data      <= low_esrv_rsp_data;
     end
+
+    assign high_wsrv_row = {high_wsrv_row_upper, 1'b0};
+    assign low_esrv_row  = {low_esrv_row_upper, 1'b1};
 
 endmodule
