@@ -90,7 +90,8 @@
   "model": "model/edec_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "edec_part"
   ],
   "platform": "asap7",
   "flow": {
