@@ -424,8 +424,29 @@ in the partition and 1.9% at the top.
 Sizes
 ~~~~~
 
+The estimates before synthesis were 27,000 cells per partition, 16,000 at
+the top and 43,000 unique. The first synthesis at full size (run
+part-place-4 and its top, commit 8425fc4) gives:
+
+=============== ============ =========== ==================================
+Level           Estimate     Synthesized Largest units
+=============== ============ =========== ==================================
+Partition       27,000       46,650      context MAC array, parameter
+                                         registers, rANS lane
+Top             16,000       15,956      lane pipelines (72 skid stages)
+Unique          43,000       62,606
+=============== ============ =========== ==================================
+
+The partition is larger than estimated because the context MAC array holds
+26 multipliers with their pipeline and the parameter registers hold the
+weights, biases and gains of eight channels with their enables. Nothing was
+added to reach a size, and one lane per partition stays.
+
 The partition's macros take 4,365 um2 by their LEF outlines (one CDF SRAM
-of 33.25 by 46.8 um and four anchor banks of 16.72 by 42.0 um). At an
-average ASAP7 cell of 0.14 um2, 27,000 cells take about 3,800 um2, so 54%
-utilization gives a core of about 15,100 um2, or 174 by 87 um. The figures
-are corrected from the first synthesis in the section below.
+of 33.25 by 46.8 um and four anchor banks of 16.72 by 42.0 um) and its
+cells 5,717 um2 after synthesis. At 54% utilization and an aspect of two,
+the die is 195.7 by 99.4 um with a 1.08 um margin around the core. The top
+stacks the eight partitions in slots of 108 um (the partition and an
+8.64 um channel), with a 20.7 um west column and a 12.1 um east column, on
+a die of 232.8 by 868.3 um. These outlines are fixed at
+RTL freeze.

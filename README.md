@@ -4,38 +4,83 @@ Linaria-EDEC is the checkerboard latent entropy decoder of a learned-codec
 decode engine. It decodes the quantized latents of a video codec from rANS
 bitstreams in two passes per tile: anchors with the hyperprior alone, then
 non-anchors with a context network over their four decoded anchor
-neighbors. It is eight hardened lane partitions (`edec_part`, one rANS
-lane, five SRAMs each) in one column under a top level (`edec_top`), built
+neighbors. It is eight hardened lane partitions (`edec_part`, one rANS lane
+and five SRAMs each) in one column beside a top level (`edec_top`), built
 in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-Layout picture: not yet made (the design is not placed).
+![Placed lane partition](doc/images/edec_part_placed.png)
+
+The placed partition of run part-place-4 (commit 8425fc4): the CDF SRAM
+west of centre, the four anchor banks along the north edge in two pairs,
+parameters and bitstream entering on the west, latents leaving on the
+east. The placed top of run top-place-1 is in
+`doc/images/edec_top_placed.png`.
 
 ## Status
 
-The specification, interface document, review table and integration notes
-are written. RTL, testbench, reference model and flow are in progress; no
-figure below is measured yet.
+The design is not signed off. Both levels are synthesized at full size and
+placed on their floorplans. The partition meets the placed timing target;
+the top does not yet. Nothing is routed.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup and hold, all modes, SS with OCV; hold at FF | met | not run | |
-| SLVT share per level | at most 28% | not run | |
-| Anchor rate per lane | 1000 per mille | not run | |
-| Non-anchor rate per lane | 1000 per mille | not run | |
-| West-to-east latency | at most 21 cycles | not run | |
+| Anchor rate per lane | 1000 per mille | 1000 | bench `workload`, 8425fc4 |
+| Non-anchor rate per lane | 1000 per mille | 1000 | bench `workload`, 8425fc4 |
+| West-to-east latency | at most 21 cycles | 18 (workload), 20 (worst, `edges`) | bench, 8425fc4 |
+| Bench, mutants | all runs pass; 26 of 30, 14 of 20 | 10 of 10 runs pass; mutants pass | CI, 8425fc4 |
+| Placed WNS at SS, partition | no worse than -50 ps | -4.6 ps (TNS -16.0 ps) | part-place-4, 8425fc4 |
+| Placed WNS at SS, top | no worse than -50 ps | -345.7 ps, open | top-place-1, ea1be3b working tree |
+| Cells, partition | 27,000 estimated, 54,000 ceiling | 46,650 synthesized | part-place-4, 8425fc4 |
+| Cells, top | 16,000 estimated, 32,000 ceiling | 15,956 synthesized | part-place-4's top, 8425fc4 |
+| SLVT share per level | at most 28% | partition 7.0% placed; top not counted | part-place-4 |
+| Partition outline | about 2:1 at 54% | 195.7 x 99.4 um, starting utilization 53.2% | part-place-4 |
+| Setup and hold, all modes, SS with OCV; hold at FF | met | not run (no routed layout) | |
 | Static IR drop, partition / top | 0.5% / 1.9% | not run | |
-| Cells per partition / top | 54,000 / 32,000 ceiling | not run | |
+| Scan, four-state reset, isolation, MBIST on netlists | pass | not written | |
 
-## Documents
+What is open:
 
-- Specification: `doc/specification.rst`
-- Interface (ports, registers, ordering): `doc/interface.rst`
-- Design review table: `doc/design_review.rst`
-- Integration notes: `doc/integration.rst`
+- The top misses placed timing by 345.7 ps. Its worst paths start at
+  `scan_en`, which the flow times at 1 GHz although sign-off holds it by
+  case analysis in the functional modes (`runs/top_place.rst`).
+- Clock trees, routing, GDS, hand-off views, the UPF and a whole sign-off
+  run at either level.
+- The project's own scripts beyond the bench: scan shift simulation, the
+  four-state reset simulation, flat timing, the isolation test, MBIST on the
+  final netlists, IR maps and SLVT counting at the top.
+- Coverage is not yet part of CI (99.0% of lines and 98.2% of branches in a
+  run outside CI).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, review table, integration notes |
+| `rtl/` | partition (`part/`), top (`top/`), cell wrappers (`lib/`), own SRAM models (`sim/`) |
+| `tb/` | self-checking top-level testbench (ten runs) |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC per level and mode |
+| `flow/` | ORFS synthesis settings and the project's Tcl stages |
+| `signoff/` | sign-off configurations and the locked limits |
+| `runs/` | table of runs and their records |
+
+## Using it
+
+The tests that CI runs:
+
+    make test
+
+This runs the model's self-tests, the bench with mutants through
+`signoff`, the partition flow through placement with its floorplan and
+scan check, and the early sign-off of both levels (about 20 minutes on 8
+cores). Single steps are `make model`, `make bench`, `make mutants`,
+`make part-place`, `make part-check` and `make early`. `make cases`
+regenerates the test cases from the model.
 
 ## Tools
 
-The project needs the installed `signoff` command (the sign-off), Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD and OpenROAD-flow-scripts
-with the ASAP7 platform, and Python 3 with NumPy. Only `SIGNOFF PASS` from
-`signoff` counts as signed off.
+The project needs the installed `signoff` command, which is the sign-off:
+only `SIGNOFF PASS` from it counts as signed off. It also needs Yosys with
+`read_slang`, Verilator, OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform (in `$FLOW_HOME`), and Python 3 with NumPy. `.ci/run` installs
+the Debian packages that the tests use.
