@@ -46,3 +46,12 @@ SLVT share of cells       not kept     7.0%
 
 The placed WNS is within 5% of the period. Placement took 9 minutes at 4
 threads from synthesis on. Not yet run: clock tree, routing, hold at FF.
+
+The floorplan and scan check (``make part-check``) passes on part-place-4.
+On a copy of the placed database with ``u_anchor2`` moved off its place it
+fails four items::
+
+    check: FAIL  u_anchor2/u_ram on the site and track grid
+    check: FAIL  u_anchor2/u_ram along the north edge (top 47.00 um, core 98.28 um)
+    check: FAIL  channel between u_anchor2/u_ram and u_anchor3/u_ram 41.70 um
+    check: FAIL  keep-outs of 2.0 um: 171 rows and 3502 cells inside
