@@ -36,8 +36,11 @@ if {$input_db ne ""} {
 read_sdc $sdc_file
 
 # Leave scan_en free in the flow, so that repair buffers its net and the
-# shift paths get hold repair too
+# shift paths get hold repair too. The enable only changes between shift
+# and capture, so its paths get the ten core cycles of a shift period.
 unset_case_analysis [get_ports scan_en]
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_multicycle_path 9 -hold -from [get_ports scan_en]
 
 # Bar the kit's weak cells and the flop without a scan twin
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7*}]

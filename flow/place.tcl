@@ -46,6 +46,24 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 global_connect
 
+# Let every cell that placement left inside a fence join its group, since
+# the legalizer keeps other cells out of it
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+            if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]
+                && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                $group addInst $inst
+            }
+        }
+    }
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

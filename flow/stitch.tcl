@@ -2,9 +2,8 @@
 #
 # Sourced by the placement stage after global placement. The flops of each
 # clock share the chains that scan_chains gives that clock. Each chain takes
-# one vertical strip with an equal share of them and runs through it in a
-# serpentine of horizontal bands from the south edge, where its scan_in and
-# scan_out ports are. SDFH has only QN, so every stage inverts.
+# one vertical strip with an equal share of them. SDFH has only QN, so every
+# stage inverts.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -58,14 +57,23 @@ dict for {clock chains} $scan_chains {
     set members [lsort -real -index 0 [dict get $flops $clock]]
     set share [expr {int(ceil([llength $members] / double([llength $chains])))}]
     foreach chain $chains index [lsearch -all $chains *] {
-        # Order the strip's flops band by band, alternating direction
+        # Run north through the west half of the strip and back south
+        # through the east half, band by band in alternating direction,
+        # so that both ends of the chain are at the south edge
+        set strip [lrange $members [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+        set half [expr {[llength $strip] / 2}]
         set ordered {}
-        foreach flop [lrange $members [expr {$index * $share}] [expr {($index + 1) * $share - 1}]] {
-            lassign $flop x y inst
-            set band [expr {int($y / $band_height)}]
-            lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+        foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {1 -1} {
+            set keyed {}
+            foreach flop $part {
+                lassign $flop x y inst
+                set band [expr {$direction * int($y / $band_height)}]
+                lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+            }
+            foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+                lappend ordered [lindex $entry 2]
+            }
         }
-        set ordered [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {lindex $entry 2}]
 
         # End no chain on the first stage of a synchronizer
         if {[llength $ordered] > 1 && [string match *stage1* [[lindex $ordered end] getName]]} {

@@ -20,4 +20,22 @@ for {set index 0} {$index < 8} {incr index} {
     $inst setPlacementStatus FIRM
 }
 
+# Keep the register block, power, BIST and tile control at the south end
+# of the west column, beside partition 0. The region is inclusive, so the
+# lane 0 pipeline may share it.
+set region [odb::dbRegion_create $block control]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] \
+    [ord::microns_to_dbu [expr {$core_left + $west_column - $macro_halo}]] \
+    [ord::microns_to_dbu [expr {$core_bottom + $control_height}]]
+set group [odb::dbGroup_create $region control]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_part_reset|u_clock_enable|u_sync_)} [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "macros: $members control cells in the south end of the west column"
+
 write_db $build_dir/3_macros.odb

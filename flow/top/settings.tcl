@@ -16,6 +16,7 @@ set channel_height 8.64
 set west_column 20.736
 set east_column 12.096
 set macro_halo 1.08
+set control_height 50.0
 
 # Routing
 set min_routing_layer M2

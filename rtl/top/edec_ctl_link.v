@@ -12,6 +12,7 @@ module edec_ctl_link (
     input  wire       west_edge_request,
     input  wire       east_edge_request,
     input  wire       bist_start_request,
+    input  wire       part_rst_n_request,
     // partition ports
     output reg        ctl_start,
     output reg        ctl_pass,
@@ -20,6 +21,7 @@ module edec_ctl_link (
     output reg        ctl_west_edge,
     output reg        ctl_east_edge,
     output reg        bist_start,
+    output reg        part_rst_n,
     input  wire       ctl_done,
     input  wire       ctl_loaded,
     input  wire       ctl_stream_err,
@@ -42,6 +44,12 @@ module edec_ctl_link (
     // keep a local copy of the reset beside the partition
     always @(posedge clk) begin
         reset <= reset_request;
+    end
+
+    // Register the restart reset next to the partition, since its source
+    // sits at the south end of the column
+    always @(posedge clk) begin
+        part_rst_n <= part_rst_n_request;
     end
 
     // register the commands next to the partition

@@ -107,6 +107,7 @@ module edec_top (
     // partition inputs
     wire [7:0]   part_clk;
     wire [7:0]   part_rst_n;
+    wire [7:0]   part_rst_n_link;
     wire [7:0]   part_prm_valid;
     wire [111:0] part_prm_data;
     wire [7:0]   part_bs_valid;
@@ -793,6 +794,8 @@ module edec_top (
         .west_edge_request  (tile_west[0]),
         .east_edge_request  (tile_east[0]),
         .bist_start_request (bist_launch[0]),
+        .part_rst_n_request (part_rst_n[0]),
+        .part_rst_n         (part_rst_n_link[0]),
         .ctl_start          (ctl_start[0]),
         .ctl_pass           (ctl_pass[0]),
         .ctl_rows           (ctl_rows[5:0]),
@@ -823,6 +826,8 @@ module edec_top (
         .west_edge_request  (tile_west[1]),
         .east_edge_request  (tile_east[1]),
         .bist_start_request (bist_launch[1]),
+        .part_rst_n_request (part_rst_n[1]),
+        .part_rst_n         (part_rst_n_link[1]),
         .ctl_start          (ctl_start[1]),
         .ctl_pass           (ctl_pass[1]),
         .ctl_rows           (ctl_rows[11:6]),
@@ -853,6 +858,8 @@ module edec_top (
         .west_edge_request  (tile_west[2]),
         .east_edge_request  (tile_east[2]),
         .bist_start_request (bist_launch[2]),
+        .part_rst_n_request (part_rst_n[2]),
+        .part_rst_n         (part_rst_n_link[2]),
         .ctl_start          (ctl_start[2]),
         .ctl_pass           (ctl_pass[2]),
         .ctl_rows           (ctl_rows[17:12]),
@@ -883,6 +890,8 @@ module edec_top (
         .west_edge_request  (tile_west[3]),
         .east_edge_request  (tile_east[3]),
         .bist_start_request (bist_launch[3]),
+        .part_rst_n_request (part_rst_n[3]),
+        .part_rst_n         (part_rst_n_link[3]),
         .ctl_start          (ctl_start[3]),
         .ctl_pass           (ctl_pass[3]),
         .ctl_rows           (ctl_rows[23:18]),
@@ -913,6 +922,8 @@ module edec_top (
         .west_edge_request  (tile_west[4]),
         .east_edge_request  (tile_east[4]),
         .bist_start_request (bist_launch[4]),
+        .part_rst_n_request (part_rst_n[4]),
+        .part_rst_n         (part_rst_n_link[4]),
         .ctl_start          (ctl_start[4]),
         .ctl_pass           (ctl_pass[4]),
         .ctl_rows           (ctl_rows[29:24]),
@@ -943,6 +954,8 @@ module edec_top (
         .west_edge_request  (tile_west[5]),
         .east_edge_request  (tile_east[5]),
         .bist_start_request (bist_launch[5]),
+        .part_rst_n_request (part_rst_n[5]),
+        .part_rst_n         (part_rst_n_link[5]),
         .ctl_start          (ctl_start[5]),
         .ctl_pass           (ctl_pass[5]),
         .ctl_rows           (ctl_rows[35:30]),
@@ -973,6 +986,8 @@ module edec_top (
         .west_edge_request  (tile_west[6]),
         .east_edge_request  (tile_east[6]),
         .bist_start_request (bist_launch[6]),
+        .part_rst_n_request (part_rst_n[6]),
+        .part_rst_n         (part_rst_n_link[6]),
         .ctl_start          (ctl_start[6]),
         .ctl_pass           (ctl_pass[6]),
         .ctl_rows           (ctl_rows[41:36]),
@@ -1003,6 +1018,8 @@ module edec_top (
         .west_edge_request  (tile_west[7]),
         .east_edge_request  (tile_east[7]),
         .bist_start_request (bist_launch[7]),
+        .part_rst_n_request (part_rst_n[7]),
+        .part_rst_n         (part_rst_n_link[7]),
         .ctl_start          (ctl_start[7]),
         .ctl_pass           (ctl_pass[7]),
         .ctl_rows           (ctl_rows[47:42]),
@@ -1082,7 +1099,7 @@ module edec_top (
     // partition 0
     edec_part u_part0 (
         .clk               (part_clk[0]),
-        .rst_n             (part_rst_n[0]),
+        .rst_n             (part_rst_n_link[0]),
         .prm_valid         (part_prm_valid[0]),
         .prm_data          (part_prm_data[13:0]),
         .prm_ready         (part_prm_ready[0]),
@@ -1132,7 +1149,7 @@ module edec_top (
     // partition 1
     edec_part u_part1 (
         .clk               (part_clk[1]),
-        .rst_n             (part_rst_n[1]),
+        .rst_n             (part_rst_n_link[1]),
         .prm_valid         (part_prm_valid[1]),
         .prm_data          (part_prm_data[27:14]),
         .prm_ready         (part_prm_ready[1]),
@@ -1182,7 +1199,7 @@ module edec_top (
     // partition 2
     edec_part u_part2 (
         .clk               (part_clk[2]),
-        .rst_n             (part_rst_n[2]),
+        .rst_n             (part_rst_n_link[2]),
         .prm_valid         (part_prm_valid[2]),
         .prm_data          (part_prm_data[41:28]),
         .prm_ready         (part_prm_ready[2]),
@@ -1232,7 +1249,7 @@ module edec_top (
     // partition 3
     edec_part u_part3 (
         .clk               (part_clk[3]),
-        .rst_n             (part_rst_n[3]),
+        .rst_n             (part_rst_n_link[3]),
         .prm_valid         (part_prm_valid[3]),
         .prm_data          (part_prm_data[55:42]),
         .prm_ready         (part_prm_ready[3]),
@@ -1282,7 +1299,7 @@ module edec_top (
     // partition 4
     edec_part u_part4 (
         .clk               (part_clk[4]),
-        .rst_n             (part_rst_n[4]),
+        .rst_n             (part_rst_n_link[4]),
         .prm_valid         (part_prm_valid[4]),
         .prm_data          (part_prm_data[69:56]),
         .prm_ready         (part4_raw[0]),
@@ -1356,7 +1373,7 @@ module edec_top (
     // partition 5
     edec_part u_part5 (
         .clk               (part_clk[5]),
-        .rst_n             (part_rst_n[5]),
+        .rst_n             (part_rst_n_link[5]),
         .prm_valid         (part_prm_valid[5]),
         .prm_data          (part_prm_data[83:70]),
         .prm_ready         (part5_raw[0]),
@@ -1430,7 +1447,7 @@ module edec_top (
     // partition 6
     edec_part u_part6 (
         .clk               (part_clk[6]),
-        .rst_n             (part_rst_n[6]),
+        .rst_n             (part_rst_n_link[6]),
         .prm_valid         (part_prm_valid[6]),
         .prm_data          (part_prm_data[97:84]),
         .prm_ready         (part6_raw[0]),
@@ -1504,7 +1521,7 @@ module edec_top (
     // partition 7
     edec_part u_part7 (
         .clk               (part_clk[7]),
-        .rst_n             (part_rst_n[7]),
+        .rst_n             (part_rst_n_link[7]),
         .prm_valid         (part_prm_valid[7]),
         .prm_data          (part_prm_data[111:98]),
         .prm_ready         (part7_raw[0]),
