@@ -16,8 +16,9 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/edec_top_ports.sdc
 
 # Scan ports
-# The chains carry data only in shift. Here they keep the budget of a south
-# edge core port, chain 36 against pclk.
+# The chains carry data only in shift. Here nothing outside samples them at
+# speed, so the scan outputs, which reach the south edge unregistered from
+# the clamps of partitions 4 to 7, take 100 ps of the cycle outside.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
@@ -28,9 +29,9 @@ set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set_input_delay {*}$core_outside -max 300 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max 300 [get_ports {scan_in[36]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$apb_outside -max 400 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[36]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]

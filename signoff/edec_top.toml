@@ -48,7 +48,7 @@ load_ff = 5
 name = "scan_*"
 modes = ["func", "func_iso"]
 input_ns = [0.0, 0.30]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.10]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -13,14 +13,14 @@ in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 The placed partition of run part-place-4 (commit 8425fc4): the CDF SRAM
 west of centre, the four anchor banks along the north edge in two pairs,
 parameters and bitstream entering on the west, latents leaving on the
-east. The placed top of run top-place-1 is in
-`doc/images/edec_top_placed.png`.
+east. The placed top of run top-place-2 (eight partitions in one column,
+`u_part0` at the south) is in `doc/images/edec_top_placed.png`.
 
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size and
-placed on their floorplans. The partition meets the placed timing target;
-the top does not yet. Nothing is routed.
+placed on their floorplans, and both meet the placed timing target at SS.
+Nothing is routed.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -28,11 +28,11 @@ the top does not yet. Nothing is routed.
 | Non-anchor rate per lane | 1000 per mille | 1000 | bench `workload`, 8425fc4 |
 | West-to-east latency | at most 21 cycles | 18 (workload), 20 (worst, `edges`) | bench, 8425fc4 |
 | Bench, mutants | all runs pass; 26 of 30, 14 of 20 | 10 of 10 runs pass; mutants pass | CI, 8425fc4 |
-| Placed WNS at SS, partition | no worse than -50 ps | -4.6 ps (TNS -16.0 ps) | part-place-4, 8425fc4 |
-| Placed WNS at SS, top | no worse than -50 ps | -345.7 ps, open | top-place-1, ea1be3b working tree |
+| Placed WNS at SS, partition | no worse than -50 ps | -2.5 ps (TNS -10.8 ps) | part-place-5, ec97155 |
+| Placed WNS at SS, top | no worse than -50 ps | -1.7 ps (TNS -3.8 ps) | top-place-2, ec97155 and its scan budget |
 | Cells, partition | 27,000 estimated, 54,000 ceiling | 46,650 synthesized | part-place-4, 8425fc4 |
 | Cells, top | 16,000 estimated, 32,000 ceiling | 15,956 synthesized | part-place-4's top, 8425fc4 |
-| SLVT share per level | at most 28% | partition 7.0% placed; top not counted | part-place-4 |
+| SLVT share per level | at most 28% | partition 7.0%, top 0.1% (placed) | part-place-5, top-place-2 |
 | Partition outline | about 2:1 at 54% | 195.7 x 99.4 um, starting utilization 53.2% | part-place-4 |
 | Setup and hold, all modes, SS with OCV; hold at FF | met | not run (no routed layout) | |
 | Static IR drop, partition / top | 0.5% / 1.9% | not run | |
@@ -40,9 +40,10 @@ the top does not yet. Nothing is routed.
 
 What is open:
 
-- The top misses placed timing by 345.7 ps. Its worst paths start at
-  `scan_en`, which the flow times at 1 GHz although sign-off holds it by
-  case analysis in the functional modes (`runs/top_place.rst`).
+- The placed top breaks the slew limit on 64 pins, worst on `test_mode`,
+  which repair skips under case analysis (`runs/top_place.rst`).
+- The flow's ten-cycle timing of `scan_en` has a written reason but no
+  testbench assertion yet.
 - Clock trees, routing, GDS, hand-off views, the UPF and a whole sign-off
   run at either level.
 - The project's own scripts beyond the bench: scan shift simulation, the
