@@ -440,9 +440,9 @@ Unique          43,000       62,606
 By unit, in the partition's hierarchical synthesis of the same run: the
 context MAC array 15,225 cells (16,821 with its feature queue), the
 parameter registers 15,146, the rANS lane 5,401, neighbor fetch 3,420,
-anchor store 1,972 (with its write walker), CDF stage 954, dequantization
-722 (1,255 with its output queue), BIST 734 and pass control 255 (with its
-walker). At the top the 72 lane pipeline stages take about two thirds.
+anchor store 1,972, CDF stage 954, dequantization 722 (1,255 with its
+output queue), BIST 734, pass control 255, and 140 for each position
+walker. At the top the 72 lane pipeline stages take about two thirds.
 
 The partition is larger than estimated because the context MAC array holds
 26 multipliers with their pipeline and the parameter registers hold the
