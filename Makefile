@@ -26,7 +26,7 @@ bench:
 	signoff run signoff/edec_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/edec_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/edec_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
 # Partition through placement, and its floorplan check
 part-place:
@@ -42,6 +42,13 @@ top-synth:
 early: part-place top-synth
 	signoff run signoff/edec_part.toml -j $(JOBS) --early build/flow/part/8_place.odb --out build/signoff/edec_part.early
 	signoff run signoff/edec_top.toml -j $(JOBS) --early build/flow/top/synth.v --out build/signoff/edec_top.early
+
+# Both levels to GDS, the sign-off command on each, and the own checks
+signoff:
+	bash scripts/signoff.sh
+
+# Own sign-off scripts, one makefile each
+include $(sort $(wildcard mk/*.mk))
 
 clean:
 	rm -rf build/flow build/signoff

@@ -21,7 +21,7 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/lib/*.v))
 PART_SDC := $(wildcard constraints/edec_part_*.sdc)
 TOP_SDC := $(wildcard constraints/edec_top_*.sdc)
 
-.PHONY: part-synth part-place part-views part-check top-synth top-place clean
+.PHONY: part-synth part-place part-route part-gds part-views part-check top-synth top-place top-route top-gds top-views handoff clean
 part-synth: $(BUILD)/part/synth.v
 part-place: $(BUILD)/part/8_place.odb
 part-views: $(BUILD)/part/views.done
@@ -29,6 +29,11 @@ part-check: $(BUILD)/part/8_place.odb
 	LEVEL=part CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
 top-synth: $(BUILD)/top/synth.v
 top-place: $(BUILD)/top/8_place.odb
+part-route: $(BUILD)/part/final.odb
+part-gds: $(BUILD)/part/final.gds
+top-route: $(BUILD)/top/final.odb
+top-gds: $(BUILD)/top/final.gds
+top-views: $(BUILD)/top/views.done
 
 # Synthesis
 $(BUILD)/part/synth.v: flow/part/config.mk flow/synth.tcl $(PART_RTL) $(PART_SDC)
@@ -43,33 +48,57 @@ $(BUILD)/top/synth.v: flow/top/config.mk flow/synth.tcl $(TOP_RTL) $(TOP_SDC) $(
 		do-yosys-canonicalize do-yosys > $(@D)/synth.log 2>&1
 	cp $(BUILD)/top/orfs/results/asap7/edec_top/base/1_2_yosys.v $@
 
-# Stages after synthesis, each from the database of the one before
+# Stages after synthesis, each from the database of the one before. A
+# stage whose inputs were rebuilt with the same content is kept.
+COMMON := flow/load.tcl flow/test_inputs.tcl flow/report.tcl
+STAGE = flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=$(notdir $(@D)) $(OPENROAD)
 define stages
-$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl flow/load.tcl
-	LEVEL=$(1) $(OPENROAD) flow/$(1)/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/1_floorplan.log
-$(BUILD)/$(1)/2_scan.odb: $(BUILD)/$(1)/1_floorplan.odb flow/scan.tcl
-	LEVEL=$(1) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/$(1)/2_scan.log
-$(BUILD)/$(1)/3_macros.odb: $(BUILD)/$(1)/2_scan.odb flow/$(1)/macros.tcl
-	LEVEL=$(1) $(OPENROAD) flow/$(1)/macros.tcl 2>&1 | tee $(BUILD)/$(1)/3_macros.log
-$(BUILD)/$(1)/4_pins.odb: $(BUILD)/$(1)/3_macros.odb flow/$(1)/pins.tcl
-	LEVEL=$(1) $(OPENROAD) flow/$(1)/pins.tcl 2>&1 | tee $(BUILD)/$(1)/4_pins.log
-$(BUILD)/$(1)/5_taps.odb: $(BUILD)/$(1)/4_pins.odb flow/taps.tcl
-	LEVEL=$(1) $(OPENROAD) flow/taps.tcl 2>&1 | tee $(BUILD)/$(1)/5_taps.log
-$(BUILD)/$(1)/6_pdn.odb: $(BUILD)/$(1)/5_taps.odb flow/$(1)/pdn.tcl
-	LEVEL=$(1) $(OPENROAD) flow/$(1)/pdn.tcl 2>&1 | tee $(BUILD)/$(1)/6_pdn.log
-$(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/6_pdn.odb flow/place.tcl flow/stitch.tcl
-	LEVEL=$(1) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/8_place.log
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/$(1)/floorplan.tcl
+$(BUILD)/$(1)/2_scan.odb: $(BUILD)/$(1)/1_floorplan.odb flow/scan.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/scan.tcl
+$(BUILD)/$(1)/3_macros.odb: $(BUILD)/$(1)/2_scan.odb flow/$(1)/macros.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/$(1)/macros.tcl
+$(BUILD)/$(1)/4_pins.odb: $(BUILD)/$(1)/3_macros.odb flow/$(1)/pins.tcl flow/spread_pins.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/$(1)/pins.tcl
+$(BUILD)/$(1)/5_taps.odb: $(BUILD)/$(1)/4_pins.odb flow/taps.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/taps.tcl
+$(BUILD)/$(1)/6_pdn.odb: $(BUILD)/$(1)/5_taps.odb flow/$(1)/pdn.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/$(1)/pdn.tcl
+$(BUILD)/$(1)/8_place.odb: $(BUILD)/$(1)/6_pdn.odb flow/place.tcl flow/stitch.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/place.tcl
+$(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/8_place.odb flow/cts.tcl flow/report.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/cts.tcl
+$(BUILD)/$(1)/10_grt.odb: $(BUILD)/$(1)/9_cts.odb flow/grt.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/grt.tcl
+$(BUILD)/$(1)/11_route.odb: $(BUILD)/$(1)/10_grt.odb flow/route.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/route.tcl
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/11_route.odb flow/final.tcl flow/$(1)/settings.tcl $(COMMON)
+	$$(STAGE) flow/final.tcl
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.sh
+	flow/run_stage.sh $$@ $(BUILD)/$(1)/gds.log $$^ -- flow/gds.sh $(BUILD)/$(1) edec_$(1) $(2)
 endef
 $(eval $(call stages,part))
-$(eval $(call stages,top))
+$(eval $(call stages,top,$(BUILD)/part/final.gds))
+$(BUILD)/top/final.gds: $(BUILD)/part/final.gds
 
-# Partition views for the top: abstract LEF, and Liberty one corner a session
-$(BUILD)/part/views.done: $(BUILD)/part/8_place.odb flow/part/views.tcl
-	LEVEL=part $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_lef.log
-	LEVEL=part VIEW_CORNER=slow $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_slow.log
-	LEVEL=part VIEW_CORNER=typical $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_typical.log
-	LEVEL=part VIEW_CORNER=fast $(OPENROAD) flow/part/views.tcl 2>&1 | tee $(BUILD)/part/views_fast.log
-	touch $@
+# Views of each routed level: abstract LEF, Liberty one corner a session
+# from the extracted routing, and for the top the flat SDC of each mode
+$(BUILD)/part/views.done: $(BUILD)/part/final.odb flow/views.tcl flow/views.sh flow/part/settings.tcl $(COMMON)
+	flow/run_stage.sh $@ $(BUILD)/part/views.log $^ -- flow/views.sh part "$(OPENROAD)"
+$(BUILD)/top/views.done: $(BUILD)/top/final.odb flow/views.tcl flow/views.sh flow/top/settings.tcl $(COMMON) $(TOP_SDC)
+	flow/run_stage.sh $@ $(BUILD)/top/views.log $^ -- flow/views.sh top "$(OPENROAD)" func func_iso shift
+
+# Hand-off set of the top
+HANDOFF := build/handoff
+handoff: $(BUILD)/top/views.done $(BUILD)/top/final.gds views/edec_top.upf
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/top/final.gds $(HANDOFF)/edec_top.gds
+	cp $(BUILD)/top/final.v $(HANDOFF)/edec_top.v
+	cp $(BUILD)/top/final.spef $(HANDOFF)/edec_top.spef
+	cp $(BUILD)/top/edec_top.lef $(BUILD)/top/edec_top_*.lib $(BUILD)/top/edec_top_*.sdc $(HANDOFF)/
+	cp views/edec_top.upf $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)/part $(BUILD)/top

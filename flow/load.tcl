@@ -5,18 +5,29 @@ set library_dir $platform/lib/NLDM
 # Silence the kit's known Liberty warning
 suppress_message STA 1212
 
-# Read one corner, the slow one unless the stage names another
-if {![info exists library_corner]} {
-    set library_corner SS
+# Read the slow corner, or each corner that the stage lists. A macro view
+# named with @corner@ has one file per corner.
+if {![info exists library_corners]} {
+    set library_corners [expr {[info exists library_corner] ? $library_corner : "SS"}]
 }
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $library_dir/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_*.lib.gz] 0]
+set corner_flag {}
+if {[llength $library_corners] > 1} {
+    define_corners {*}$library_corners
+}
+foreach corner $library_corners {
+    if {[llength $library_corners] > 1} {
+        set corner_flag [list -corner $corner]
     }
-    read_liberty [lindex [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_*.lib] 0]
-}
-foreach view $macro_libs {
-    read_liberty $view
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$corner_flag [lindex [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+        }
+        read_liberty {*}$corner_flag [lindex [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+    }
+    set view_corner [dict get {SS slow TT typical FF fast} $corner]
+    foreach view $macro_libs {
+        read_liberty {*}$corner_flag [string map [list @corner@ $view_corner] $view]
+    }
 }
 
 # Read the previous stage, or the netlist for the first one
@@ -33,18 +44,19 @@ if {$input_db ne ""} {
     read_verilog $netlist
     link_design $design
 }
-read_sdc $sdc_file
-
-# Leave scan_en free in the flow, so that repair buffers its net and the
-# shift paths get hold repair too. The enable only changes between shift
-# and capture, so its paths get the ten core cycles of a shift period.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_multicycle_path 9 -hold -from [get_ports scan_en]
-
-# Bar the kit's weak cells and the flop without a scan twin
-set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7*}]
 
 # Wire parasitics
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# After the tree, port budgets count from the registers' mean clock
+# arrival, which needs the tree's wires estimated first
+if {[info exists clock_tree_built]} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+}
+read_sdc $sdc_file
+source flow/test_inputs.tcl
+
+# Bar the kit's weak cells and the flop without a scan twin
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7*}]

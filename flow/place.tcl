@@ -5,8 +5,22 @@ set input_db $build_dir/6_pdn.odb
 source flow/load.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Buffer the ports, so that repair also reaches nets driven by an input
+# Buffer the ports, so that repair also reaches nets driven by an input.
+# buffer_ports skips inputs under case analysis (test_mode), so those get
+# a buffer of their own.
 buffer_ports
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    if {[get_clocks -quiet [$port getName]] ne ""} {
+        continue
+    }
+    set name [$net getName]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $name] -buffer_name port_buffer_[regsub -all {\W} [$port getName] _]
+    puts "place: [$port getName] buffered"
+}
 
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density

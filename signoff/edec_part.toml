@@ -3,8 +3,21 @@ design = "designs/edec_part.json"
 
 [files]
 synth = "build/flow/part/synth.v"
-odb = "build/part/final.odb"
-gds = "build/part/final.gds"
+odb = "build/flow/part/final.odb"
+gds = "build/flow/part/final.gds"
+
+# Scan flops, their chains and the clock gates' test enables are added
+# after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# Power over the workload's non-anchor pass
+[power]
+from_ns = "nonanchor_start_ns"
+to_ns = "nonanchor_end_ns"
 
 [[mode]]
 name = "func"

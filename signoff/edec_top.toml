@@ -1,10 +1,23 @@
-include = "signoff/edec_top.limits.toml"
+include = ["signoff/edec_top.limits.toml", "signoff/edec_top.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/top/synth.v"
-odb = "build/top/final.odb"
-gds = "build/top/final.gds"
+odb = "build/flow/top/final.odb"
+gds = "build/flow/top/final.gds"
+
+# Scan flops, their chains and the clock gates' test enables are added
+# after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# Power over the workload's non-anchor pass, all partitions on
+[power]
+from_ns = "nonanchor_start_ns"
+to_ns = "nonanchor_end_ns"
 
 [[mode]]
 name = "func"
@@ -30,7 +43,7 @@ model = ["rtl/sim/fakeram_256x64.v"]
 [[macro]]
 name = "edec_part"
 lef = "build/flow/part/edec_part.lef"
-gds = "build/part/final.gds"
+gds = "build/flow/part/final.gds"
 lib = { slow = "build/flow/part/edec_part_slow.lib", typical = "build/flow/part/edec_part_typical.lib", fast = "build/flow/part/edec_part_fast.lib" }
 
 # Budgets that the locked limits leave open: the data ports in shift keep

@@ -30,3 +30,15 @@ set vt_return_slack 60.0
 
 # Scan chains of each clock
 set scan_chains {clk {0 1 2 3}}
+
+# Clock tree and hold
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set hold_margin 15.0
+
+# Routing resources kept back from global routing
+set layer_adjustment 0.25
+
+# Buffer that delays an early gated branch, and the least lead it corrects
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_step 20.0

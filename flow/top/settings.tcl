@@ -6,7 +6,7 @@ set sdc_file constraints/edec_top_func.sdc
 
 # Hardened partitions, by their placed views
 set macro_lefs [list build/flow/part/edec_part.lef]
-set macro_libs [list build/flow/part/edec_part_slow.lib]
+set macro_libs [list build/flow/part/edec_part_@corner@.lib]
 
 # Floorplan: one column of partitions with a channel under each, a west
 # column for the lane inputs and the control block, an east column for
@@ -17,6 +17,13 @@ set west_column 20.736
 set east_column 12.096
 set macro_halo 1.08
 set control_height 50.0
+
+# Power mesh on M8 and M9: a VDD and a VSS strap every 8 um, so that each
+# 16 um bump covers two straps of its own rail
+set mesh_width 1.6
+set mesh_pitch 8.0
+set bump_pitch 50.0
+set bump_size 16.0
 
 # Routing
 set min_routing_layer M2
@@ -30,3 +37,15 @@ set vt_return_slack 60.0
 
 # Scan chains of each clock
 set scan_chains {clk {32 33 34 35} pclk {36}}
+
+# Clock tree and hold
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set hold_margin 15.0
+
+# Routing resources kept back from global routing
+set layer_adjustment 0.25
+
+# Buffer that delays an early gated branch, and the least lead it corrects
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_step 20.0

@@ -1,0 +1,188 @@
+# Clock tree
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set input_db $build_dir/8_place.odb
+set library_corners {SS FF}
+source flow/load.tcl
+source flow/report.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net. The tree builder would give
+# them a tree of their own, clocked well ahead of the registers that feed
+# them, and hold repair would then pay for the gap at every input.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        set term [$inst findITerm clk]
+        lappend sram_clocks [list $term [$term getNet]]
+        $term disconnect
+    }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins detached"
+
+# Build the tree, wire estimates on M5
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on the nearest leaf buffer of the ungated register tree
+proc ungated {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] || [[$term getMTerm] getName] eq "Y"} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+foreach pair $sram_clocks {
+    lassign $pair term root
+    lassign [$term getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match clkbuf* [$inst getName]] || ![string match BUF* [$master getName]]} {
+            continue
+        }
+        set leaf 0
+        set output [$inst findITerm Y]
+        foreach sink [[$output getNet] getITerms] {
+            if {[[$sink getMTerm] getName] eq "CLK" && [regexp {DFF|SDF} [[[$sink getInst] getMaster] getName]]} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf || ![ungated [$output getNet]]} {
+            continue
+        }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [$output getNet]
+        }
+    }
+    if {$best eq ""} {
+        puts "cts: no leaf buffer found, SRAM [[$term getInst] getName] stays on [$root getName]"
+        $term connect $root
+    } else {
+        $term connect $best
+        puts [format "cts: [[$term getInst] getName] on %s, %.1f um away" [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+}
+
+# Delay the early gated branches. The tree builder balances the clock
+# gates' branches against the free registers only coarsely, and left
+# branches at the context MAC array up to 100 ps ahead of the registers
+# that feed them. Each gate whose registers arrive early by more than
+# one buffer's delay gets buffers in front of its clock pin, one at a time.
+estimate_parasitics -placement
+proc clock_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+proc gated_registers {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[$term isOutputSignal] || [[$term getMTerm] getName] eq "Y"} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {[string match BUF* $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[gated_registers [$output getNet]]
+        } elseif {[regexp {DFF|SDF} $master]} {
+            lappend found [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $found
+}
+set free {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [regexp {DFF|SDF} [[$inst getMaster] getName]]
+        && [string match *clk_regs* [[$clock getNet] getName]]} {
+        lappend free [get_pins [$inst getName]/CLK]
+    }
+}
+set target [clock_arrival $free]
+puts [format "cts: free registers arrive at %.1f ps on average" $target]
+set inserted 0
+set balance_master [[ord::get_db] findMaster $balance_buffer]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set registers [gated_registers $gated]
+    if {[llength $registers] == 0} {
+        continue
+    }
+    for {set count 0} {$count < 8} {incr count} {
+        set early [expr {$target - [clock_arrival $registers]}]
+        if {$early < $balance_step} {
+            break
+        }
+        set clock [$inst findITerm CLK]
+        set feed [$clock getNet]
+        set buffer [odb::dbInst_create $block $balance_master clock_balance_$inserted]
+        set delayed [odb::dbNet_create $block clock_balance_net_$inserted]
+        $delayed setSigType CLOCK
+        $clock disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $delayed
+        $clock connect $delayed
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        incr inserted
+    }
+    puts [format "cts: %s, %d registers, %d buffers, %.1f ps early" [$inst getName] [llength $registers] $count \
+        [expr {$target - [clock_arrival $registers]}]]
+}
+puts "cts: $inserted balancing buffers"
+
+# Legalize the tree
+estimate_parasitics -placement
+detailed_placement
+write_db $build_dir/9_cts_tree.odb
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+    exit
+}
+
+# Count the port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source flow/test_inputs.tcl
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold at both corners with RVT buffers, which give
+# more delay per cell than LVT
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_report cts
+write_db $build_dir/9_cts.odb

@@ -1,0 +1,31 @@
+# Fill, final database and extraction
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set input_db $build_dir/11_route.odb
+set library_corners {SS FF}
+set clock_tree_built 1
+source flow/load.tcl
+source flow/report.tcl
+
+# Fill every empty site, decaps first
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the database before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# Extract and report both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+set_propagated_clock [all_clocks]
+stage_report final
+report_clock_latency -include_internal_latency

@@ -1,0 +1,31 @@
+# Global route
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set input_db $build_dir/9_cts.odb
+set library_corners {SS FF}
+set clock_tree_built 1
+source flow/load.tcl
+source flow/report.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_propagated_clock [all_clocks]
+
+# Route, then repair on the routed estimates
+pin_access
+global_route -congestion_report_file $build_dir/10_congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
+
+# Legalize the repairs and route them
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/10_congestion_final.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_report grt
+write_db $build_dir/10_grt.odb

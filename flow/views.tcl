@@ -1,0 +1,42 @@
+# Timing and abstract views of a routed level
+#
+# Without VIEW_CORNER this writes the abstract LEF. With it, the Liberty
+# view of that corner alone: with several corners in one session, every
+# view would get the slow clock-to-output. With VIEW_MODE, the mode's SDC
+# written out flat.
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+set input_db $build_dir/final.odb
+
+if {[info exists ::env(VIEW_MODE)]} {
+    set sdc_file constraints/${design}_$::env(VIEW_MODE).sdc
+    set clock_tree_built 1
+    source flow/load.tcl
+    read_spef $build_dir/final.spef
+    write_sdc -no_timestamp $build_dir/${design}_$::env(VIEW_MODE).sdc
+    exit
+}
+
+if {![info exists ::env(VIEW_CORNER)]} {
+    read_db $input_db
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    puts "views: $build_dir/$design.lef"
+    exit
+}
+
+# Read the corner's cells and the design, without port drivers, which
+# write_timing_model would add to every arc
+set library_corner [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
+set ::env(EDEC_TIMING_VIEW) 1
+set clock_tree_built 1
+source flow/load.tcl
+
+# Leave the derates to the level above, which applies them to the arcs
+unset_timing_derate
+
+# Time the routed level on its extracted wires and its clock tree
+read_spef $build_dir/final.spef
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design \
+    $build_dir/${design}_$::env(VIEW_CORNER).lib
+puts "views: $build_dir/${design}_$::env(VIEW_CORNER).lib"
