@@ -176,7 +176,7 @@ set_propagated_clock [all_clocks]
 # Repair setup, then hold at both corners with RVT buffers, which give
 # more delay per cell than LVT
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 20
 set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
@@ -184,5 +184,5 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-stage_report cts
 write_db $build_dir/9_cts.odb
+stage_report cts

@@ -27,5 +27,5 @@ global_route -end_incremental -congestion_report_file $build_dir/10_congestion_f
 check_placement -verbose
 
 estimate_parasitics -global_routing
-stage_report grt
 write_db $build_dir/10_grt.odb
+stage_report grt

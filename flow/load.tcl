@@ -18,11 +18,12 @@ foreach corner $library_corners {
     if {[llength $library_corners] > 1} {
         set corner_flag [list -corner $corner]
     }
+    # The first release of each file, as sign-off reads
     foreach vt {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty {*}$corner_flag [lindex [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+            read_liberty {*}$corner_flag [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
         }
-        read_liberty {*}$corner_flag [lindex [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib] 0]
+        read_liberty {*}$corner_flag [lindex [lsort [glob $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]] 0]
     }
     set view_corner [dict get {SS slow TT typical FF fast} $corner]
     foreach view $macro_libs {

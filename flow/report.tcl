@@ -10,8 +10,8 @@ proc stage_report {stage} {
     set total [tcl::mathop::+ {*}[dict values $counts]]
     puts [format "%s: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $stage $total \
         [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
-    foreach corner [sta::corners] {
-        set name [$corner name]
+    global library_corners
+    foreach name $library_corners {
         puts "$stage: corner $name"
         report_worst_slack -max -corner $name
         report_tns -corner $name
@@ -21,6 +21,6 @@ proc stage_report {stage} {
     report_clock_min_period
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay max -fields {slew cap fanout} -digits 1
-    report_checks -path_delay min -corner [lindex [sta::corners] end] -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -corner [lindex $library_corners end] -fields {slew cap fanout} -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -31,10 +31,10 @@ set vt_return_slack 60.0
 # Scan chains of each clock
 set scan_chains {clk {0 1 2 3}}
 
-# Clock tree and hold
+# Clock tree, and the hold margin that flat timing needs inside a partition
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set hold_margin 15.0
+set hold_margin 5.0
 
 # Routing resources kept back from global routing
 set layer_adjustment 0.25
