@@ -306,7 +306,7 @@ core is out of reset, ``prm_ready`` and ``bs_ready`` are low,
 ``lat_valid`` is low, and an APB access completes with ``apb_pslverr``
 without effect. A pending APB access that the core reset cuts off ends
 with ``apb_pslverr``, whether or not the core had performed it. The access
-is never repeated. From the second ``pclk`` cycle after ``prst_n`` falls
+is never repeated. From the fourth ``pclk`` cycle after ``prst_n`` falls
 until it is released, ``apb_pready`` is low, and the core abandons a
 transfer that it had not yet acknowledged. The core logic
 keeps decoding through a reset of ``prst_n`` alone. No access is accepted
@@ -414,7 +414,25 @@ and BIST control at its south end. A narrower east column holds the output
 pipelines. Top signals route up to M7, which runs over the partitions. M8
 and M9 carry power.
 
-Bumps are at a 50 um pitch. VDD_SW is fed only by the bumps over
+Each level has its own clock tree. In the partition the SRAM clock pins
+are taken off the clock net while the tree is built and then hung on the
+nearest leaf buffer of the ungated register tree, so that the SRAMs are
+clocked with the registers that feed them. A clock gate whose registers
+arrive earlier than the ungated registers by more than one buffer's delay
+gets that delay in front of its clock pin. At the top, the eight partition
+clock gates are the tree's sinks for the partitions, each carrying the
+partition's insertion delay from its timing view, so that the top's
+registers are balanced against the partitions' registers.
+
+The top's grid has rails on M1 and M2, straps on M5 to M7, and a mesh of
+1.6 um straps on M8 (across) and M9 (up), one VDD and one VSS strap in
+every 8 um. Over partitions 4 to 7 the mesh carries VDD_SW and VSS
+instead, on a grid of its own that ends at those partitions' outlines, so
+VDD_SW reaches no other cell. VDD crosses the switched half on the west
+and east columns and in the channels.
+
+Bumps are at a 50 um pitch, 16 um square, in 5 columns and 17 rows
+centred on the die. VDD_SW is fed only by the bumps over
 partitions 4 to 7, VDD by those over the rest, and VSS by bumps everywhere.
 Each bump feeds the M9 straps under its whole footprint, at several source
 points. Static drop is linear in power, so the 3% budget at 1.25 times the
