@@ -1,0 +1,122 @@
+# Own checks after sign-off: flat timing, layout figures, IR maps
+
+CHECKS := build/checks
+CHECK_JOBS ?= 4
+CHECK_TIMEOUT ?= 3600
+CHECK_PYTHON ?= $(PYTHON_EXE)
+PART_SIGNOFF ?= build/signoff/edec_part
+TOP_SIGNOFF ?= build/signoff/edec_top
+
+.PHONY: flat-timing flat-timing-placed flat-timing-bad layout-figures layout-figures-bad ir-maps ir-maps-bad
+
+# Flat timing
+# Each mode and corner is a session of its own. The SPEF and SDC names take
+# @corner@ and @mode@.
+FLAT_MODES ?= func func_iso shift
+FLAT_CORNERS ?= SS FF
+FLAT_DIR ?= $(CHECKS)/flat
+FLAT_SUMMARY ?= $(CHECKS)/flat_timing.txt
+export FLAT_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
+export FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+export FLAT_PART_SPEF ?= $(PART_SIGNOFF)/parasitics/@corner@.spef
+export FLAT_TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/@corner@.spef
+export FLAT_SDC ?= constraints/edec_top_@mode@.sdc
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+flat-timing:
+	@echo "flat-timing: $(words $(FLAT_SESSIONS)) sessions, $(CHECK_JOBS) at a time, in $(FLAT_DIR)"
+	@rm -rf $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -j$(CHECK_JOBS) $(addprefix flat-session-,$(FLAT_SESSIONS)) || true
+	@tclsh scripts/flat_summary.tcl $(FLAT_SUMMARY) $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS))
+
+# One session; its failure is read from its result by the summary
+flat-session-%:
+	@mkdir -p $(FLAT_DIR)/$*
+	@FLAT_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
+		FLAT_DIR=$(FLAT_DIR)/$* timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl 2>&1 \
+		| tee $(FLAT_DIR)/$*/flat.log || true
+
+# Preview on the placed databases: estimated parasitics, ideal clocks
+PLACED_DIR := $(CHECKS)/placed
+flat-timing-placed:
+	@mkdir -p $(PLACED_DIR)
+	@for level in part top; do \
+		echo "flat-timing-placed: estimating parasitics of build/flow/$$level/8_place.odb"; \
+		LEVEL=$$level ESTIMATE_DB=build/flow/$$level/8_place.odb ESTIMATE_DIR=$(PLACED_DIR) \
+			openroad -exit -no_splash -threads $(CHECK_JOBS) scripts/flat_estimate.tcl \
+			> $(PLACED_DIR)/estimate_$$level.log 2>&1 || { echo "flat-timing-placed: FAIL, see $(PLACED_DIR)/estimate_$$level.log"; exit 1; }; \
+	done
+	@FLAT_CLOCKS=ideal $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(PLACED_DIR)/flat \
+		FLAT_SUMMARY=$(PLACED_DIR)/flat_timing.txt \
+		FLAT_PART_NETLIST=$(PLACED_DIR)/edec_part.v FLAT_TOP_NETLIST=$(PLACED_DIR)/edec_top.v \
+		FLAT_PART_SPEF=$(PLACED_DIR)/edec_part.spef FLAT_TOP_SPEF=$(PLACED_DIR)/edec_top.spef
+
+# Must fail: a missing partition SPEF, then the core clock cut to 500 ps
+BAD_DIR := $(CHECKS)/bad
+flat-timing-bad:
+	@mkdir -p $(BAD_DIR)
+	@echo "flat-timing-bad: a missing SPEF must fail"
+	@! $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(BAD_DIR)/flat_spef \
+		FLAT_SUMMARY=$(BAD_DIR)/flat_spef.txt FLAT_PART_SPEF=$(BAD_DIR)/missing.spef
+	@echo "flat-timing-bad: a 500 ps clock must fail"
+	@sed 's/-period 1000 /-period 500 /' constraints/edec_top_func.sdc > $(BAD_DIR)/edec_top_func.sdc
+	@! $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_DIR=$(BAD_DIR)/flat_period \
+		FLAT_SUMMARY=$(BAD_DIR)/flat_period.txt FLAT_SDC=$(BAD_DIR)/edec_top_@mode@.sdc
+	@echo "flat-timing-bad: PASS, both failed"
+
+# Layout figures of each level
+# The names take @level@ (part, top) and @corner@.
+LAYOUT_DB ?= build/flow/@level@/final.odb
+LAYOUT_SPEF ?= build/flow/@level@/final.spef
+LAYOUT_SDC ?= constraints/edec_@level@_func.sdc
+LAYOUT_SLVT_MAX_PCT ?= 28
+LAYOUT_OUT ?= $(CHECKS)
+export LAYOUT_DB LAYOUT_SPEF LAYOUT_SDC
+
+layout-figures:
+	@status=0; \
+	for level in part top; do \
+		$(MAKE) --no-print-directory layout-figures-$$level || status=1; \
+	done; \
+	exit $$status
+
+layout-figures-%:
+	@mkdir -p $(LAYOUT_OUT)/layout
+	@for corner in SS FF; do \
+		LAYOUT_LEVEL=$* LAYOUT_CORNER=$$corner LAYOUT_DIR=$(LAYOUT_OUT)/layout timeout $(CHECK_TIMEOUT) \
+			openroad -exit -no_splash -threads $(CHECK_JOBS) scripts/layout_figures.tcl 2>&1 \
+			| tee $(LAYOUT_OUT)/layout/$*_$$corner.log || true; \
+	done
+	@tclsh scripts/layout_table.tcl $* $(LAYOUT_SLVT_MAX_PCT) $(LAYOUT_OUT)/layout_figures_$*.txt
+
+# Must fail: the partition against a 1% SLVT bar
+layout-figures-bad:
+	@echo "layout-figures-bad: a 1% SLVT bar must fail"
+	@! $(MAKE) --no-print-directory layout-figures-part LAYOUT_SLVT_MAX_PCT=1 LAYOUT_OUT=$(BAD_DIR)
+	@echo "layout-figures-bad: PASS, it failed"
+
+# IR-drop maps of each rail
+# Drop counts from the supply of the power corner (TT, 0.70 V), which
+# sign-off's power and IR checks use.
+IR_SUPPLY_V ?= 0.70
+IR_GROUND_NETS ?= VSS
+IR_PART_NETS ?= VDD VSS
+IR_TOP_NETS ?= VDD VDD_SW VSS
+IR_MAPS = $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(CHECKS)
+
+ir-maps:
+	@status=0; \
+	$(IR_MAPS) --level part --signoff $(PART_SIGNOFF) --nets $(IR_PART_NETS) || status=1; \
+	$(IR_MAPS) --level top --signoff $(TOP_SIGNOFF) --nets $(IR_TOP_NETS) || status=1; \
+	if [ $$status = 0 ]; then echo "ir-maps: PASS"; else echo "ir-maps: FAIL"; fi; \
+	exit $$status
+
+# Must fail: a voltage file without its Voltage column
+ir-maps-bad:
+	@mkdir -p $(BAD_DIR)/ir_signoff/ir
+	@printf 'Instance,Terminal,Layer,X location,Y location\nu_cell,VDD,M1,1.0,2.0\n' \
+		> $(BAD_DIR)/ir_signoff/ir/VDD.voltage.csv
+	@echo "ir-maps-bad: a voltage file without a Voltage column must fail"
+	@! $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(BAD_DIR) \
+		--level part --signoff $(BAD_DIR)/ir_signoff --nets VDD
+	@echo "ir-maps-bad: PASS, it failed"
