@@ -27,8 +27,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Hang each SRAM on the nearest leaf buffer of the ungated register tree
-proc ungated {net} {
+# Hang each SRAM on the nearest leaf buffer of the ungated register tree.
+# A clock net is ungated when buffers alone lead back to its port.
+proc clock_root {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
         foreach term [$net getITerms] {
@@ -37,12 +38,13 @@ proc ungated {net} {
             }
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return 0
+            return ""
         }
         set net [[$driver findITerm A] getNet]
     }
-    return 1
+    return [[lindex [$net getBTerms] 0] getName]
 }
+
 foreach pair $sram_clocks {
     lassign $pair term root
     lassign [$term getAvgXY] found x y
@@ -61,7 +63,7 @@ foreach pair $sram_clocks {
                 break
             }
         }
-        if {!$leaf || ![ungated [$output getNet]]} {
+        if {!$leaf || [clock_root [$output getNet]] eq ""} {
             continue
         }
         lassign [$inst getLocation] bx by
@@ -110,16 +112,22 @@ proc gated_registers {net} {
     }
     return $found
 }
-set free {}
+set free [dict create]
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
-    if {$clock ne "NULL" && [regexp {DFF|SDF} [[$inst getMaster] getName]]
-        && [string match *clk_regs* [[$clock getNet] getName]]} {
-        lappend free [get_pins [$inst getName]/CLK]
+    if {$clock eq "NULL" || ![regexp {DFF|SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_root [$clock getNet]]
+    if {$port ne ""} {
+        dict lappend free $port [get_pins [$inst getName]/CLK]
     }
 }
-set target [clock_arrival $free]
-puts [format "cts: free registers arrive at %.1f ps on average" $target]
+set targets [dict create]
+dict for {port pins} $free {
+    dict set targets $port [clock_arrival $pins]
+    puts [format "cts: free registers of %s arrive at %.1f ps on average" $port [dict get $targets $port]]
+}
 set inserted 0
 set balance_master [[ord::get_db] findMaster $balance_buffer]
 foreach inst [$block getInsts] {
@@ -131,9 +139,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set registers [gated_registers $gated]
-    if {[llength $registers] == 0} {
+    set port [clock_root [[$inst findITerm CLK] getNet]]
+    if {[llength $registers] == 0 || ![dict exists $targets $port]} {
         continue
     }
+    set target [dict get $targets $port]
     for {set count 0} {$count < 8} {incr count} {
         set early [expr {$target - [clock_arrival $registers]}]
         if {$early < $balance_step} {

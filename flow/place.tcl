@@ -22,6 +22,23 @@ foreach port [[ord::get_db_block] getBTerms] {
     puts "place: [$port getName] buffered"
 }
 
+# The partitions' timing views carry their clock insertion in every arc.
+# Until the tree exists, the top's registers get the same latency, which
+# the tree will give them when it balances them against the partitions.
+if {$level eq "top"} {
+    set view [open [string map {@corner@ slow} [lindex $macro_libs 0]]]
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
+    close $view
+    set top_registers {}
+    foreach pin [all_registers -clock_pins] {
+        if {![string match u_part* [get_full_name $pin]]} {
+            lappend top_registers $pin
+        }
+    }
+    set_clock_latency $insertion $top_registers
+    puts "place: [llength $top_registers] top register clock pins at the partitions' $insertion ps"
+}
+
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density
 write_db $build_dir/7_global.odb
