@@ -195,4 +195,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 write_db $build_dir/9_cts.odb
-stage_report cts
+# A report that fails must not cost the stage its database
+if {[catch {stage_report cts} error]} {
+    puts "cts: report failed: $error"
+}

@@ -27,5 +27,8 @@ write_verilog $build_dir/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 set_propagated_clock [all_clocks]
-stage_report final
+# A report that fails must not cost the stage its database
+if {[catch {stage_report final} error]} {
+    puts "final: report failed: $error"
+}
 report_clock_latency -include_internal_latency

@@ -28,4 +28,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 write_db $build_dir/10_grt.odb
-stage_report grt
+# A report that fails must not cost the stage its database
+if {[catch {stage_report grt} error]} {
+    puts "grt: report failed: $error"
+}

@@ -30,7 +30,7 @@ if {$level eq "top"} {
     regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
     close $view
     set top_registers {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */CLK]] {
         if {![string match u_part* [get_full_name $pin]]} {
             lappend top_registers $pin
         }

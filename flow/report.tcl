@@ -11,12 +11,9 @@ proc stage_report {stage} {
     puts [format "%s: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $stage $total \
         [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
     global library_corners
-    foreach name $library_corners {
-        puts "$stage: corner $name"
-        report_worst_slack -max -corner $name
-        report_tns -corner $name
-        report_worst_slack -min -corner $name
-    }
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
     report_clock_skew
     report_clock_min_period
     report_checks -path_delay max -group_path_count 5 -format end

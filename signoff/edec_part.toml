@@ -14,10 +14,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# Power over the workload's non-anchor pass
+# Power over the workload's non-anchor pass. Each SRAM counts 4 mW: its
+# Liberty gives 2.82 mW at 1 GHz (1.345 pJ a clock edge, 0.129 mW of
+# leakage, the data pins' small energies aside), and the rest is added.
 [power]
 from_ns = "nonanchor_start_ns"
 to_ns = "nonanchor_end_ns"
+macro_mw.fakeram7_64x256 = 1.18
+macro_mw.fakeram_256x64 = 1.18
 
 [[mode]]
 name = "func"
