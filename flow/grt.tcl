@@ -17,7 +17,11 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
 set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair stops with an error at its buffer limit. The stage goes
+# on, and what is left shows in its report.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
+    puts "hold repair stopped: $error"
+}
 unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
 
 # Legalize the repairs and route them

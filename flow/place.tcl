@@ -47,8 +47,17 @@ write_db $build_dir/7_global.odb
 source flow/stitch.tcl
 
 # Repair slew, capacitance and fanout, then setup
+# test_mode is static and held by case analysis, and repair leaves a
+# constant net alone, so it is freed for the slew repair alone
 estimate_parasitics -placement
+set static_ports [get_ports -quiet test_mode]
+if {$level eq "top"} {
+    unset_case_analysis $static_ports
+}
 repair_design
+if {$level eq "top"} {
+    set_case_analysis 0 $static_ports
+}
 repair_timing -setup -repair_tns 100
 
 # Return SLVT cells with slack to spare to LVT, then repair again with

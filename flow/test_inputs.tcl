@@ -6,8 +6,3 @@
 unset_case_analysis [get_ports scan_en]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
-
-# test_mode is static, and sign-off holds it by case analysis in each
-# mode. Repair leaves a constant net alone, so the flow times it as an
-# ordinary input, which covers both of its values.
-unset_case_analysis [get_ports test_mode]

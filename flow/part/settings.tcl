@@ -35,6 +35,7 @@ set scan_chains {clk {0 1 2 3}}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 5.0
+set hold_buffer_percent 25
 
 # Routing resources kept back from global routing
 set layer_adjustment 0.25
