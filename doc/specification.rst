@@ -470,8 +470,16 @@ added to reach a size, and one lane per partition stays.
 The partition's macros take 4,365 um2 by their LEF outlines (one CDF SRAM
 of 33.25 by 46.8 um and four anchor banks of 16.72 by 42.0 um) and its
 cells 5,717 um2 after synthesis. At 54% utilization and an aspect of two,
-the die is 195.7 by 99.4 um with a 1.08 um margin around the core. The top
-stacks the eight partitions in slots of 108 um (the partition and an
-8.64 um channel), with a 20.7 um west column and a 12.1 um east column, on
-a die of 232.8 by 868.3 um. These outlines are fixed at
-RTL freeze.
+the core is 193.536 by 97.2 um, rounded to the row and track grid, and the
+die adds a 1.08 um margin on each side. The top stacks the eight
+partitions in slots of 108 um (the partition and an 8.64 um channel), with
+a 20.736 um west column, a 12.096 um east column and a 2.16 um margin.
+
+These outlines are fixed at RTL freeze:
+
+========= ============ ============= ================
+Level     Width (um)   Height (um)   die_area_um2
+========= ============ ============= ================
+Partition 195.696      99.360        19,444.4
+Top       232.848      868.320       202,186.6
+========= ============ ============= ================

@@ -3,7 +3,6 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-.DELETE_ON_ERROR:
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow

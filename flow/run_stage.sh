@@ -27,8 +27,14 @@ if [ -f "$target" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; the
 fi
 
 # Run the stage and record what it was built from
+# A failed stage's database is kept aside for inspection, so that make
+# never takes it for a finished one
 rm -f "$stamp"
-"$@" 2>&1 | tee "$log"
+if ! "$@" 2>&1 | tee "$log"; then
+    [ -f "$target" ] && mv "$target" "$target.failed"
+    echo "stage: $target failed, see $log" >&2
+    exit 1
+fi
 if [ ! -f "$target" ]; then
     echo "stage: $target was not written" >&2
     exit 1

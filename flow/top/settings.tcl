@@ -42,7 +42,7 @@ set scan_chains {clk {32 33 34 35} pclk {36}}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 5.0
-set hold_buffer_percent 25
+set hold_buffer_percent 8
 
 # Routing resources kept back from global routing
 set layer_adjustment 0.25

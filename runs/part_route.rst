@@ -1,0 +1,51 @@
+Partition clock tree and routing
+================================
+
+The placed partition of part-place-5 (50,756 cells, -2.5 ps at SS) was
+taken through the clock tree, global and detailed routing and fill.
+
+Clock tree
+----------
+
+The first tree (part-cts-1, commit 6ff4d69 before its balancing step) read
+-111.6 ps of setup after the tree and 13,075 hold endpoints, worst
+-385 ps. Two causes were found.
+
+The port budgets still counted from an ideal clock. The SDC takes them
+from the registers' mean clock arrival, which it measures only once the
+tree exists, so the stages after the tree now read the SDC again with the
+tree built. Every input had read 0 ps against a capture clock of about
+220 ps at FF::
+
+    0.0    0.0 v input external delay
+    7.0    7.0 v scan_in[3] (in)
+  215.6  215.6   clock network delay (propagated)
+               -224.7   slack (VIOLATED)
+
+``report_clock_skew`` gave 242 ps at SS, but it counts the clock gates'
+own clock pins. Over the registers alone the tree is tight: the ungated
+registers arrive between 354 and 395 ps and the gated ones between 308 and
+392 ps. The worst setup paths ran from a late ungated register into the
+context MAC array, whose gated branches arrived early (298 ps against
+400 ps, both with OCV). Each clock gate whose registers arrive early by more
+than a buffer's delay now gets a buffer in front of its clock pin: 31
+buffers, and the worst path went from -111.6 to -81.5 ps before repair.
+Options of the tree builder (``-balance_levels``, automatic clustering,
+``-no_insertion_delay``, wider macro clustering) were each built once
+and measured in the same way; none did better than the default
+clustering, and ``-no_insertion_delay`` spread the gated branches from 215
+to 442 ps.
+
+The SRAM clocks are taken off the clock net while the tree is built and
+then hung on the nearest leaf of the ungated register tree. Left on it, the
+tree builder gave them a tree of their own, clocked well ahead of the
+registers that feed them. They now arrive with the registers (373 to
+397 ps).
+
+With a hold margin of 15 ps, hold repair at FF found 5,634 endpoints and
+added 8,700 buffers (59,446 cells). Flat timing needs about 5 ps inside a
+partition, and with that margin 2,189 endpoints were repaired for 2.3% of
+area, leaving +5.0 ps at FF (part-cts-2, commit 94b7da1). That run's
+database was lost: its report called ``report_worst_slack -corner``, which
+does not exist, and make deleted the failed stage's database. Reports can
+no longer fail a stage.
