@@ -23,9 +23,11 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-# Extract and report both corners
+# Extract, then report both corners on the extracted wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 set_propagated_clock [all_clocks]
 # A report that fails must not cost the stage its database
 if {[catch {stage_report final} error]} {
