@@ -41,7 +41,7 @@ $(BUILD)/part/synth.v: flow/part/config.mk flow/synth.tcl $(PART_RTL) $(PART_SDC
 		do-yosys-canonicalize do-yosys > $(@D)/synth.log 2>&1
 	cp $(BUILD)/part/orfs/results/asap7/edec_part/base/1_2_yosys.v $@
 
-$(BUILD)/top/synth.v: flow/top/config.mk flow/synth.tcl $(TOP_RTL) $(TOP_SDC) $(BUILD)/part/views.done
+$(BUILD)/top/synth.v: flow/top/config.mk flow/synth.tcl $(TOP_RTL) $(TOP_SDC) $(BUILD)/part/placed/views.done
 	mkdir -p $(@D)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/top/orfs \
 		do-yosys-canonicalize do-yosys > $(@D)/synth.log 2>&1
@@ -87,6 +87,11 @@ $(BUILD)/part/views.done: $(BUILD)/part/final.odb flow/views.tcl flow/views.sh f
 	flow/run_stage.sh $@ $(BUILD)/part/views.log $^ -- flow/views.sh part "$(OPENROAD)"
 $(BUILD)/top/views.done: $(BUILD)/top/final.odb flow/views.tcl flow/views.sh flow/top/settings.tcl $(COMMON) $(TOP_SDC)
 	flow/run_stage.sh $@ $(BUILD)/top/views.log $^ -- flow/views.sh top "$(OPENROAD)" func func_iso shift
+
+# Placed partition's views for the top's synthesis and the early checks
+$(BUILD)/part/placed/views.done: $(BUILD)/part/8_place.odb flow/views.tcl flow/views.sh flow/part/settings.tcl $(COMMON)
+	mkdir -p $(@D)
+	flow/run_stage.sh $@ $(BUILD)/part/placed/views.log $^ -- env VIEW_PLACED=1 flow/views.sh part "$(OPENROAD)"
 
 # Hand-off set of the top
 HANDOFF := build/handoff

@@ -7,6 +7,16 @@
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set input_db $build_dir/final.odb
+set view_dir $build_dir
+
+# The placed partition's views serve the top's synthesis and the early
+# checks, which need its ports and an estimate of its timing
+set placed [info exists ::env(VIEW_PLACED)]
+if {$placed} {
+    set input_db $build_dir/8_place.odb
+    set view_dir $build_dir/placed
+    file mkdir $view_dir
+}
 
 if {[info exists ::env(VIEW_MODE)]} {
     set sdc_file constraints/${design}_$::env(VIEW_MODE).sdc
@@ -19,8 +29,8 @@ if {[info exists ::env(VIEW_MODE)]} {
 
 if {![info exists ::env(VIEW_CORNER)]} {
     read_db $input_db
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-    puts "views: $build_dir/$design.lef"
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    puts "views: $view_dir/$design.lef"
     exit
 }
 
@@ -28,15 +38,22 @@ if {![info exists ::env(VIEW_CORNER)]} {
 # write_timing_model would add to every arc
 set library_corner [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 set ::env(EDEC_TIMING_VIEW) 1
-set clock_tree_built 1
+if {!$placed} {
+    set clock_tree_built 1
+}
 source flow/load.tcl
 
 # Leave the derates to the level above, which applies them to the arcs
 unset_timing_derate
 
-# Time the routed level on its extracted wires and its clock tree
-read_spef $build_dir/final.spef
-set_propagated_clock [all_clocks]
+# Time the routed level on its extracted wires and its clock tree, the
+# placed one on estimates
+if {$placed} {
+    estimate_parasitics -placement
+} else {
+    read_spef $build_dir/final.spef
+    set_propagated_clock [all_clocks]
+}
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design \
-    $build_dir/${design}_$::env(VIEW_CORNER).lib
-puts "views: $build_dir/${design}_$::env(VIEW_CORNER).lib"
+    $view_dir/${design}_$::env(VIEW_CORNER).lib
+puts "views: $view_dir/${design}_$::env(VIEW_CORNER).lib"

@@ -1,6 +1,9 @@
 include = ["signoff/edec_top.limits.toml", "signoff/edec_top.bumps.toml"]
 design = "design.json"
 
+[vars]
+part_views = "build/flow/part"
+
 [files]
 synth = "build/flow/top/synth.v"
 odb = "build/flow/top/final.odb"
@@ -39,12 +42,13 @@ model = ["rtl/sim/fakeram7_64x256.v"]
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]
 
-# Hardened partition, by the views of its latest layout
+# Hardened partition, by the views of its routed layout; the early checks
+# take those of its placement (-D part_views=build/flow/part/placed)
 [[macro]]
 name = "edec_part"
-lef = "build/flow/part/edec_part.lef"
+lef = "$part_views/edec_part.lef"
 gds = "build/flow/part/final.gds"
-lib = { slow = "build/flow/part/edec_part_slow.lib", typical = "build/flow/part/edec_part_typical.lib", fast = "build/flow/part/edec_part_fast.lib" }
+lib = { slow = "$part_views/edec_part_slow.lib", typical = "$part_views/edec_part_typical.lib", fast = "$part_views/edec_part_fast.lib" }
 
 # Budgets that the locked limits leave open: the data ports in shift keep
 # their functional budgets, scan ports follow the mode, and the remaining
