@@ -25,19 +25,19 @@ R4      major    After power-up or BIST the CDF tables are        Parameter-bus 
                  empty, and a broadcast reload would write busy   CDF writes only to idle partitions; tables       ``bist`` (BIST, reload, decode, start on
                  partitions.                                      marked not loaded after power-up and BIST; no    an unloaded table refused)
                                                                   start on an unloaded table.
-R5      major    Scan shift through the power-state register      ``test_mode`` forces isolation off, ``sw_en``    Scan shift simulation with random power
-                 clamps the chains of partitions 4 to 7 and       high, partition gates open and partition         register contents (not yet written)
-                 drops VDD_SW.                                    resets under scan control.
+R5      major    Scan shift through the power-state register      ``test_mode`` forces isolation off, ``sw_en``    ``make scan-sim``: all 37 chains of the
+                 clamps the chains of partitions 4 to 7 and       high, partition gates open and partition         netlists after random register contents
+                 drops VDD_SW.                                    resets under scan control.                       are shifted in; ``sw_en`` held high
 R6      major    Power-up could start on a stale ``sw_ack`` and   Four-phase handshake: off only after ``sw_ack``  ``power`` (slow and stuck ``sw_ack``,
                  release isolation on a half-charged rail.        falls and the minimum off time; up only from     up requested during power-down)
                                                                   off, waiting for ``sw_ack`` with a time-out.
-R7      major    The top's tree was balanced to the partition     Top flops balanced to each partition's           Flat timing at SS and FF in every mode
-                 clock pins, not to their registers, leaving      register arrival per corner; identical clock     (not yet run)
-                 about 60 ps of hold shortfall at the             gates in front of all eight partitions.
-                 interfaces.
-R8      major    An IR split of 0.8% partition and 1.6% top left  0.5% partition and 1.9% top at the workload's    IR analysis at both levels, IR maps per
-                 the top too little for a mesh fed by bumps.      power; bumps feed the M9 straps under their      rail (not yet run)
-                                                                  whole footprint.
+R7      major    The top's tree was balanced to the partition     Top flops balanced to each partition's           ``make flat-timing`` at SS and FF in every
+                 clock pins, not to their registers, leaving      register arrival, by the insertion delay in its  mode; ``make layout-figures`` gives each
+                 about 60 ps of hold shortfall at the             timing view; identical clock gates in front of   partition's register arrival against the
+                 interfaces.                                      all eight partitions.                            top's registers
+R8      major    An IR split of 0.8% partition and 1.6% top left  0.5% partition and 1.9% top at the workload's    Sign-off's drop at both levels with the
+                 the top too little for a mesh fed by bumps.      power; bumps feed the M9 straps under their      bump sources of ``flow/top/bumps.tcl``;
+                                                                  whole footprint.                                 ``make ir-maps`` per rail
 R9      minor    Dequantization in one cycle did not fit, and     Mean times gain formed during the loop; context  ``workload`` and ``escapes``
                  the context row took six cycles, not four.       row counted at six cycles and fetched ahead;     (``latency_cycles`` at most 21);
                                                                   budget 20 cycles.                                placed timing at SS

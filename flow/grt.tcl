@@ -12,10 +12,13 @@ set_propagated_clock [all_clocks]
 
 # Route, then repair on the routed estimates
 pin_access
-global_route -congestion_report_file $build_dir/10_congestion.rpt -verbose
+# A first pass routes however congested, so that detailed routing shows
+# where; the report and the stage's log give the overflow
+global_route -congestion_report_file $build_dir/10_congestion.rpt -verbose \
+    -congestion_iterations $congestion_iterations -allow_congestion
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 20
 set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
 # Hold repair stops with an error at its buffer limit. The stage goes
 # on, and what is left shows in its report.
@@ -27,7 +30,7 @@ unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
 # Legalize the repairs and route them
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/10_congestion_final.rpt
+global_route -end_incremental -congestion_report_file $build_dir/10_congestion_final.rpt -allow_congestion
 check_placement -verbose
 
 estimate_parasitics -global_routing

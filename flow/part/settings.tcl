@@ -37,8 +37,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 5.0
 set hold_buffer_percent 25
 
-# Routing resources kept back from global routing
+# Routing resources kept back from global routing, the global router's
+# passes over congestion and the detailed router's iterations
 set layer_adjustment 0.25
+set congestion_iterations 50
+set route_iterations 30
 
 # Buffer that delays an early gated branch, and the least lead it corrects
 set balance_buffer BUFx2_ASAP7_75t_R

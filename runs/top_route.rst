@@ -1,0 +1,63 @@
+Top clock tree and routing
+==========================
+
+The top was placed again with the partition's timing views from its clock
+tree stage (part-route-1 before global routing), so that its layout could
+start before the partition was routed. Sign-off reads the partition's
+routed views; the difference in the partitions' insertion delay between
+the two is a known source of hold error at the interfaces.
+
+Placement
+---------
+
+The partitions' views carry their insertion delay (326 ps at SS, 208 ps at
+FF) in every arc. With ideal clocks, every path out of a partition then
+missed by about that much (-319 ps placed). Before the tree, the top's
+registers and clock gates are now given that latency, which the tree will
+give them when it balances them against the partitions' registers.
+
+``test_mode``, timed as an ordinary input so that repair would buffer it,
+reached the partition clock gates 760 ps late and cost repair effort on
+paths that sign-off holds constant. It is now freed for the slew repair
+alone, and the slew limit held on it.
+
+Clock tree
+----------
+
+The tree builder balanced the top against the partitions' registers, as
+the specification asks, but at a price: the partition clock pins arrive at
+750 to 830 ps at SS and the top's registers at 1,110 to 1,285 ps, against
+the partitions' 326 ps of insertion. The registers sit behind up to
+1.2 ns of tree, of which OCV takes 5% on every branch that a launch and a
+capture do not share. After the tree (top-route-1):
+
+============================== ============
+Figure                         After tree
+============================== ============
+Setup WNS at SS                -703.9 ps
+Setup TNS                      -195,160 ps
+Hold WNS at FF                 -213.8 ps
+Hold buffers                   2,742 (stopped at the limit)
+Cells                          39,517
+============================== ============
+
+The worst setup path is ``scan_en`` into the APB slave's clock gate under
+the 1 ns bound of the clock crossing, with the core clock's mean arrival
+(1,197 ps) in its input delay. Sign-off holds ``scan_en`` low in the
+functional modes and times it at 10 ns in shift, so the path is the
+flow's own. Behind it are the enables of clock gates: the lane input
+stages' gates (-403 ps) and the partitions' own gates (-399 ps at
+``u_cg_part7``). A clock gate's clock pin arrives ahead of the registers
+that it gates by the depth of its branch, and a partition's gate ahead of
+the top's registers by the partition's whole insertion, so its enable,
+launched by a top register, has 400 ps less than a cycle. This is a class
+of its own: it needs the enable launched from the gate's own branch (a
+register clocked early, beside the gate), which is an RTL change of the
+clock enable block.
+
+Hold at FF is the other class. The top's registers spread over 590 to
+710 ps at FF and over 1,110 to 1,285 ps at SS, and with 5% OCV on up to
+700 ps of unshared tree, hold repair stopped at its buffer limit with
+-136 ps left in an earlier run, and legalization could not place the
+6,847 buffers it had inserted (DPL-0036). The buffer limit is now 8% of
+the cells.

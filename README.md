@@ -8,61 +8,49 @@ neighbors. It is eight hardened lane partitions (`edec_part`, one rANS lane
 and five SRAMs each) in one column beside a top level (`edec_top`), built
 in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-![Placed lane partition](doc/images/edec_part_placed.png)
+![Routed lane partition](doc/images/edec_part_routed.png)
 
-The placed partition of run part-place-4 (commit 8425fc4): the CDF SRAM
-west of centre, the four anchor banks along the north edge in two pairs,
-parameters and bitstream entering on the west, latents leaving on the
-east. The placed top of run top-place-2 (eight partitions in one column,
-`u_part0` at the south) is in `doc/images/edec_top_placed.png`.
+@PICTURE_TEXT@
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their floorplans, and both meet the placed timing target at SS.
-Nothing is routed.
+The design is not signed off. Both levels have been taken through clock
+trees and routing to GDS once, and the sign-off command has been run on
+each, so that every class of violation has been seen; what failed stands
+in `signoff/pending` with its figure and cause. The RTL is frozen (see
+below).
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Anchor rate per lane | 1000 per mille | 1000 | bench `workload`, 8425fc4 |
-| Non-anchor rate per lane | 1000 per mille | 1000 | bench `workload`, 8425fc4 |
-| West-to-east latency | at most 21 cycles | 18 (workload), 20 (worst, `edges`) | bench, 8425fc4 |
-| Bench, mutants | all runs pass; 26 of 30, 14 of 20 | 10 of 10 runs pass; mutants pass | CI, 8425fc4 |
-| Placed WNS at SS, partition | no worse than -50 ps | -2.5 ps (TNS -10.8 ps) | part-place-5, ec97155 |
-| Placed WNS at SS, top | no worse than -50 ps | -1.7 ps (TNS -3.8 ps) | top-place-2, ec97155 and its scan budget |
-| Cells, partition | 27,000 estimated, 54,000 ceiling | 46,650 synthesized | part-place-4, 8425fc4 |
-| Cells, top | 16,000 estimated, 32,000 ceiling | 15,956 synthesized | part-place-4's top, 8425fc4 |
-| SLVT share per level | at most 28% | partition 7.0%, top 0.1% (placed) | part-place-5, top-place-2 |
-| Partition outline | about 2:1 at 54% | 195.7 x 99.4 um, starting utilization 53.2% | part-place-4 |
-| Setup and hold, all modes, SS with OCV; hold at FF | met | not run (no routed layout) | |
-| Static IR drop, partition / top | 0.5% / 1.9% | not run | |
-| Scan, four-state reset, isolation, MBIST on netlists | pass | not written | |
+@STATUS_TABLE@
 
 What is open:
 
-- The placed top breaks the slew limit on 64 pins, worst on `test_mode`,
-  which repair skips under case analysis (`runs/top_place.rst`).
-- The flow's ten-cycle timing of `scan_en` has a written reason but no
-  testbench assertion yet.
-- Clock trees, routing, GDS, hand-off views, the UPF and a whole sign-off
-  run at either level.
-- The project's own scripts beyond the bench: scan shift simulation, the
-  four-state reset simulation, flat timing, the isolation test, MBIST on the
-  final netlists, IR maps and SLVT counting at the top.
-- Coverage is not yet part of CI (99.0% of lines and 98.2% of branches in a
-  run outside CI).
+@OPEN_LIST@
+
+## RTL freeze
+
+The RTL is frozen at commit ec97155, the last commit that changed
+`rtl/`. Later RTL changes need a reason from a report, a review or a
+failing test. The outlines that the 54% starting utilization gives are
+derived in the specification ('Sizes'):
+
+| Level | Width (um) | Height (um) | die_area_um2 |
+|---|---|---|---|
+| `edec_part` | 195.696 | 99.360 | 19,444.4 |
+| `edec_top` | 232.848 | 868.320 | 202,186.6 |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, review table, integration notes |
+| `doc/` | specification, interface, review table, integration notes, pictures |
 | `rtl/` | partition (`part/`), top (`top/`), cell wrappers (`lib/`), own SRAM models (`sim/`) |
-| `tb/` | self-checking top-level testbench (ten runs) |
+| `tb/` | self-checking top-level testbench (ten runs); gate-level benches in `tb/gates/` |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC per level and mode |
-| `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `signoff/` | sign-off configurations and the locked limits |
+| `flow/` | ORFS synthesis settings and the project's Tcl stages to GDS and views |
+| `views/` | the UPF of the top |
+| `signoff/` | sign-off configurations, locked limits, the bump plan and the pending list |
+| `scripts/`, `mk/` | CI sequence, `make signoff`, and the own checks beyond the sign-off command |
 | `runs/` | table of runs and their records |
 
 ## Using it
@@ -71,17 +59,38 @@ The tests that CI runs:
 
     make test
 
-This runs the model's self-tests, the bench with mutants through
-`signoff`, the partition flow through placement with its floorplan and
-scan check, and the early sign-off of both levels (about 20 minutes on 8
-cores). Single steps are `make model`, `make bench`, `make mutants`,
-`make part-place`, `make part-check` and `make early`. `make cases`
-regenerates the test cases from the model.
+This runs the model's self-tests, the bench with mutants and coverage
+through `signoff`, the partition flow through placement with its
+floorplan and scan check, and the early sign-off of both levels (about 20
+minutes on 8 cores). Single steps are `make model`, `make bench`,
+`make mutants`, `make part-place`, `make part-check` and `make early`.
+`make cases` regenerates the test cases from the model.
+
+    make signoff
+
+rebuilds both levels from the RTL to GDS and the hand-off views
+(`build/handoff/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+for each mode, UPF), writes the top's bump plan, runs the sign-off command
+on `signoff/edec_part.toml` and then `signoff/edec_top.toml`, and then the
+project's own checks, each of which can also be run alone:
+
+| Target | Check |
+|---|---|
+| `make flat-timing` | both netlists flat with each partition's parasitics, every mode, SS and FF |
+| `make layout-figures` | SLVT share, utilization, clock skew and insertion delay per level |
+| `make ir-maps` | pictures of the static drop of VDD, VDD_SW and VSS |
+| `make scan-sim` | shift through all 37 chains of the netlists, random register contents |
+| `make reset-sim` | four-state reset of the netlists (Icarus), no control output unknown |
+| `make iso-sim` | netlists with partitions 4 to 7 unpowered, 20,480 symbols per lane bit-exact, no unknown in always-on logic |
+| `make mbist-sim` | BIST of all 40 SRAMs over APB on the netlists |
+
+Each has a `-bad` variant that damages its input and must fail. On 8
+cores the layout takes about three hours and `iso-sim` one.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is the sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also needs Yosys with
-`read_slang`, Verilator, OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform (in `$FLOW_HOME`), and Python 3 with NumPy. `.ci/run` installs
-the Debian packages that the tests use.
+`read_slang`, Verilator, Icarus Verilog, KLayout, OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (in `$FLOW_HOME`), and Python
+3 with NumPy. `.ci/run` installs the Debian packages that the tests use.
