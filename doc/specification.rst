@@ -475,11 +475,17 @@ die adds a 1.08 um margin on each side. The top stacks the eight
 partitions in slots of 108 um (the partition and an 8.64 um channel), with
 a 20.736 um west column, a 12.096 um east column and a 2.16 um margin.
 
-These outlines are fixed at RTL freeze:
+The first routing of the top (run top-route-1) overflowed in the 2.16 um
+margin above ``u_part7``, whose north edge held the core's edge and left
+its gather ports no channel. The top therefore gets one more 8.64 um
+channel above ``u_part7``, and these outlines are fixed at RTL freeze:
 
 ========= ============ ============= ================
 Level     Width (um)   Height (um)   die_area_um2
 ========= ============ ============= ================
 Partition 195.696      99.360        19,444.4
-Top       232.848      868.320       202,186.6
+Top       232.848      876.960       204,198.4
 ========= ============ ============= ================
+
+Run top-route-1 still has the die of 232.848 by 868.32 um without that
+channel.

@@ -10,22 +10,39 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set_propagated_clock [all_clocks]
 
-# Route, then repair on the routed estimates
+# The tree's root nets carry a double-spacing rule. Over the top's narrow
+# channels the router took the rule off one net at a time and restarted,
+# ten times in half an hour, so the top routes them without it.
+if {!$clock_spacing_rule} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+
+# Route. A first pass routes however congested, so that detailed routing
+# shows where; the report and the stage's log give the overflow.
 pin_access
-# A first pass routes however congested, so that detailed routing shows
-# where; the report and the stage's log give the overflow
 global_route -congestion_report_file $build_dir/10_congestion.rpt -verbose \
     -congestion_iterations $congestion_iterations -allow_congestion
+
+# Repair on the routed estimates. On the congested top, repair_design
+# ran single-threaded for over half an hour without a pass, so a level
+# may route without repair here.
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 20
-set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
-# Hold repair stops with an error at its buffer limit. The stage goes
-# on, and what is left shows in its report.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
-    puts "hold repair stopped: $error"
+if {$route_repair} {
+    repair_design
+    repair_timing -setup -repair_tns 20
+    set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+
+    # Hold repair stops with an error at its buffer limit. The stage goes
+    # on, and what is left shows in its report.
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
+        puts "hold repair stopped: $error"
+    }
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
 }
-unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
 
 # Legalize the repairs and route them
 global_route -start_incremental

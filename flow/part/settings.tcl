@@ -42,6 +42,8 @@ set hold_buffer_percent 25
 set layer_adjustment 0.25
 set congestion_iterations 50
 set route_iterations 30
+set clock_spacing_rule 1
+set route_repair 1
 
 # Buffer that delays an early gated branch, and the least lead it corrects
 set balance_buffer BUFx2_ASAP7_75t_R

@@ -49,6 +49,8 @@ set hold_buffer_percent 8
 set layer_adjustment 0.25
 set congestion_iterations 10
 set route_iterations 12
+set clock_spacing_rule 0
+set route_repair 0
 
 # Buffer that delays an early gated branch, and the least lead it corrects
 set balance_buffer BUFx2_ASAP7_75t_R

@@ -31,12 +31,14 @@ What is open:
 The RTL is frozen at commit ec97155, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
 failing test. The outlines that the 54% starting utilization gives are
-derived in the specification ('Sizes'):
+derived in the specification ('Sizes'). The top's height includes a
+channel above `u_part7` that the first routed top lacked (run
+top-route-1, 868.32 um):
 
 | Level | Width (um) | Height (um) | die_area_um2 |
 |---|---|---|---|
 | `edec_part` | 195.696 | 99.360 | 19,444.4 |
-| `edec_top` | 232.848 | 868.320 | 202,186.6 |
+| `edec_top` | 232.848 | 876.960 | 204,198.4 |
 
 ## Layout of the repository
 
