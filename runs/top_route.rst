@@ -61,3 +61,32 @@ Hold at FF is the other class. The top's registers spread over 590 to
 -136 ps left in an earlier run, and legalization could not place the
 6,847 buffers it had inserted (DPL-0036). The buffer limit is now 8% of
 the cells.
+
+Global routing
+--------------
+
+The first global route (top-route-1, after the tree above, without repair
+at this stage) ended with overflow:
+
+===== ========== ========= ==========
+Layer Resources  Usage     Overflow
+===== ========== ========= ==========
+M2    1,270,626  20.7%     3,193
+M3    1,521,803  28.0%     86,982
+M4    1,173,645  17.9%     1,581
+M5    1,091,885  16.5%     6,378
+M6    729,873    10.1%     682
+M7    725,863    2.6%      59
+===== ========== ========= ==========
+
+After global routing the top read -868.9 ps of setup at SS and -310.2 ps
+of hold at FF. ``doc/images/edec_top_congestion.png`` (drawn by
+``flow/congestion_map.py`` from the router's report) shows where: the
+overflow lies in vertical stripes over the partitions, where their
+abstracts block M1 to M6, and in the margin above ``u_part7`` and the
+control block at the south end of the west column. The top's vertical
+nets were given M3 over the partitions while M7, the only free layer
+there, carried 2.6% of its capacity. The next pass needs the top's nets
+that cross a partition held to M7 (a layer range or a region adjustment
+over the partitions), and the channel above ``u_part7`` that the frozen
+outline now has.
