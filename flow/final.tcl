@@ -2,6 +2,13 @@
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set input_db $build_dir/11_route.odb
+
+# FINAL_FROM names an earlier stage's database instead, so that sign-off
+# can see a level before its detailed routing exists
+if {[info exists ::env(FINAL_FROM)]} {
+    set input_db $build_dir/$::env(FINAL_FROM)
+    puts "final: from $input_db, without detailed routing"
+}
 set library_corners {SS FF}
 set clock_tree_built 1
 source flow/load.tcl

@@ -49,3 +49,35 @@ area, leaving +5.0 ps at FF (part-cts-2, commit 94b7da1). That run's
 database was lost: its report called ``report_worst_slack -corner``, which
 does not exist, and make deleted the failed stage's database. Reports can
 no longer fail a stage.
+
+Routing
+-------
+
+The run that reached GDS (part-route-1) built the tree with commit 7fa181f
+(20% of the setup endpoints repaired after the tree, hold margin 5 ps),
+global routing with the same commit, and detailed routing and fill with
+commit 1e02e95. Global routing had no overflow on M2 to M6 (4 extra
+passes). Detailed routing ended with no violation after its 4th
+iteration.
+
+=============================== ========== ============= ==============
+Figure                          After tree Global route  Routed,
+                                                         extracted
+=============================== ========== ============= ==============
+Setup WNS at SS (ps)            -76.2      -79.1         -58.9
+Setup TNS (ps)                  -2,495     -1,742        -989
+Hold WNS at FF (ps)             +4.8       +5.0          -2.6
+Cells (no fill or tap)          55,001     55,548        see sign-off
+SLVT share                      9.1%       11.0%         see sign-off
+Router violations               n/a        n/a           0
+=============================== ========== ============= ==============
+
+The last five setup paths all end in ``u_ctx_mac/fs1_low`` and
+``fs1_high``, the first feature stage of the context MAC array: about 25
+cells of multiply and add after a neighbor register of the fetch unit,
+with the gated MAC branch 50 to 100 ps ahead of the fetch registers. That
+is a class for the RTL (one more register in the feature stage) or for
+useful skew on those gates, and it stands in the pending list.
+
+The flow's reports count the clock gates' own pins in the skew (262 ps);
+over registers alone the partition's tree spreads over about 90 ps.

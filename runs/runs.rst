@@ -1,22 +1,35 @@
 Runs
 ====
 
-Every run that reached a stage, newest first. Slack is at SS with OCV and
-uncertainty, on the placed database with estimated parasitics and ideal
-clocks. Hold, overflow and DRC count are given once routing exists.
+Every run that reached a stage, newest first. Setup slack is at SS and
+hold slack at FF, both with OCV and uncertainty: placed runs on estimated
+parasitics with ideal clocks, later stages with the clock tree, on
+global-route estimates or, after routing, on extracted parasitics. The
+figures are the flow's own; sign-off's are in the records and the README.
 
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-1     top      commit 7c18e53 (partition      global    -868.9   -193,201    -310 98,875   n/a   39,517 cells
+                         views of part-route-1's tree)  route
+top-route-1     top      commit 7fa181f (same views)    tree      -703.9   -195,160    -214 n/a      n/a   39,517 cells
+part-route-1    part     commits 7fa181f and 1e02e95    routed    -58.9    -989        -2.6 0        0     55,548 cells before fill
+part-route-1    part     commit 7fa181f                 global    -79.1    -1,742      +5.0 0        n/a   55,548 cells (11.0% SLVT)
+                                                        route
+part-route-1    part     commit 7fa181f                 tree      -76.2    -2,495      +4.8 n/a      n/a   55,001 cells (9.1% SLVT)
+part-cts-1      part     commit 6ff4d69 (lost)          tree      -61.6    not kept    n/a  n/a      n/a   59,446 cells, 15 ps hold
+                                                                                                           margin
 top-place-2     top      commit ec97155 and the scan    placement -1.7     -3.8        n/a  n/a      n/a   159,050 (81%, partitions
-                         output budget of this record                                                   included)
+                         output budget of this record                                                      included)
 part-place-5    part     commit ec97155 (clean clone)   placement -2.5     -10.8       n/a  n/a      n/a   50,756 cells (57%)
 part-place-4    part     commit 8425fc4 (clean clone)   placement -4.6     -16.0       n/a  n/a      n/a   10,728 (57%)
 part-place-3    part     commit ea1be3b (clean clone)   placement -2.0     -10.2       n/a  n/a      n/a   10,762 (57%)
 top-place-1     top      working tree of commit ea1be3b placement -345.7   -555,005    n/a  n/a      n/a   158,992 (81%, partitions
-                                                                                                        included)
+                                                                                                           included)
 part-place-2    part     working tree before 625a208    placement -16.6    not kept    n/a  n/a      n/a   not kept
 part-place-1    part     working tree before 625a208    placement -252.5   not kept    n/a  n/a      n/a   not kept
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 
-Records of the runs that decided something are in this folder.
+Records of the runs that decided something are in this folder:
+``part_place.rst``, ``top_place.rst``, ``part_route.rst`` and
+``top_route.rst``.

@@ -55,3 +55,15 @@ input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# A request to the east neighbor is always for an even row
+[[allow]]
+what = "constant_output"
+names = ["ga_ereq_row[0]"]
+reason = "an east gather request always names an even row, so its row bit 0 is 0"
+
+# The clock gates take their test enable from scan_en
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the scan step drives the clock gates' test enable from scan_en, so test_mode is unread; the pin stays for the top's wiring"

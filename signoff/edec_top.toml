@@ -99,3 +99,45 @@ input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["sw_ack"]
+to = ["u_power.u_sync_ack.stage1"]
+reason = "the off-die power switch's acknowledge, asynchronous at the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack"]
+reason = "four-phase request and acknowledge of the APB to core crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_sync_rst_apb.stage1", "u_sync_rst_core.stage1"]
+reason = "the core reset, asynchronous at the pin, synchronized in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n"]
+to = ["u_sync_prst_apb.stage1", "u_sync_prst_core.stage1"]
+reason = "the APB reset, asynchronous at the pin, synchronized in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr"]
+to = ["u_regs.acc_write", "u_regs.acc_wdata", "u_regs.acc_addr"]
+reason = "held by the APB side from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_error", "u_regs.ack_rdata"]
+to = ["u_apb.pslverr", "u_apb.prdata"]
+reason = "held by the core side from the acknowledge until the request falls"
+
+# Registers are words: the byte address bits are not decoded
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "word-aligned register map, so the two lowest address bits are not decoded"
