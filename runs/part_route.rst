@@ -81,3 +81,36 @@ useful skew on those gates, and it stands in the pending list.
 
 The flow's reports count the clock gates' own pins in the skew (262 ps);
 over registers alone the partition's tree spreads over about 90 ps.
+
+Sign-off
+--------
+
+The whole run of ``signoff/edec_part.toml`` on part-route-1 (configuration
+of commit 995e180 before its structure entries) ended::
+
+    SIGNOFF FAIL edec_part (not signed off): 22 passed; failed: structure,
+    ir, slack, clocks, electrical, record
+
+Bench, gate simulation from random starts on both netlists, coverage
+(99.4% of lines, 98.5% of branches), mutants (90% and 80% caught),
+equivalence, crossings, placement, macros, grid, routing (no violation),
+DRC (no marker) and LVS passed. What failed:
+
+- setup/func/SS: -58.9 ps over 30 endpoints of ``u_ctx_mac/fs1_*``, the
+  same paths that the flow showed;
+- hold/func/FF and hold/shift/FF: -1.2 ps on one scan path of the BIST
+  engine, which the flow's own extraction read as met;
+- clock slew at TT: 98 ps against 60 ps on 59 registers of the anchor
+  store's gated rows, each behind an ICGx1 with no buffer after it;
+- slew: up to 377 ps against 320 ps at the anchor store's bank selects;
+- drop/VDD: 0.56% against 0.5%, in the rows just above the CDF SRAM,
+  where the SRAM's grid and halo cut the core's straps
+  (``doc/images/edec_part_ir_VDD.png``);
+- structure: an always-even gather row bit and the unread ``test_mode``;
+  both now have an ``[[allow]]`` entry, and a structure run passes;
+- record: the run was made without ``--record``.
+
+Power over the non-anchor pass was 41.96 mW, of which the five SRAMs
+20.13 mW (4 mW each, 1.18 mW of it from ``macro_mw``), clock 4.49 mW and
+leakage 0.76 mW at TT. The clock reaches the registers after 326 ps at SS
+and 189 ps at FF. Each failing item stands in ``signoff/pending``.

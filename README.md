@@ -10,7 +10,13 @@ in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed lane partition](doc/images/edec_part_routed.png)
 
-@PICTURE_TEXT@
+The routed lane partition of run part-route-1 (commits 7fa181f and
+1e02e95): the CDF SRAM west of centre, the four anchor banks along the
+north edge in two pairs, parameters and bitstream entering on the west,
+latents leaving on the east. The top of the same pass, placed and
+globally routed but not yet detail-routed, is in
+`doc/images/edec_top_global_routed.png`, and its congestion in
+`doc/images/edec_top_congestion.png`.
 
 ## Status
 
@@ -20,11 +26,59 @@ each, so that every class of violation has been seen; what failed stands
 in `signoff/pending` with its figure and cause. The RTL is frozen (see
 below).
 
-@STATUS_TABLE@
+Sign-off figures come from the whole runs of this pass: the partition's
+on the routed partition of part-route-1, the top's on top-route-1, which
+was made final from global routing (`FINAL_FROM`), so that the checks
+that need wires find none there.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, 995e180 |
+| Non-anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, 995e180 |
+| West-to-east latency | at most 21 cycles | 18 (workload), 20 (worst, `edges`) | bench |
+| Bench, mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | pass; 90% and 80% caught; 99.4% of lines, 98.5% of branches | partition sign-off run, 995e180; coverage in CI |
+| Setup at SS, partition | met | -58.9 ps, 30 endpoints in the MAC array's first feature stage | partition sign-off, part-route-1 |
+| Hold at FF, partition | met | -1.2 ps on one scan path | partition sign-off, part-route-1 |
+| Setup and hold, top | met | not judged: no detailed routing (flow: -869 ps and -310 ps after global route) | top-route-1 |
+| Router violations, DRC, LVS, partition | none | 0, 0, pass | partition sign-off, part-route-1 |
+| Routing of the top | no overflow | 98,875 overflow, 88% on M3 over the partitions | top-route-1 |
+| Static IR drop, partition | 0.5% | 0.56% (3.95 mV) above the CDF SRAM | partition sign-off, part-route-1 |
+| Static IR drop, top | 1.9% | not judged (no routing) | |
+| Clock slew at TT, partition | at most 60 ps | 98 ps at 59 gated registers | partition sign-off, part-route-1 |
+| Partition power (workload, non-anchor pass) | | 41.96 mW, of which the SRAMs 20.13 mW (4 mW each) | partition sign-off, part-route-1 |
+| Partition clock | | insertion 326 ps at SS, 189 ps at FF; registers spread over 99 ps at SS | partition sign-off and `make layout-figures` |
+| SLVT share per level | at most 28% | partition 11.6% (routed); top 1.7% (global route) | `make layout-figures`, flow report |
+| Cells, partition | 27,000 estimated, synthesized at most 81,000 | 46,645 synthesized, 52,710 placed | partition sign-off |
+| Scan shift, 37 chains | pass | pass: chains of 1,432 / 1,431 (partition) and 1,292 / 89 (top) | `make scan-sim`, routed partition and globally routed top netlists |
+| Four-state reset | no control output unknown | pass | `make reset-sim`, same netlists |
+| MBIST, 40 SRAMs over APB | pass | pass (6,999 cycles) | `make mbist-sim`, same netlists |
+| Isolation test | bit-exact, no unknown in always-on logic | pass on the placed netlists; see the open list for this pass | `make iso-sim` |
+| Flat timing, SS and FF | met | not run: the top has no parasitics | `make flat-timing` |
 
 What is open:
 
-@OPEN_LIST@
+- The top has no detailed routing. Its global routing overflowed over
+  the partitions, where only M7 is free and the router used M3, and above
+  `u_part7`, which had no channel (the frozen outline adds one). Its
+  clock tree, balanced to the partitions' registers as the specification
+  asks, puts the top's registers 1.1 to 1.3 ns behind the clock pin at
+  SS; OCV on that tree and the clock gates' early clock pins give the
+  top's worst setup and hold paths (`runs/top_route.rst`).
+- The top's switched grid misses one supply pin of each of `u_part4` to
+  `u_part7` on M6.
+- `apb_penable` is unread: the APB slave does not use the access phase's
+  enable. This needs an RTL change after the freeze, with this report as
+  its reason.
+- Partition: the MAC array's first feature stage misses setup by 59 ps,
+  the anchor store's gated rows break the clock slew limit (ICGx1 without
+  a buffer), bank selects break the slew limit, and the drop above the
+  CDF SRAM is 0.56% against 0.5%.
+- Flat timing, the top's drop and its IR maps wait for a routed top. The
+  isolation test on this pass's netlists runs for an hour and was not
+  finished when these figures were taken.
+- The whole runs were made without `--record`, so `runs/signoff.csv` has
+  no rows yet.
+- Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
 
