@@ -90,3 +90,33 @@ there, carried 2.6% of its capacity. The next pass needs the top's nets
 that cross a partition held to M7 (a layer range or a region adjustment
 over the partitions), and the channel above ``u_part7`` that the frozen
 outline now has.
+
+Sign-off
+--------
+
+The whole run of ``signoff/edec_top.toml`` on top-route-1, made final from
+global routing, ended::
+
+    SIGNOFF FAIL edec_top (not signed off): 12 passed; failed: structure,
+    crossings, macros, grid, routing, power, ir, lvs, corners, parasitics,
+    slack, clocks, electrical, sdc, constrained, exceptions, levels, record
+
+Design, bench, coverage, mutants, gate simulation, equivalence, the RTL
+comparison, size, placement, goals and DRC (418 of 2,088 windows, no
+marker) passed. Extraction found no routed net, so every timing, power
+and drop check stopped, and routing and LVS found 27,518 nets open. The
+other findings:
+
+- macros and grid: the switched grid misses one M6 supply pin of each of
+  ``u_part4`` to ``u_part7`` (VSS, or VDD_SW), and 329 VSS and 249 VDD_SW
+  shapes over them are cut off;
+- crossings: the configuration had no ``[[crossing]]`` entry; entries for
+  the switch acknowledge, the APB handshake with its held data and the two
+  resets now stand in ``signoff/edec_top.toml``, and a crossings run
+  passes;
+- structure: ``apb_penable`` is unread (an RTL fault), and the two byte
+  address bits, which a word-aligned map does not decode, now have an
+  ``[[allow]]`` entry;
+- levels: the partition's run is not PASS.
+
+Each failing item stands in ``signoff/pending``.

@@ -28,8 +28,10 @@ below).
 
 Sign-off figures come from the whole runs of this pass: the partition's
 on the routed partition of part-route-1, the top's on top-route-1, which
-was made final from global routing (`FINAL_FROM`), so that the checks
-that need wires find none there.
+was made final by hand from its global routing (`FINAL_FROM=10_grt.odb`
+to `flow/final.tcl`) when its detailed routing had not finished its first
+iteration after 20 minutes, so that the checks that need wires find none
+there. `make signoff` runs the top's detailed routing in full.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
