@@ -43,6 +43,7 @@ there. `make signoff` runs the top's detailed routing in full.
 | Hold at FF, partition | met | -1.2 ps on one scan path | partition sign-off, part-route-1 |
 | Setup and hold, top | met | not judged: no detailed routing (flow: -869 ps and -310 ps after global route) | top-route-1 |
 | Router violations, DRC, LVS, partition | none | 0, 0, pass | partition sign-off, part-route-1 |
+| DRC, top | no marker | none, on 418 of 2,088 windows of a GDS without signal routing | top sign-off, top-route-1 |
 | Routing of the top | no overflow | 98,875 overflow, 88% on M3 over the partitions | top-route-1 |
 | Static IR drop, partition | 0.5% | 0.56% (3.95 mV) above the CDF SRAM | partition sign-off, part-route-1 |
 | Static IR drop, top | 1.9% | not judged (no routing) | |
@@ -54,7 +55,7 @@ there. `make signoff` runs the top's detailed routing in full.
 | Scan shift, 37 chains | pass | pass: chains of 1,432 / 1,431 (partition) and 1,292 / 89 (top) | `make scan-sim`, routed partition and globally routed top netlists |
 | Four-state reset | no control output unknown | pass | `make reset-sim`, same netlists |
 | MBIST, 40 SRAMs over APB | pass | pass (6,999 cycles) | `make mbist-sim`, same netlists |
-| Isolation test | bit-exact, no unknown in always-on logic | pass on the placed netlists; see the open list for this pass | `make iso-sim` |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents over 37,940 cycles, 28,165 flops clean | `make iso-sim`, routed partition and globally routed top netlists |
 | Flat timing, SS and FF | met | not run: the top has no parasitics | `make flat-timing` |
 
 What is open:
@@ -75,9 +76,8 @@ What is open:
   the anchor store's gated rows break the clock slew limit (ICGx1 without
   a buffer), bank selects break the slew limit, and the drop above the
   CDF SRAM is 0.56% against 0.5%.
-- Flat timing, the top's drop and its IR maps wait for a routed top. The
-  isolation test on this pass's netlists runs for an hour and was not
-  finished when these figures were taken.
+- Flat timing, the top's layout figures, its drop and its IR maps wait
+  for a routed top (listed misses of `make signoff`).
 - The whole runs were made without `--record`, so `runs/signoff.csv` has
   no rows yet.
 - Every open item is a row of `signoff/pending`.
