@@ -384,6 +384,7 @@ module edec_tb;
   always @(posedge pclk) begin
     prst_low_run = prst_n ? 0 : prst_low_run + 1;
     if (armed && prst_low_run >= 4 && apb_pready !== 1'b0) sequences::fail("apb_pready high while prst_n is low");
+    if (armed && apb_psel && !apb_penable && apb_pready === 1'b1) sequences::fail("apb_pready high in the setup phase");
   end
 
   // ---------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module edec_apb_slave (
     input  wire        core_reset,
     // APB
     input  wire        psel,
+    input  wire        penable,
     input  wire        pwrite,
     input  wire [9:0]  paddr,
     input  wire [31:0] pwdata,
@@ -39,7 +40,8 @@ module edec_apb_slave (
     );
 
     // An access starts in its setup or first access cycle. It waits while
-    // the acknowledge of the access before is still falling.
+    // the acknowledge of the access before is still falling. It ends only
+    // in its access phase, so that pready is never high with penable low.
     assign starting  = psel & ~pready & (state == IDLE);
     assign launching = (starting | (state == RESET_WAIT)) & ~core_reset & ~ack_sync;
 
@@ -71,7 +73,7 @@ module edec_apb_slave (
                     if (launching) begin
                         state <= WAIT;
                         req   <= 1'b1;
-                    end else if (reset_count == 2'd2) begin
+                    end else if (reset_count == 2'd2 && penable) begin
                         state   <= IDLE;
                         pready  <= 1'b1;
                         pslverr <= 1'b1;
@@ -79,13 +81,13 @@ module edec_apb_slave (
                     end
                 end
                 default: begin
-                    if (core_reset) begin
+                    if (core_reset && penable) begin
                         state   <= IDLE;
                         req     <= 1'b0;
                         pready  <= 1'b1;
                         pslverr <= 1'b1;
                         prdata  <= 32'd0;
-                    end else if (ack_sync) begin
+                    end else if (ack_sync && penable) begin
                         state   <= IDLE;
                         req     <= 1'b0;
                         pready  <= 1'b1;

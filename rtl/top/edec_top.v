@@ -190,6 +190,7 @@ module edec_top (
         .apb_reset  (~apb_rst_n_sync),
         .core_reset (~core_rst_n_apb),
         .psel       (apb_psel),
+        .penable    (apb_penable),
         .pwrite     (apb_pwrite),
         .paddr      (apb_paddr[11:2]),
         .pwdata     (apb_pwdata),
