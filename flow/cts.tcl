@@ -21,6 +21,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins detached"
 
+# Give every clock gate the drive of the larger gate. The anchor store's
+# gated rows, driven by an ICGx1 without a buffer, had 98 ps of clock slew
+# against 60.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+puts "cts: $resized clock gates resized to $clock_gate_cell"
+
 # Build the tree, wire estimates on M5
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \

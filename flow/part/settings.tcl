@@ -31,19 +31,26 @@ set vt_return_slack 60.0
 # Scan chains of each clock
 set scan_chains {clk {0 1 2 3}}
 
-# Clock tree, and the hold margin that flat timing needs inside a partition
+# Clock tree, and the hold margin that flat timing and the routed
+# extraction need inside a partition (a scan path missed by 1.2 ps at 5)
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set hold_margin 5.0
+set clock_gate_cell ICGx3_ASAP7_75t_R
+set hold_margin 10.0
 set hold_buffer_percent 25
 
 # Routing resources kept back from global routing, the global router's
 # passes over congestion and the detailed router's iterations
 set layer_adjustment 0.25
+set global_router fastroute
 set congestion_iterations 50
 set route_iterations 30
 set clock_spacing_rule 1
 set route_repair 1
+
+# Slew and load kept in hand by the repair at global routing, which
+# detailed routing then spends (bank selects reached 377 ps against 320)
+set slew_margin 20
 
 # Buffer that delays an early gated branch, and the least lead it corrects
 set balance_buffer BUFx2_ASAP7_75t_R

@@ -48,4 +48,38 @@ add_pdn_connect -grid partition_switched -layers {M8 M9} -cut_pitch {0.114 0.114
 
 pdngen
 
+# Pins on the switched grid's M9 straps. Each switched partition's grid
+# is an island that its own bumps feed, so its straps are the top's
+# VDD_SW and VSS terminals there, as the core grid's are for VDD and VSS.
+set block [ord::get_db_block]
+set switched_boxes [lmap index {4 5 6 7} {[$block findInst u_part$index] getBBox}]
+foreach {net_name signal} {VDD_SW POWER VSS GROUND} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setSigType $signal
+        $bterm setIoType INOUT
+        $bterm setSpecial
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    set count 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            foreach area $switched_boxes {
+                if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
+                    && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+                    odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    incr count
+                }
+            }
+        }
+    }
+    puts "pdn: $count $net_name pins on the switched grid"
+}
+
 write_db $build_dir/6_pdn.odb

@@ -41,16 +41,22 @@ set scan_chains {clk {32 33 34 35} pclk {36}}
 # Clock tree and hold
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+set clock_gate_cell ICGx3_ASAP7_75t_R
 set hold_margin 5.0
 set hold_buffer_percent 8
 
 # Routing resources kept back from global routing, the global router's
 # passes over congestion and the detailed router's iterations
 set layer_adjustment 0.25
+set global_router cugr
 set congestion_iterations 10
 set route_iterations 12
 set clock_spacing_rule 0
 set route_repair 0
+
+# Slew and load kept in hand by the repair at global routing, which
+# detailed routing then spends (bank selects reached 377 ps against 320)
+set slew_margin 20
 
 # Buffer that delays an early gated branch, and the least lead it corrects
 set balance_buffer BUFx2_ASAP7_75t_R
