@@ -366,8 +366,9 @@ Clocking and scan
 -----------------
 
 ``clk`` enters the west edge at mid height, between partitions 3 and 4.
-Every partition's clock passes an identical clock gate (``ICGx1`` behind a
-wrapper) at the top, so all eight branches match. Each partition's registers
+Every partition's clock passes an identical clock gate (an ICG behind a
+wrapper, which the flow sizes to ``ICGx3`` before the clock tree) at the
+top, so all eight branches match. Each partition's registers
 sit behind its own tree, so the top balances its flops against each
 partition's register arrival (the clock pin plus the partition's insertion
 delay from its timing view at that corner), not against the pin. Flat
@@ -488,4 +489,4 @@ Top       232.848      876.960       204,198.4
 ========= ============ ============= ================
 
 Run top-route-1 still has the die of 232.848 by 868.32 um without that
-channel.
+channel. From run top-route-2 on, the top has it.

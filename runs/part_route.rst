@@ -114,3 +114,80 @@ Power over the non-anchor pass was 41.96 mW, of which the five SRAMs
 20.13 mW (4 mW each, 1.18 mW of it from ``macro_mw``), clock 4.49 mW and
 leakage 0.76 mW at TT. The clock reaches the registers after 326 ps at SS
 and 189 ps at FF. Each failing item stands in ``signoff/pending``.
+
+Second pass (part-route-2)
+--------------------------
+
+The second pass built the tree, global and detailed routing again from
+the placement of part-route-1, with commit 3161346:
+
+- every clock gate is an ICGx3 before the tree (64 gates), for the clock
+  slew that part-route-1 showed at the anchor store and took for the
+  gated rows' ICGx1;
+- the hold margin is 10 ps, for the scan path that sign-off read at
+  -1.2 ps;
+- repair at global routing keeps 20% of slew and load in hand (40 slew
+  violations found, 59 buffers) for the bank selects that detailed
+  routing took to 377 ps.
+
+=============================== ========== ============= ==============
+Figure                          After tree Global route  Routed,
+                                                         extracted
+=============================== ========== ============= ==============
+Setup WNS at SS (ps)            -68.1      -71.2         -59.7
+Setup TNS (ps)                  -1,328     -2,844        -1,246
+Hold WNS at FF (ps)             +9.2       +9.9          +1.0
+Hold buffers                    4,544      493 more
+Cells (no fill or tap)          56,131     56,796        53,958 (layout figures)
+SLVT share                      8.8%       11.0%         11.5%
+Router violations               n/a        n/a           0 (6th iteration)
+=============================== ========== ============= ==============
+
+Global routing had no overflow, and detailed routing took 47 minutes on
+6 threads::
+
+    0th 15,725   1st 2,626   2nd 1,681   3rd 31   4th 5   5th 5   6th 0
+
+Two fixes of the MAC array's first feature stage were tried and dropped.
+Registering the products apart from their sums (one more pipeline stage)
+took the first non-anchor latent after a pass change to 24 cycles in the
+bench run ``edges``, over the bound of 21, so that RTL change was not
+kept. An ECO stage on the routed database of part-route-1 (repair on the
+extracted wires, the new and resized cells legalized with the rest
+locked, the wires of the 2,674 changed nets taken off, then detailed
+routing) brought setup from -58.9 to -43.6 ps and hold from -1.2 to
++10.0 ps, but its detailed routing was at 982,302 violations 60% into its
+first iteration, and the stage was stopped. The class fix that remains is
+useful skew: the gates of the feature stage's registers arrive 70 ps
+ahead of the fetch registers (their branch is balanced against the
+register tree's mean), and delaying those gates by that much costs the
+shallow stage after them little.
+
+Sign-off of part-route-2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of ``signoff/edec_part.toml`` (recorded in
+``runs/signoff.csv``) ended::
+
+    SIGNOFF FAIL edec_part (not signed off): 23 passed; failed: slack,
+    record; open: ir, clocks, electrical
+
+==================================== ================ ================
+Item                                 part-route-1     part-route-2
+==================================== ================ ================
+Setup at SS                          -58.9 ps         -59.7 ps
+Hold at FF                           -1.2 ps          +3.6 ps
+Slew over 320 ps                     up to 377 ps     up to 359 ps
+Clock slew at TT over 60 ps          98 ps, 59 pins   98.4 ps, 40 pins
+VDD drop                             0.564%           0.519%
+Power (workload, non-anchor pass)    41.96 mW         41.98 mW
+==================================== ================ ================
+
+Hold is met, and its two pending rows and the record row are gone. The
+clock slew was not the clock gates': the pins over the limit hang on one
+leaf of the ungated register tree (``clkbuf_leaf_35_clk_regs``, a BUFx8
+driving 22 registers of the anchor store spread over 29 by 40 um), which
+the tree builder's 40 um cluster diameter allows. A smaller diameter is
+the fix for the next tree. The slew misses moved from the bank selects to
+``u_regs`` (33 pins at SS): detailed routing spent more than the 20%
+margin there. Setup is the MAC array's first feature stage, as before.

@@ -10,6 +10,18 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-2     top      commit 3161346 (partition      routed    -1,485.8 -348,749    -872 7,522    33    176,780 cells with fill
+                         views of part-route-1)
+top-route-2     top      commit 3161346 (same views)    global    -1,262.7 -305,899    -817 7,522    n/a   37,310 cells
+                                                        route
+top-route-2     top      commit 3161346 (same views)    tree      -491.7   -128,232    n/a  n/a      n/a   37,310 cells
+part-eco-1      part     eco stage on part-route-1,     ECO       -43.6    -720        +10  n/a      n/a   stopped in detailed routing
+                         not kept                                                                          (982,302 violations)
+part-route-2    part     commit 3161346 from the        routed    -59.7    -1,246      +1.0 0        0     53,958 cells (11.5% SLVT)
+                         placement of part-route-1
+part-route-2    part     commit 3161346                 global    -71.2    -2,844      +9.9 0        n/a   56,796 cells (11.0% SLVT)
+                                                        route
+part-route-2    part     commit 3161346                 tree      -68.1    -1,328      +9.2 n/a      n/a   56,131 cells (8.8% SLVT)
 top-route-1     top      commit 7c18e53 (partition      global    -868.9   -193,201    -310 98,875   n/a   39,517 cells
                          views of part-route-1's tree)  route
 top-route-1     top      commit 7fa181f (same views)    tree      -703.9   -195,160    -214 n/a      n/a   39,517 cells
@@ -32,4 +44,6 @@ part-place-1    part     working tree before 625a208    placement -252.5   not k
 
 Records of the runs that decided something are in this folder:
 ``part_place.rst``, ``top_place.rst``, ``part_route.rst`` and
-``top_route.rst``.
+``top_route.rst``. ``worst_paths.rst`` has the worst path of each level,
+mode and corner from the whole sign-off runs, and ``signoff.csv`` the
+sign-off figures that the record check compares.

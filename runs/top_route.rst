@@ -120,3 +120,119 @@ other findings:
 - levels: the partition's run is not PASS.
 
 Each failing item stands in ``signoff/pending``.
+
+Second pass (top-route-2)
+-------------------------
+
+The second pass started from commit 3161346 with four changes:
+
+- the die gained the channel above ``u_part7`` (232.848 by 876.96 um), so
+  that the partition's gather port and the nets that leave it have room;
+- each switched partition's M7 to M9 grid is an island fed by its own
+  bumps, and its M9 straps are now VDD_SW and VSS terminals of the top
+  (96 of each). The grid check of top-route-1 had found all four islands
+  cut off, because only the core grid's straps were terminals;
+- ``apb_penable`` is read by the APB slave (commit d201e64);
+- the top is globally routed by CUGR instead of FastRoute.
+
+FastRoute left M7 unused over the partitions. Two probes on the placed
+tree of top-route-1 measured the wire length of the guides that lie inside
+the partitions, by layer:
+
+=================================== ======== ======== ======== =========== ==========
+Probe                               M3 (um)  M5 (um)  M7 (um)  Overflow    Runtime
+=================================== ======== ======== ======== =========== ==========
+FastRoute, no congestion passes     81,510   29,640   0        278,298     4 min
+FastRoute, M3 and M5 at 99%         229,140  92,910   17,100   308,839     4 min
+CUGR                                5,700    30,780   125,400  33,556 wire 20 s
+=================================== ======== ======== ======== =========== ==========
+
+With M3 and M5 almost taken away, FastRoute still routed the crossing
+nets over the partitions on them, and M7 overflowed in the columns. The
+gather nets of each link cross one partition (all of a partition's gather
+ports are on its north edge, and the router sits in the channel below),
+and so do the configuration bus stages, so M7 must carry them. CUGR does.
+
+In the run itself CUGR routed in 13 s with 7,522 of wire overflow (98,875
+with FastRoute in top-route-1), 151,535 um of the routed wire went to M7,
+and detailed routing ended after its 12 iterations with 33 violations
+(1 h 20 min on 6 threads, 19 GB)::
+
+    Viol/Layer          M2     M4     M5     M6
+    Metal Spacing        1      1      0      0
+    Short                0     12      8     11
+
+======================== ========= ========== ============ ============
+Violations after         0th       1st        4th          12th
+iteration
+Router violations        8,527     1,305      46           33
+======================== ========= ========== ============ ============
+
+The flow's own figures on the extracted top (SS setup, FF hold):
+
+============================== ============ =========== ============
+Figure                         After tree   Global      Routed,
+                                            route       extracted
+============================== ============ =========== ============
+Setup WNS at SS                -491.7 ps    -1,262.7 ps -1,485.8 ps
+Setup TNS                      -128,232 ps  -305,899 ps -348,749 ps
+Hold WNS at FF                 n/a          -817.2 ps   -872.5 ps
+Hold buffers                   2,731        n/a         n/a
+Cells                          37,310       37,310      176,780 with fill
+============================== ============ =========== ============
+
+The top is repaired after the tree but not at global routing (that
+repair had run for over half an hour without a pass in top-route-1). Two
+classes stand out in the reports.
+
+The clock tree spreads the top's registers over 467 to 1,953 ps at FF. The
+worst setup path launches from ``u_regs`` at 1,791 ps and captures in the
+first configuration bus stage at 883 ps. Its launch clock passes a leaf
+buffer whose input wire carries 143 fF and adds 826 ps, and a balancing
+buffer in front of a register block's clock gate adds 758 ps on
+global-route estimates: both are clock nets routed the length of the
+column. A trunk of the clock along the column on the upper layers, which
+the tree builder leaves to its clustering today, is the class fix.
+
+Slew is the second class: with no repair on routed estimates, placement's
+buffers drive long nets along the column (up to 3.2 ns of slew at
+``u_ctl_link0``), and those nets then dominate setup.
+
+Sign-off of top-route-2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of ``signoff/edec_top.toml`` on the routed top (recorded in
+``runs/signoff.csv``) ended::
+
+    SIGNOFF FAIL edec_top (not signed off): 13 passed; failed: structure,
+    power, corners, parasitics, sdc, constrained, exceptions, record;
+    open: macros, grid, routing, ir, lvs, slack, clocks, electrical, ...
+
+The failures in the first list are pending rows that no longer fail
+(``apb_penable`` is read, and extraction, power, corners, the SDC checks
+and the exceptions now run on real wires); those rows are gone. DRC passed
+on the routed GDS (3,041 s). What is open:
+
+============================ ===================================================
+Item                         Finding
+============================ ===================================================
+Setup at SS                  -1,486 ps, 1,245 of 12,577 endpoints
+Hold at FF                   -734 ps (-824 ps at SS), 2,836 endpoints
+Port skew                    723 ps against 50 at SS in func
+Clock slew at TT             2,053 ps at ``u_part_reset/count[1]``
+Slew, load                   741 pins over 320 ps (up to 3.2 ns), 21 over load
+VDD drop                     2.53% against 1.9% in the channel above ``u_part4``
+Routing, LVS                 33 router violations, 5 shorts, at the west edge
+                             of ``u_part0``
+Switched grid                ``u_part4`` to ``u_part7`` still cut off from VSS,
+                             and ``u_part5`` to ``u_part7`` from VDD_SW
+Power                        14.08 mW for the top's own cells
+============================ ===================================================
+
+The M9 terminals on the switched grid changed nothing in the grid and
+macro checks: each switched partition's grid is an island that reaches the
+core's VSS, and the other VDD_SW islands, only through the bumps. The fix
+is a switched grid that runs from ``u_part4`` to ``u_part7`` through the
+channels and shares its VSS straps with the core grid.
+
+The worst path of each mode and corner is in ``worst_paths.rst``.

@@ -10,83 +10,87 @@ in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed lane partition](doc/images/edec_part_routed.png)
 
-The routed lane partition of run part-route-1 (commits 7fa181f and
-1e02e95): the CDF SRAM west of centre, the four anchor banks along the
-north edge in two pairs, parameters and bitstream entering on the west,
-latents leaving on the east. The top of the same pass, placed and
-globally routed but not yet detail-routed, is in
-`doc/images/edec_top_global_routed.png`, and its congestion in
-`doc/images/edec_top_congestion.png`.
+The routed lane partition of run part-route-2 (commit 3161346): the CDF
+SRAM west of centre, the four anchor banks along the north edge in two
+pairs, parameters and bitstream entering on the west, latents leaving on
+the east. The routed top of the same pass, with the nets that cross the
+partitions on M7, is in `doc/images/edec_top_routed.png`.
 
 ## Status
 
-The design is not signed off. Both levels have been taken through clock
-trees and routing to GDS once, and the sign-off command has been run on
-each, so that every class of violation has been seen; what failed stands
+The design is not signed off. Both levels have been routed to GDS and the
+sign-off command has been run whole on each, with `--record`, so that
+every class of violation has been seen on real wires; what failed stands
 in `signoff/pending` with its figure and cause. The RTL is frozen (see
 below).
 
-Sign-off figures come from the whole runs of this pass: the partition's
-on the routed partition of part-route-1, the top's on top-route-1, which
-was made final by hand from its global routing (`FINAL_FROM=10_grt.odb`
-to `flow/final.tcl`) when its detailed routing had not finished its first
-iteration after 20 minutes, so that the checks that need wires find none
-there. `make signoff` runs the top's detailed routing in full.
+The figures below come from the whole runs of this pass: the partition's
+on part-route-2, the top's on top-route-2 (both commit 3161346, with the
+sign-off configuration of this commit), unless a row says otherwise. The
+top of top-route-2 was placed and its tree built against the timing views
+of part-route-1, and sign-off read it with those of part-route-2; a clean
+`make` builds the top against the partition it has just routed, so its
+figures will differ a little from these.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, 995e180 |
-| Non-anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, 995e180 |
+| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload` |
+| Non-anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload` |
 | West-to-east latency | at most 21 cycles | 18 (workload), 20 (worst, `edges`) | bench |
-| Bench, mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | pass; 90% and 80% caught; 99.4% of lines, 98.5% of branches | partition sign-off run, 995e180; coverage in CI |
-| Setup at SS, partition | met | -58.9 ps, 30 endpoints in the MAC array's first feature stage | partition sign-off, part-route-1 |
-| Hold at FF, partition | met | -1.2 ps on one scan path | partition sign-off, part-route-1 |
-| Setup and hold, top | met | not judged: no detailed routing (flow: -869 ps and -310 ps after global route) | top-route-1 |
-| Router violations, DRC, LVS, partition | none | 0, 0, pass | partition sign-off, part-route-1 |
-| DRC, top | no marker | none, on 418 of 2,088 windows of a GDS without signal routing | top sign-off, top-route-1 |
-| Routing of the top | no overflow | 98,875 overflow, 88% on M3 over the partitions | top-route-1 |
-| Static IR drop, partition | 0.5% | 0.56% (3.95 mV) above the CDF SRAM | partition sign-off, part-route-1 |
-| Static IR drop, top | 1.9% | not judged (no routing) | |
-| Clock slew at TT, partition | at most 60 ps | 98 ps at 59 gated registers | partition sign-off, part-route-1 |
-| Partition power (workload, non-anchor pass) | | 41.96 mW, of which the SRAMs 20.13 mW (4 mW each) | partition sign-off, part-route-1 |
-| Partition clock | | insertion 326 ps at SS, 189 ps at FF; registers spread over 99 ps at SS | partition sign-off and `make layout-figures` |
-| SLVT share per level | at most 28% | partition 11.6% (routed); top 1.7% (global route) | `make layout-figures`, flow report |
-| Cells, partition | 27,000 estimated, synthesized at most 81,000 | 46,645 synthesized, 52,710 placed | partition sign-off |
-| Scan shift, 37 chains | pass | pass: chains of 1,432 / 1,431 (partition) and 1,292 / 89 (top) | `make scan-sim`, routed partition and globally routed top netlists |
+| Bench, mutants, coverage | all runs pass; mutants and coverage as locked | pass | both sign-off runs; coverage in CI |
+| Setup at SS, partition | met | -59.7 ps, 64 endpoints in the MAC array's first feature stage | part-route-2 |
+| Hold at FF, partition | met | +3.6 ps | part-route-2 |
+| Router violations, DRC, LVS, partition | none | 0, pass, pass | part-route-2 |
+| Slew, partition | at most 320 ps | up to 359 ps, 33 pins at SS (`u_regs`) | part-route-2 |
+| Clock slew at TT, partition | at most 60 ps | 98.4 ps at 40 pins of one leaf of the register tree | part-route-2 |
+| Static IR drop, partition | 0.5% | 0.519% (3.63 mV) above the CDF SRAM | part-route-2 |
+| Partition power (workload, non-anchor pass) | | 41.98 mW | part-route-2 |
+| Partition clock | | registers 335 to 411 ps at SS, 191 to 244 ps at FF (76 ps spread at SS) | `make layout-figures`, part-route-2 |
+| Setup and hold, top | met | -1,486 ps at SS, -824 ps hold | top-route-2 |
+| Port skew, top | at most 50 ps | 723 ps at SS | top-route-2 |
+| Slew, top | at most 320 ps | 741 pins over at SS, up to 3.2 ns | top-route-2 |
+| Routing of the top | no overflow, no violation | 7,522 wire overflow (CUGR), 33 router violations, 5 shorts | top-route-2 |
+| DRC, top | no marker | pass | top-route-2 |
+| Static IR drop, top | 1.9% | VDD 2.53% (17.7 mV); VDD_SW and VSS not analysed (switched grid cut off) | top-route-2 |
+| Top power (own cells) | | 14.08 mW | top-route-2 |
+| SLVT share per level | at most 28% | partition 11.5%, top 2.2% | `make layout-figures` |
+| Utilization | | partition 60.1%, top 80.1% (partitions counted as macros) | `make layout-figures` |
+| Cells, partition | 27,000 estimated | 46,645 synthesized, 53,958 routed | part-route-2 |
+| Scan shift, 37 chains | pass | pass | `make scan-sim`, routed netlists of this pass |
 | Four-state reset | no control output unknown | pass | `make reset-sim`, same netlists |
-| MBIST, 40 SRAMs over APB | pass | pass (6,999 cycles) | `make mbist-sim`, same netlists |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents over 37,940 cycles, 28,165 flops clean | `make iso-sim`, routed partition and globally routed top netlists |
-| Flat timing, SS and FF | met | not run: the top has no parasitics | `make flat-timing` |
+| MBIST, 40 SRAMs over APB | pass | pass | `make mbist-sim`, same netlists |
+| Isolation test | bit-exact, no unknown in always-on logic | pass, 37,940 cycles | `make iso-sim`, same netlists |
+| Flat timing, SS and FF | met | fail: -1,486 ps setup and -822 ps hold at SS; two of six sessions wrote no result | `make flat-timing`, same netlists and SPEF |
+| IR maps per rail | pictures | VDD of both levels and VSS of the partition drawn; the top's VDD_SW and VSS fail (no drop files) | `make ir-maps` |
 
 What is open:
 
-- The top has no detailed routing. Its global routing overflowed over
-  the partitions, where only M7 is free and the router used M3, and above
-  `u_part7`, which had no channel (the frozen outline adds one). Its
-  clock tree, balanced to the partitions' registers as the specification
-  asks, puts the top's registers 1.1 to 1.3 ns behind the clock pin at
-  SS; OCV on that tree and the clock gates' early clock pins give the
-  top's worst setup and hold paths (`runs/top_route.rst`).
-- The top's switched grid misses one supply pin of each of `u_part4` to
-  `u_part7` on M6.
-- `apb_penable` is unread: the APB slave does not use the access phase's
-  enable. This needs an RTL change after the freeze, with this report as
-  its reason.
-- Partition: the MAC array's first feature stage misses setup by 59 ps,
-  the anchor store's gated rows break the clock slew limit (ICGx1 without
-  a buffer), bank selects break the slew limit, and the drop above the
-  CDF SRAM is 0.56% against 0.5%.
-- Flat timing, the top's layout figures, its drop and its IR maps wait
-  for a routed top (listed misses of `make signoff`).
-- The whole runs were made without `--record`, so `runs/signoff.csv` has
-  no rows yet.
+- The top's clock tree. Its registers spread over 874 to 1,805 ps at SS:
+  clock nets that run the length of the column add up to 826 ps to single
+  leaves. The column needs a clock trunk on the upper layers. Setup, hold,
+  port skew and most of the top's slew misses follow from it and from the
+  lack of repair on routed wires at the top (`runs/top_route.rst`).
+- The top's switched grid: each switched partition's grid is an island
+  joined to the core's VSS and to the other VDD_SW islands only through
+  bumps, so sign-off finds `u_part4` to `u_part7` cut off. It needs to run
+  through the channels and share VSS with the core grid. The top's drop on
+  VDD_SW and VSS is not analysed until then.
+- The top's 33 router violations (5 shorts) at the west edge of `u_part0`.
+- Partition: the MAC array's first feature stage misses setup by 60 ps
+  (useful skew on its clock gates is the planned fix; a pipeline stage
+  broke the latency bound), one leaf of the register tree breaks the clock
+  slew limit, 33 pins break the slew limit, and the drop above the CDF
+  SRAM is 0.519% against 0.5%.
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit ec97155, the last commit that changed
-`rtl/`. Later RTL changes need a reason from a report, a review or a
-failing test. The outlines that the 54% starting utilization gives are
+The RTL is frozen at commit ec97155. Later RTL changes need a reason from
+a report, a review or a failing test. Since the freeze:
+
+| Commit | Change | Reason |
+|---|---|---|
+| d201e64 | the APB slave ends an access only in its access phase, reading `apb_penable` | sign-off structure report of top-route-1: `apb_penable` unread | The outlines that the 54% starting utilization gives are
 derived in the specification ('Sizes'). The top's height includes a
 channel above `u_part7` that the first routed top lacked (run
 top-route-1, 868.32 um):
