@@ -60,58 +60,58 @@ partitions 4 to 7 are not on.
 Partition ports
 ---------------
 
-=================== ===== ====== ====== ====================================================
-Port                Dir   Width  Edge   Use
-=================== ===== ====== ====== ====================================================
-``clk``             in    1      south  gated core clock
-``rst_n``           in    1      south  restart reset, synchronous, active low
-``prm_valid``       in    1      west   parameter word valid
-``prm_data``        in    14     west   parameter word
-``prm_ready``       out   1      west   parameter word accepted
-``bs_valid``        in    1      west   bitstream word valid
-``bs_data``         in    32     west   bitstream word
-``bs_ready``        out   1      west   bitstream word accepted
-``lat_valid``       out   1      east   latent valid
-``lat_data``        out   8      east   latent
-``lat_ready``       in    1      east   latent accepted
-``ga_wreq_valid``   out   1      north  request to the west neighbor
-``ga_wreq_row``     out   5      north  row of the requested anchor (column 63)
-``ga_wrsp_valid``   in    1      north  response from the west neighbor
-``ga_wrsp_data``    in    64     north  anchor word
-``ga_ereq_valid``   out   1      north  request to the east neighbor
-``ga_ereq_row``     out   5      north  row of the requested anchor (column 0)
-``ga_ersp_valid``   in    1      north  response from the east neighbor
-``ga_ersp_data``    in    64     north  anchor word
-``ga_wsrv_valid``   in    1      north  request from the west neighbor, for column 0
-``ga_wsrv_row``     in    5      north  row
-``ga_wsrv_rsp_valid`` out 1      north  response to the west neighbor
-``ga_wsrv_rsp_data`` out  64     north  anchor word
-``ga_esrv_valid``   in    1      north  request from the east neighbor, for column 63
-``ga_esrv_row``     in    5      north  row
-``ga_esrv_rsp_valid`` out 1      north  response to the east neighbor
-``ga_esrv_rsp_data`` out  64     north  anchor word
-``cfg_valid``       in    1      south  parameter-bus write
-``cfg_addr``        in    10     south  local word address
-``cfg_wdata``       in    32     south  write data
-``ctl_start``       in    1      south  start a pass (one cycle)
-``ctl_pass``        in    1      south  0 anchor pass, 1 non-anchor pass
-``ctl_rows``        in    6      south  valid rows ``R``, 1 to 32
-``ctl_cols``        in    7      south  valid columns ``C``, 2 to 64
-``ctl_west_edge``   in    1      south  west edge flag
-``ctl_east_edge``   in    1      south  east edge flag
-``ctl_done``        out   1      south  pass finished (one cycle)
-``ctl_loaded``      out   1      south  CDF table loaded
-``ctl_stream_err``  out   1      south  final state mismatch at a pass end (one cycle)
-``bist_start``      in    1      south  start March C- (one cycle)
-``bist_done``       out   1      south  march finished (one cycle)
-``bist_fail``       out   5      south  fail per SRAM: bit 0 ``u_cdf``, bits 1 to 4
-                                        ``u_anchor0`` to ``u_anchor3``; held until the
-                                        next start
-``scan_en``         in    1      south  scan shift enable
-``test_mode``       in    1      south  test mode
-``scan_in``         in    4      south  chain inputs
-``scan_out``        out   4      south  chain outputs
-=================== ===== ====== ====== ====================================================
+===================== === ===== ===== ==============================================
+Port                  Dir Width Edge  Use
+===================== === ===== ===== ==============================================
+``clk``               in  1     south gated core clock
+``rst_n``             in  1     south restart reset, synchronous, active low
+``prm_valid``         in  1     west  parameter word valid
+``prm_data``          in  14    west  parameter word
+``prm_ready``         out 1     west  parameter word accepted
+``bs_valid``          in  1     west  bitstream word valid
+``bs_data``           in  32    west  bitstream word
+``bs_ready``          out 1     west  bitstream word accepted
+``lat_valid``         out 1     east  latent valid
+``lat_data``          out 8     east  latent
+``lat_ready``         in  1     east  latent accepted
+``ga_wreq_valid``     out 1     north request to the west neighbor
+``ga_wreq_row``       out 5     north row of the requested anchor (column 63)
+``ga_wrsp_valid``     in  1     north response from the west neighbor
+``ga_wrsp_data``      in  64    north anchor word
+``ga_ereq_valid``     out 1     north request to the east neighbor
+``ga_ereq_row``       out 5     north row of the requested anchor (column 0)
+``ga_ersp_valid``     in  1     north response from the east neighbor
+``ga_ersp_data``      in  64    north anchor word
+``ga_wsrv_valid``     in  1     north request from the west neighbor, for column 0
+``ga_wsrv_row``       in  5     north row
+``ga_wsrv_rsp_valid`` out 1     north response to the west neighbor
+``ga_wsrv_rsp_data``  out 64    north anchor word
+``ga_esrv_valid``     in  1     north request from the east neighbor, for column 63
+``ga_esrv_row``       in  5     north row
+``ga_esrv_rsp_valid`` out 1     north response to the east neighbor
+``ga_esrv_rsp_data``  out 64    north anchor word
+``cfg_valid``         in  1     south parameter-bus write
+``cfg_addr``          in  10    south local word address
+``cfg_wdata``         in  32    south write data
+``ctl_start``         in  1     south start a pass (one cycle)
+``ctl_pass``          in  1     south 0 anchor pass, 1 non-anchor pass
+``ctl_rows``          in  6     south valid rows ``R``, 1 to 32
+``ctl_cols``          in  7     south valid columns ``C``, 2 to 64
+``ctl_west_edge``     in  1     south west edge flag
+``ctl_east_edge``     in  1     south east edge flag
+``ctl_done``          out 1     south pass finished (one cycle)
+``ctl_loaded``        out 1     south CDF table loaded
+``ctl_stream_err``    out 1     south final state mismatch at a pass end (one cycle)
+``bist_start``        in  1     south start March C- (one cycle)
+``bist_done``         out 1     south march finished (one cycle)
+``bist_fail``         out 5     south fail per SRAM: bit 0 ``u_cdf``, bits 1 to 4
+                                      ``u_anchor0`` to ``u_anchor3``; held until the
+                                      next start
+``scan_en``           in  1     south scan shift enable
+``test_mode``         in  1     south test mode
+``scan_in``           in  4     south chain inputs
+``scan_out``          out 4     south chain outputs
+===================== === ===== ===== ==============================================
 
 The ``ctl_rows`` to ``ctl_east_edge`` inputs are sampled in the cycle of
 ``ctl_start`` and must not change during a tile. ``ctl_start`` comes only

@@ -13,13 +13,13 @@ anchor neighbors of the same channel, fused with the hyperprior.
 The block is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. It has two
 levels:
 
-============== ============ ===================================================
-Level          Module       Instances
-============== ============ ===================================================
+============== ============= ===================================================
+Level          Module        Instances
+============== ============= ===================================================
 Lane partition ``edec_part`` ``u_part0`` to ``u_part7`` in ``edec_top``,
-                            written out one by one
-Top            ``edec_top`` one
-============== ============ ===================================================
+                             written out one by one
+Top            ``edec_top``  one
+============== ============= ===================================================
 
 Each partition holds one rANS lane, the scale-to-CDF stage with its CDF
 SRAM, the anchor store of four banks, the context MAC array, dequantization,
