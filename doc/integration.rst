@@ -9,13 +9,14 @@ and ``u_part7`` at the north, and the top's own logic fills a west column,
 an east column and the channels between the partitions. Place the block
 with the hyper-decoder on its west side and the latent buffer of the
 synthesis network on its east side. Ports and registers are specified in
-the Linaria-EDEC interface document, and the decoding rules in the
-Linaria-EDEC specification.
+the Linaria-EDEC interface, and the decoding rules in the Linaria-EDEC
+specification.
 
-The block is not signed off. The items that are still open stand in the
-last section, and every figure in these notes names the run that gave it.
-Partition figures come from run part-route-2 and top figures from run
-top-route-2 (both commit 3161346).
+The block is not signed off, and every item that is still open is listed
+under Open items. Each figure names the run that gave it. The newest runs
+are part-route-3 and top-route-3 (commit 9d7697d, with the top built
+against the views of part-route-3). Where their records give no figure,
+that of part-route-2 or top-route-2 (commit 3161346) is given with its run.
 
 Pins and budgets
 ----------------
@@ -24,10 +25,12 @@ Each synchronous port has a budget, which is the part of the clock period
 that your logic outside the block may spend (the input or output delay).
 The budget counts from the mean clock arrival at the block's port
 registers, not from the clock pin, so you balance your own registers
-against that arrival (see the clock table below). Every minimum delay is
+against that arrival (see Clocks). Every minimum delay is
 0, so data from your side must not change before that arrival either.
 ``func`` and ``func_iso`` share the budgets, and in ``shift`` the data
-ports keep them on the 10 ns period.
+ports keep them on the 10 ns period. The budgets assume that a
+``BUFx2_ASAP7_75t_R`` drives every input and that every output drives
+5 fF.
 
 ===== ================================== === ======== ====================== ==============
 Edge  Ports                              Dir Clock    ``func``, ``func_iso`` ``shift``
@@ -94,13 +97,30 @@ Pin      Figure                                        SS       FF       Limit
 ``pclk`` port register skew, every mode                8.3 ps   4.3 ps   500 ps
 ======== ============================================= ======== ======== ======
 
-The figures are those of sign-off's whole run on top-route-2, in ``func``.
-In ``func_iso`` the mean arrival of ``clk`` is 0.2 ps later. The worst
-port register is ``u_regs/acc_wdata[1]``, clocked at 1,688 ps at SS and
-1,178 ps at FF, and 251 of the 881 port registers miss the limit at SS.
-The top's clock tree misses its limits (see the open items), so these
-figures will change, and those of the closing run will take their place
-here.
+The table's figures are those of sign-off's whole run on top-route-2, in
+``func``. In ``func_iso`` the mean arrival of ``clk`` is 0.2 ps later. The
+worst port register is ``u_regs/acc_wdata[1]``, clocked at 1,688 ps at SS
+and 1,178 ps at FF, and 251 of the 881 port registers miss the limit at
+SS.
+
+Run top-route-3 replaced that tree with the scripted distribution that the
+Linaria-EDEC specification describes (Clocking and scan). Its record gives
+these figures of the routed top:
+
+========================================== ================ ================ ======
+Figure (top-route-3, routed)               SS               FF               Limit
+========================================== ================ ================ ======
+``clk`` port register skew, ``func``       119 ps           not yet recorded 50 ps
+``clk`` arrival at the partitions' pins    451 to 598 ps    not yet recorded
+partition register arrival                 744 to 1,058 ps  not yet recorded
+``clk`` mean arrival at the port registers not yet recorded not yet recorded
+========================================== ================ ================ ======
+
+The worst port registers are the output stage of ``u_lane_out2``, whose
+gate line arrives 119 ps late on the mean. The clock slew at TT is
+107.7 ps on 43 pins (``u_apb/req_wdata``), against a limit of 60 ps. The
+top's clock still misses its limits (see Open items), so these figures
+will change, and those of the closing run will take their place here.
 
 Power
 -----
@@ -147,17 +167,23 @@ workload's own power, 0.5% in a partition and 1.9% at the top, which is
 the 3% of the specification at 1.25 times that power. The drop of your
 package and bumps comes on top of it.
 
-The power figures below are estimates, because the SRAMs are abstract
-models (see SRAM views). They are taken over the non-anchor pass of the
+The power figures are estimates, because the SRAMs are abstract models
+(see SRAM views). They are taken over the non-anchor pass of the
 testbench's workload run.
 
-========================= ============ ========================================
-Level                     Power        Run
-========================= ============ ========================================
-one partition             41.98 mW     part-route-2
-top, its own cells        14.08 mW     top-route-2
-block, every partition on about 350 mW sum of the two rows, eight partitions
-========================= ============ ========================================
+========================= ======================== ========================
+Level                     part-route-2,            part-route-3,
+                          top-route-2              top-route-3
+========================= ======================== ========================
+one partition             41.98 mW                 42.33 mW (clock
+                                                   4.78 mW, SRAMs
+                                                   20.13 mW)
+top, its own cells        14.08 mW                 14.05 mW (clock
+                                                   8.28 mW)
+block, every partition on about 350 mW, the sum    352.7 mW in sign-off,
+                          of the two rows with     which counts each
+                          eight partitions         partition at 42.33 mW
+========================= ======================== ========================
 
 Supply sequence
 ---------------
@@ -279,7 +305,8 @@ Chains   Clock    Flops                    Note
 ======== ======== ======================== ==================================
 
 The lengths and inversions are those that ``make scan-sim`` reports when
-it shifts random data through every chain of the netlists at 100 MHz.
+it shifts random data through every chain of the netlists at 100 MHz. It
+passes on the netlists of part-route-3 and top-route-3.
 
 Hold ``test_mode`` high for the whole test and set ``scan_en`` high to
 shift. ``test_mode`` forces isolation off, ``sw_en`` high, every partition
@@ -316,8 +343,9 @@ UP_RESET and DOWN_WAIT. To test all 40 SRAMs, power partitions 4 to 7 up
 first. BIST overwrites the CDF tables and anchors and marks every table
 not loaded, so load the tables again before you decode. In the run of
 ``make mbist-sim`` on the netlists of part-route-2 and top-route-2, the
-march of all 40 SRAMs took about 5,330 ``clk`` cycles and left every fail bit
-clear.
+march of all 40 SRAMs took about 5,330 ``clk`` cycles and left every fail
+bit clear. The same check passes on the netlists of part-route-3 and
+top-route-3.
 
 SRAM views
 ----------
@@ -336,7 +364,7 @@ drop are therefore estimates, and the IR analysis counts each SRAM at
 Hand-off set
 ------------
 
-``make -f flow/Makefile handoff`` builds the views of both levels into
+``make handoff`` builds the views of both levels into
 ``build/handoff/edec_top/`` and ``build/handoff/edec_part/``. The top's
 folder holds:
 
@@ -368,73 +396,110 @@ for a hierarchical analysis, since the top's GDS and Liberty already
 contain the partitions.
 
 Each Liberty view is a timing model of the routed level on its extracted
-wires, written in a session of its own and without port drivers. It
+wires, written by a separate timing run and without port drivers. It
 carries no on-chip variation, so apply your own derates to its arcs. The
 mode SDCs are written out flat from the routed level, and the budgets in
 them name internal register clock pins as their reference, so they fit
 this netlist only. The ASAP7 kit has one set of extraction rules, so each
 level has one SPEF, which serves SS, TT and FF alike.
 
-The rule fails, and names the file, when any view or result is missing
-or a result is older than a netlist that it checked.
-The top's grid does not yet give sign-off a drop for VDD_SW and VSS, so
-the current hand-off lacks those two maps and fails on them.
+``make handoff`` fails, and names the file, when any view or result is
+missing or a result is older than a netlist that it checked. The top's
+grid does not yet give sign-off a drop for VDD_SW and VSS, so the current
+hand-off lacks those two maps and fails on them.
 
-======================== ============================================ ==============================
-Check                    Result                                       Run
-======================== ============================================ ==============================
-isolation test           pass, 81,920 latents exact in 37,940 cycles  ``make iso-sim``, netlists of
-                         with partitions 4 to 7 unpowered, no unknown part-route-2 and top-route-2
-                         in the 28,165 always-on flops watched
-IR drop, partition VDD   0.519% (3.63 mV) against 0.5%                part-route-2
-IR drop, partition VSS   within 0.5%                                  part-route-2
-IR drop, top VDD         2.53% (17.7 mV) against 1.9%                 top-route-2
-IR drop, top VDD_SW, VSS not analysed, rail not in one piece          top-route-2
-======================== ============================================ ==============================
+======================== ==================================== ========================================
+Check                    part-route-2, top-route-2            part-route-3, top-route-3
+======================== ==================================== ========================================
+isolation test           pass, 81,920 latents exact in 37,940 pass, 81,920 latents exact in 37,940
+(``make iso-sim``)       cycles with partitions 4 to 7        cycles, 379 checks of the always-on
+                         unpowered, no unknown in the 28,165  flops clean
+                         always-on flops watched
+IR drop, partition VDD   0.519% (3.63 mV) against 0.5%        0.156% (1.09 mV)
+IR drop, partition VSS   within 0.5%                          0.145%
+IR drop, top VDD         2.53% (17.7 mV) against 1.9%         2.86% (20.1 mV), each partition counted
+                                                              at its 42.33 mW
+IR drop, top VDD_SW, VSS not analysed, rail not in one piece  not analysed, rail not in one piece on
+                                                              the old grid
+======================== ==================================== ========================================
+
+The top's new grid (commit ce87653) came after top-route-3 and has only
+been checked on a re-gridded copy of the placed top. A replay of the drop
+analysis on that copy gives VDD 2.04%, VDD_SW 2.93% and VSS 2.82% with
+each partition at 42 mW, and VDD 1.40% and VSS 0.64% with the partitions
+at no power. Most of the drop is in the partitions' own M6 pins. The drop
+of the new grid in a routed top is not yet measured.
 
 Open items
 ----------
 
 The block is not signed off. The table gives every row of the project's
-pending list with its figure and cause.
+pending list with its figure and cause. The partition rows come from
+part-route-3 and the top rows from top-route-3.
 
 ========= ============== ============================================================
 Level     Item           Figure and cause
 ========= ============== ============================================================
-partition setup at SS    -59.7 ps at 64 endpoints in the context MAC array's first
-                         feature stage, whose gated clock arrives about 70 ps ahead
-                         of the fetch registers that feed it
-partition slew           up to 359 ps against 320 at 33 pins at SS and TT and 61 at
-                         FF, after detailed routing spent the margin that repair had
-                         kept
-partition clock slew     98.4 ps against 60 at TT at 40 register clock pins of one
-                         leaf of the ungated tree
-partition IR drop, VDD   0.519% against 0.5% above the CDF SRAM, where its grid and
-                         halo cut the core's M5 straps
-top       setup and hold -1,486 ps setup at SS and -824 ps hold, because the clock
-                         tree spreads the registers over 874 to 1,805 ps at SS and
-                         routed wires get no repair
-top       clocks         port register skew up to 723 ps against 50 in ``func``, and
-                         2,053 ps of clock slew at TT behind an unrepaired clock net
-top       slew and load  741 pins over the slew limit at SS (up to 3.2 ns) and 21
-                         outputs over the load limit (up to 117 fF), for want of
-                         repair on routed wires
-top       IR drop, VDD   2.53% against 1.9% in the channel between ``u_part4`` and
-                         ``u_part5``, where the core grid is a strip between two
-                         switched islands
-top       routing        33 router violations at the west edge of ``u_part0``, where
-                         its bitstream pins meet the control block's nets
-top       LVS            5 shorts from the same router violations
-top       macro supplies ``u_part4`` to ``u_part7`` do not reach the VSS grid, and
-                         ``u_part5`` to ``u_part7`` not the VDD_SW grid, because each
-                         switched grid is an island joined to the rest only through
-                         bumps
+partition setup at SS    -30.2 ps at 60 endpoints, all in the context MAC array's
+                         first feature stage (``u_ctx_mac/fs1_low``, ``fs1_high``)
+                         after the fetch unit's neighbor registers. Useful skew on the
+                         tree's gates and leaves took it from -59.7 ps, and the
+                         leaves that are left keep less than 40 ps of output slack.
+partition slew           one pin at 334 ps against 320 at SS
+                         (``u_anchor_store/_2984_/B``), after the fanout limit of 32
+                         took the 33 pins of ``u_regs`` under the limit
+partition port buffers   ``scan_in[1]`` meets logic without a buffer, because the
+                         setup repair after the tree removed its buffer (RSZ-0059)
+partition clock slew     88.9 ps against 60 at TT on 15 register clock pins of
+                         ``u_dequant/u_queue`` behind its clock gates, each with a
+                         ``BUFx2`` balancing buffer in front of it. The 20 um
+                         clusters cleared the anchor store's leaf (98.4 ps before).
+partition RTL registers  684 registers' next states differ, all through 4 RTL
+                         registers that the netlist lacks and 23 netlist registers
+                         named ``u_cdf_stage.row_data`` with no RTL partner. The 4
+                         (``u_ctx_mac.fs1_high[16]``, ``[34]``, ``[52]``, ``[71]``)
+                         are the top bit of a sum of two 16-bit signed products,
+                         always equal to its neighbor, which synthesis merged with
+                         it. The ``row_data`` registers are not yet explained.
+top       setup and hold -235 ps setup at SS at 205 endpoints, the restart resets
+                         from ``u_sync_rst_core`` and ``u_part_reset`` to the link
+                         and gather stages of slots 5 to 7, about 800 um in one
+                         cycle. -135 ps hold at 397 endpoints at SS and 676 at FF,
+                         on scan paths between lane input stages of neighboring
+                         slots whose lines differ. On top-route-2 they were -1,486 ps
+                         and -824 ps.
+top       clocks         port register skew 119 ps against 50 at SS, at the output
+                         stage of ``u_lane_out2``, which sits on a gate line that can
+                         only be lengthened and is 119 ps late on the mean, and
+                         107.7 ps of clock slew at TT on 43 pins
+                         (``u_apb/req_wdata``). On top-route-2 they were 723 ps and
+                         2,053 ps.
+top       slew           423 pins over the slew limit at SS, up to 1.46 ns, on the
+                         clamps' enable (``u_iso_part6``) and the clock enables
+                         (``u_clock_enable``). These nets run the length of the
+                         column and were repaired on placement estimates before
+                         CUGR routed them.
+top       IR drop        VDD 2.86% (20.1 mV) against 1.9% in the east column at
+                         channel 6 on the old grid, with each partition counted at
+                         its 42.33 mW. VDD_SW and VSS are not analysed, because they
+                         are not in one piece on the old grid. The replay on the new
+                         grid is given under Hand-off set.
+top       routing        8 router violations, spacing at the partitions' west edges
+                         (7 at ``u_part0``, 1 at ``u_part5``), and no short
+top       macro supplies ``u_part4`` to ``u_part7`` reach neither the core's VSS nor
+                         one VDD_SW grid on the old grid. The new grid of commit
+                         ce87653 joins them (``check_power_grid`` on a re-gridded
+                         copy), but it is not yet in a routed run.
 top       grid           328 VSS and 249 VDD_SW pins and shapes over ``u_part4`` to
-                         ``u_part7`` are cut off, from the same cause
+                         ``u_part7`` are cut off on the old grid, from the same cause
 top       levels         the partition's whole run does not pass
 ========= ============== ============================================================
 
-Two of the project's own checks fail as well. Flat timing across both
-levels reads -1,486 ps setup and -822 ps hold at SS, and two of its six
-sessions wrote no result. The IR maps of the top's VDD_SW and VSS are
-missing for the grid fault above.
+Two of the project's own checks fail as well, on the netlists of
+part-route-3 and top-route-3. Flat timing across both levels
+(``make flat-timing``) reads -235.2 ps setup at SS and -152.1 ps hold at SS
+and -142.1 ps at FF. Across partition boundaries it reads -182.2 ps setup
+and -120.6 ps hold. All six of its analyses wrote their result. The IR maps
+(``make ir-maps``) meet the limit for the partition's VDD (0.16%) and VSS
+(0.14%) and miss it for the top's VDD (2.86%). The maps of the top's VDD_SW
+and VSS are not drawn, because the old grid gives no drop files for them.

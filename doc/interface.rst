@@ -5,9 +5,8 @@ Linaria-EDEC is one top level, ``edec_top``, over eight lane partitions
 (``edec_part``). The top meets the hyper-decoder on its west edge, the
 latent buffer of the synthesis network on its east edge, and the host,
 the clocks, the power switch and the tester on its south edge. Each
-partition connects only to the top. What you see at the ports and
-registers of both levels is given below, and the algorithms and formats
-in the Linaria-EDEC specification.
+partition connects only to the top. The algorithms and formats behind the
+ports are given in the Linaria-EDEC specification.
 
 Streams
 -------
@@ -126,17 +125,17 @@ and ``ctl_start`` while in reset and drives every output low.
 Gather protocol
 ~~~~~~~~~~~~~~~
 
-A request is one cycle of ``*req_valid`` with its row. A request to the
-west neighbor is always for an odd row and one to the east neighbor for an
-even row, so the top's routers carry row bits 4 to 1 and tie bit 0. The
-requester holds at most one request per direction outstanding, and raises
-the next only in or after the cycle of the previous response. The server accepts every
-request and answers it with one cycle of ``*rsp_valid`` and the anchor
-word of the requested row and fixed column, at least 2 and at most 4
-cycles after it saw the request. The top's router between partitions ``p``
-and ``p+1`` registers each direction once, so a partition sees its response
-at most 8 cycles after its request. A partition at the edge of the column
-has its outer gather inputs tied low by the top.
+A request is one cycle of ``*req_valid`` with its row. A request to the west
+neighbor is always for an odd row and one to the east neighbor for an even
+row, so the top's routers carry row bits 4 to 1 and tie bit 0. The requester
+holds at most one request per direction outstanding, and raises the next
+only in or after the cycle of the previous response. The server accepts
+every request and answers it with one cycle of ``*rsp_valid`` and the anchor
+word of the requested row and fixed column, at least 2 and at most 4 cycles
+after it saw the request. The top's router between partitions ``p`` and
+``p+1`` registers each direction once, so a partition sees its response at
+most 8 cycles after its request. A partition at the edge of the column has
+its outer gather inputs tied low by the top.
 
 Parameter bus
 ~~~~~~~~~~~~~
@@ -175,13 +174,12 @@ APB registers
 
 The APB slave is APB3 with wait states. Every access crosses to ``clk`` and
 back, so it takes five or six ``pclk`` cycles. A read of a write-only
-register returns 0 without error. A write that asks for nothing (``PWR_CTRL``
-of 0, ``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask) is accepted
-without effect. A read returns the register's
-value in the cycle of ``apb_pready``. An access to an address that is not in
-the table, and a write to a read-only register, complete with
-``apb_pslverr`` and no effect. A refused write also sets its bit in
-``ERR_STATUS``.
+register returns 0 without error. A write that asks for nothing
+(``PWR_CTRL`` of 0, ``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask)
+is accepted without effect. A read returns the register's value in the cycle
+of ``apb_pready``. An access to an address that is not in the table, and a
+write to a read-only register, complete with ``apb_pslverr`` and no effect.
+A refused write also sets its bit in ``ERR_STATUS``.
 
 ========= ================ ====== ==============================================================
 Address   Name             Access Contents
@@ -226,7 +224,7 @@ Write                     Refused when
 ``PWR_CTRL`` up           state is not OFF, or the same write also asks down
 ``PWR_CTRL`` down         state is not UP_WAIT or ON, or any of partitions 4 to 7 is in a
                           segment or running BIST
-``SEG_START``             any rule of the specification's segment start fails
+``SEG_START``             any rule of Segments in the Linaria-EDEC specification fails
 ``CTX_READY``             any masked partition is not in its anchor pass or waiting for its
                           non-anchor pass
 ``CFG_DATA``, local       any masked partition is off, in a segment, or running BIST

@@ -27,8 +27,8 @@ its parameter registers and its BIST engine. The top holds the lane
 pipelines, the gather routers between neighboring partitions, parameter
 distribution, the APB registers and their clock-domain crossing, tile
 control, power-state control with the isolation clamps, the partition clock
-gates and BIST control. Ports and registers are specified in the Linaria-EDEC interface document;
-this document gives the algorithms and the plan.
+gates and BIST control. The ports and registers are specified in
+the Linaria-EDEC interface.
 
 Lanes and throughput
 --------------------
@@ -69,12 +69,12 @@ flag of ``p`` and the west flag of ``p+1`` are both clear. A segment is
 started with one write of its partition mask (``SEG_START``), and the start
 is refused unless all of the following hold:
 
-- the mask is one contiguous run of partitions;
+- the mask is one contiguous run of partitions
 - the lowest member has its west flag set and the highest its east flag set,
-  and every inner link is clear on both sides;
+  and every inner link is clear on both sides
 - every member has a descriptor with ``R`` from 1 to 32 and ``C`` from 2 to
   64, written since its last start, and is powered on, idle, not running
-  BIST, with its CDF table loaded;
+  BIST, with its CDF table loaded
 - every member that has an east neighbor in the segment has ``C = 64``, and
   all members have the same ``R``.
 
@@ -117,14 +117,14 @@ In the anchor pass one bank is written once every 8 cycles, and in the
 non-anchor pass all four are read once every 8 cycles. The remaining cycles
 serve the neighbors' gather reads.
 
-A neighbor reads zero when it lies outside the tile's valid area: a row
-below 0 or at ``R`` and above, or a column from ``C`` to 63. A neighbor in
-column -1 reads zero when the west flag is set and is otherwise the anchor
-at ``(y, 63)`` of partition ``p-1``. A neighbor in column 64 reads zero when
-the east flag is set and is otherwise the anchor at ``(y, 0)`` of partition
-``p+1``. No neighbor is ever taken from a bank word that the current tile's
-anchor pass did not write, so a short or narrow tile after a full one
-decodes as if it were the first.
+A neighbor reads zero when it lies outside the tile's valid area, which
+means a row below 0 or at ``R`` and above, or a column from ``C`` to 63. A
+neighbor in column -1 reads zero when the west flag is set and is otherwise
+the anchor at ``(y, 63)`` of partition ``p-1``. A neighbor in column 64
+reads zero when the east flag is set and is otherwise the anchor at
+``(y, 0)`` of partition ``p+1``. No neighbor is ever taken from a bank word
+that the current tile's anchor pass did not write, so a short or narrow tile
+after a full one decodes as if it were the first.
 
 Gather reads
 ~~~~~~~~~~~~
@@ -312,8 +312,9 @@ transfer that it had not yet acknowledged. The core logic
 keeps decoding through a reset of ``prst_n`` alone. No access is accepted
 until both halves of the crossing are out of reset.
 
-A core reset puts power-state control into its power-down wait state:
-``sw_en`` falls, isolation is applied and the partition resets are held.
+A core reset puts power-state control into its power-down wait state, in
+which ``sw_en`` falls, isolation is applied and the partition resets are
+held.
 The state reads off only after the synchronized ``sw_ack`` has fallen and
 the minimum off time has passed, so a power-up after a reset never starts
 on a stale ``sw_ack``.
@@ -347,7 +348,7 @@ four cycles after the state enters DOWN_WAIT. Core reset enters DOWN_WAIT
 with ``sw_en`` low at once. In UP_WAIT, a counter sets the sticky
 ``ack_timeout`` flag after 16384 cycles without ``sw_ack`` and the state
 keeps waiting. An up request is accepted only in OFF, and a down request
-only in UP_WAIT or in ON with partitions 4 to 7 idle; any other request is
+only in UP_WAIT or in ON with partitions 4 to 7 idle. Any other request is
 refused with ``apb_pslverr``. After power-up the CDF tables of partitions 4
 to 7 are marked not loaded. While partitions 4 to 7 are not on, lanes 4 to
 7 hold ``prm_ready`` and ``bs_ready`` low and ``lat_valid`` low.
@@ -433,7 +434,8 @@ of the tree, in the flow and in sign-off.
 
 The table gives the figures of the placed tree of top-route-3 with
 placement parasitics (1,202 delay buffers, 106 trunk and line buffers).
-The final figures stand in the README with the run that made them.
+The routed figures stand under Status in the Linaria-EDEC README, each
+with the run that made them.
 
 =============================== =============== ===============
 Figure (top-route-3, placed)    SS              FF
@@ -506,8 +508,8 @@ joined to it in metal. Over ``u_part4`` to ``u_part7`` and the channels
 fed only by the bumps above that region, and the M7 straps over those
 partitions carry VDD_SW and VSS. The always-on cells of channels 5 to 7
 and of the east column take VDD from the west column's bumps and from
-channels 4 and 8: the second M8 power strap of every 8 um stays on VDD
-across the switched partitions, and reaches the channels' rails through
+channels 4 and 8. The second M8 power strap of every 8 um stays on VDD
+across the switched partitions and reaches the channels' rails through
 VDD stubs on M7 and the channels' M6 straps. Where a strap changes net it
 is cut with a 0.6 um gap, and no via joins VDD to VDD_SW. pdngen draws one
 net per grid, so the script draws the grid on VDD and then hands the
@@ -537,12 +539,25 @@ Top             16,000       15,956      lane pipelines (72 skid stages)
 Unique          43,000       62,606
 =============== ============ =========== ==================================
 
-By unit, in the partition's hierarchical synthesis of the same run: the
-context MAC array 15,225 cells (16,821 with its feature queue), the
-parameter registers 15,146, the rANS lane 5,401, neighbor fetch 3,420,
-anchor store 1,972, CDF stage 954, dequantization 722 (1,255 with its
-output queue), BIST 734, pass control 255, and 140 for each position
-walker. At the top the 72 lane pipeline stages take about two thirds.
+The partition's hierarchical synthesis of the same run gives these cells
+by unit:
+
+======================== ====== =================================
+Unit                     Cells  With its queue
+======================== ====== =================================
+Context MAC array        15,225 16,821 (feature queue)
+Parameter registers      15,146
+rANS lane                5,401
+Neighbor fetch           3,420
+Anchor store             1,972
+CDF stage                954
+Dequantization           722    1,255 (output queue)
+BIST                     734
+Pass control             255
+Position walker, each    140
+======================== ====== =================================
+
+At the top the 72 lane pipeline stages take about two thirds.
 
 The partition is larger than estimated because the context MAC array holds
 26 multipliers with their pipeline and the parameter registers hold the

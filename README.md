@@ -2,11 +2,11 @@
 
 Linaria-EDEC is the checkerboard latent entropy decoder of a learned-codec
 decode engine. It decodes the quantized latents of a video codec from rANS
-bitstreams in two passes per tile: anchors with the hyperprior alone, then
-non-anchors with a context network over their four decoded anchor
-neighbors. It is eight hardened lane partitions (`edec_part`, one rANS lane
-and five SRAMs each) in one column beside a top level (`edec_top`), built
-in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
+bitstreams in two passes per tile, first the anchors with the hyperprior
+alone and then the non-anchors with a context network over their four
+decoded anchor neighbors. It is eight hardened lane partitions
+(`edec_part`, one rANS lane and five SRAMs each) in one column beside a
+top level (`edec_top`), built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed lane partition](doc/images/edec_part_routed.png)
 
@@ -18,12 +18,12 @@ on the east. The routed top of top-route-3 is in
 
 ## Status
 
-The design is not signed off. This pass closed the partition's static
-drop and most of its slew, halved its setup miss with useful skew, and
-replaced the top's clock tree with a scripted distribution (a trunk up the
-east column, a tap per slot with the partition's clock gate, and delay
-lines that stand for the partitions' insertion). Every failing item stands
-in `signoff/pending` with its figure and cause.
+The design is not signed off. Run part-route-3 closed the partition's
+static drop and most of its slew and halved its setup miss with useful
+skew. In top-route-3 a scripted distribution replaced the top's clock tree
+(a trunk up the east column, a tap per slot with the partition's clock
+gate, and delay lines that stand for the partitions' insertion). Every
+failing item stands in `signoff/pending` with its figure and cause.
 
 The partition's figures come from the whole sign-off run of part-route-3,
 the top's from that of top-route-3 (both `--record`, `runs/signoff.csv`).
@@ -67,21 +67,21 @@ grid, supply and drop rows below are those of the old grid.
 
 What is open:
 
-- Top timing. The clock now meets each partition, but paths that run the
-  length of the column miss in one cycle: the restart resets from the
-  control block to slots 5 to 7. Hold misses by 135 ps on scan paths
-  between lane input stages of neighboring slots, where hold repair
-  stopped at its buffer limit. Port skew is 119 ps, from clock gates at
-  the lane outputs that arrive late on their gate line
-  (`runs/top_route.rst`).
+- Top timing. The clock now meets each partition, but the restart resets
+  from the control block to slots 5 to 7, which run the length of the
+  column, miss in one cycle. Hold misses by 135 ps on scan paths between
+  lane input stages of neighboring slots, where hold repair stopped at its
+  buffer limit. Port skew is 119 ps, from clock gates at the lane outputs
+  that arrive late on their gate line (run record "Top clock tree and
+  routing", section "Sign-off of top-route-3").
 - Top slew on the clamps' enable and the clock enables, repaired on
   placement estimates before CUGR routed them.
-- Top routing: 5,404 wire overflow in global routing and 8 spacing
+- Top routing. 5,404 wire overflow in global routing and 8 spacing
   violations at the partitions' west edges.
 - The new switched grid in a routed top, and the static drop with the
   partitions' power counted, which the replay puts over 1.9% on every rail
   because of the current the partitions draw through their own M6 pins.
-- Partition: setup -30.2 ps (the leaves left for useful skew keep too
+- Partition. Setup -30.2 ps (the leaves left for useful skew keep too
   little output slack), 15 clock pins over the slew limit in
   `u_dequant/u_queue`, one slew pin, the port buffer of `scan_in[1]`
   removed by the setup repair, and the rtl check's unpaired registers.
@@ -96,8 +96,8 @@ a report, a review or a failing test. Since the freeze:
 |---|---|---|
 | d201e64 | the APB slave ends an access only in its access phase, reading `apb_penable` | sign-off structure report of top-route-1: `apb_penable` unread |
 
-The outlines that the 54% starting utilization gives are
-derived in the specification ('Sizes'). The top's height includes a
+The outlines that the 54% starting utilization gives are derived in the
+Linaria-EDEC specification, section "Sizes". The top's height includes a
 channel above `u_part7` that the first routed top lacked (run
 top-route-1, 868.32 um):
 
@@ -164,26 +164,27 @@ voltages of each rail and the isolation test's log. The ASAP7 kit has one
 set of extraction rules, so each level has one SPEF for every corner. The
 rule fails, naming the file, when any of these is missing or a result is
 older than its netlist, so run it after `make ir-maps` and `make iso-sim`.
-The integration notes describe the set.
+The set is described in "Integration notes", section "Hand-off set".
 
 ## Verification
 
 The bench in `tb/` drives the top's ports only. It checks every latent
 against the case files that the model writes into `tests/cases/`, and the
-port rules of the interface document: handshakes, reset lengths, power
+port rules of "Linaria-EDEC interface": handshakes, reset lengths, power
 states, refused APB writes and BIST results. Its ten runs are the
 `plusargs` of `design.json`, and sign-off runs the same ten at both levels,
 the partition's as `dut.u_part0` and its seven copies.
 
 ### Survivors of the mutation check
 
-The whole sign-off runs of this pass left seven surviving mutants at the
-partition and six at the top (`checks.mutants.notes` in each level's
-report). Each was rebuilt by hand in a copy of the RTL and run through the
-bench with Verilator. Five change what the ports show, and each of these
-now fails a run. The other eight cannot change a port under legal stimulus.
-On each of them the top's outputs in all ten runs match those of the real
-RTL in every cycle. With these tests the partition's mutants
+The whole sign-off runs of part-route-2 and top-route-2 left seven
+surviving mutants at the partition and six at the top
+(`checks.mutants.notes` in each level's report). Each was rebuilt by hand
+in a copy of the RTL and run through the bench with Verilator. Five change
+what the ports show, and each of these now fails a run. The other eight
+cannot change a port under legal stimulus. On each of them the top's
+outputs in all ten runs match those of the real RTL in every cycle. With
+these tests the partition's mutants
 (`signoff run signoff/edec_part.toml --only lock,design,bench,mutants`)
 are caught 29 of 30 and 19 of 20, and only 23 and 90 survive. The top's
 draw stays at 26 of 30 and 18 of 20, and its six survivors are those below.
@@ -206,8 +207,8 @@ draw stays at 26 of 30 and 18 of 20, and its six survivors are those below.
 
 ## Tools
 
-The project needs the installed `signoff` command, which is the sign-off:
-only `SIGNOFF PASS` from it counts as signed off. It also needs Yosys with
+The project needs the installed `signoff` command, which is the sign-off.
+Only `SIGNOFF PASS` from it counts as signed off. It also needs Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (in `$FLOW_HOME`), and Python
 3 with NumPy. `.ci/run` installs the Debian packages that the tests use.
