@@ -3,6 +3,11 @@ set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set input_db $build_dir/11_route.odb
 
+# A level with an ECO stage finishes from that stage's database
+if {[info exists eco_stage] && $eco_stage} {
+    set input_db $build_dir/12_eco.odb
+}
+
 # FINAL_FROM names an earlier stage's database instead, so that sign-off
 # can see a level before its detailed routing exists
 if {[info exists ::env(FINAL_FROM)]} {

@@ -46,6 +46,25 @@ write_db $build_dir/7_global.odb
 # Stitch the scan chains
 source flow/stitch.tcl
 
+# Keep the port buffers. The setup repair removes buffers it finds on a
+# path (RSZ-0059) and took scan_in[1]'s on part-route-3, which left that
+# port meeting logic directly.
+set kept 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "place: $kept port buffers kept from removal and resizing"
+
 # Repair slew, capacitance and fanout, then setup
 # test_mode is static and held by case analysis, and repair leaves a
 # constant net alone, so it is freed for the slew repair alone

@@ -62,8 +62,10 @@ set route_repair 1
 # detailed routing then spends (bank selects reached 377 ps against 320)
 set slew_margin 20
 
-# Buffer that delays an early gated branch, and the least lead it corrects
-set balance_buffer BUFx2_ASAP7_75t_R
+# Buffer that delays an early gated branch, and the least lead it corrects.
+# Behind BUFx2 balancing buffers, 15 registers of u_dequant/u_queue had
+# 88.9 ps of clock slew at TT on part-route-3
+set balance_buffer BUFx4_ASAP7_75t_R
 set balance_step 20.0
 
 # Buffers that may delay a gate whose registers miss setup, and the
