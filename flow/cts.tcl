@@ -43,10 +43,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 20
 set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+
+# Free the kept port buffers for hold repair, which stops with RSZ-3009
+# on a port whose only load is a kept buffer
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
+
 # Hold repair stops with an error at its buffer limit. The stage goes
 # on, and what is left shows in its report.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
     puts "hold repair stopped: $error"
+}
+foreach inst $kept {
+    $inst setDoNotTouch 1
 }
 unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
 detailed_placement

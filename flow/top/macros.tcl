@@ -33,11 +33,44 @@ odb::dbBox_create $region [$core xMin] [$core yMin] \
 set group [odb::dbGroup_create $region control]
 set members 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_part_reset|u_clock_enable|u_sync_)} [$inst getName]]} {
+    set name [$inst getName]
+    if {[regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_clock_enable|u_sync_)} $name] && ![string match u_sync_rst_core/* $name]} {
         $group addInst $inst
         incr members
     }
 }
 puts "macros: $members control cells in the south end of the west column"
+
+# Place the restart resets up the west column, each among the slots it
+# serves. Synthesis merges the eight near registers into one for slots 0
+# to 3 and one for slots 4 to 7, and from the control block they crossed
+# 800 um in one cycle to slots 5 to 7 (-235 ps on top-route-3). The core
+# reset's synchronizer goes to the middle, between the two, and the
+# restart logic that feeds them is left to the placer.
+set reset_places [dict create \
+    reset_low {{^u_part_reset/(held_n|part_rst_n_near)\W+3\W} 2} \
+    reset_sync {{^u_sync_rst_core/} 4} \
+    reset_high {{^u_part_reset/(held_n|part_rst_n_near)\W+4\W} 6}]
+dict for {place entry} $reset_places {
+    lassign $entry pattern boundary
+    set middle [expr {$core_bottom + $boundary * $slot}]
+    set region [odb::dbRegion_create $block $place]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] [ord::microns_to_dbu [expr {$middle - 10.0}]] \
+        [ord::microns_to_dbu [expr {$core_left + $west_column - $macro_halo - $pin_keepout}]] \
+        [ord::microns_to_dbu [expr {$middle + 10.0}]]
+    set group [odb::dbGroup_create $region $place]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            $group addInst $inst
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names] == 0} {
+        error "macros: no cells for $place"
+    }
+    puts [format "macros: %s at y %.1f um: %s" $place $middle [join $names {, }]]
+}
 
 write_db $build_dir/3_macros.odb

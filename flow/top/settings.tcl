@@ -56,7 +56,9 @@ set cluster_size 16
 set cluster_diameter 24
 set clock_gate_cell ICGx3_ASAP7_75t_R
 set hold_margin 5.0
-set hold_buffer_percent 8
+# Hold repair stopped at 8% on top-route-3 (RSZ-0060) with 397 scan paths
+# between neighboring slots still short by up to 135 ps
+set hold_buffer_percent 20
 
 # Routing resources kept back from global routing, the global router's
 # passes over congestion and the detailed router's iterations
