@@ -21,32 +21,39 @@ if {!$clock_spacing_rule} {
     }
 }
 
+# Keep the port buffers from the setup repair only. Kept, they stop
+# repair_design (RSZ-3006) and hold repair (RSZ-3009) on a net whose load
+# is one of them.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+    }
+}
+proc keep_port_buffers {keep} {
+    global kept
+    foreach inst $kept {
+        $inst setDoNotTouch $keep
+    }
+}
+
 # Repair slew, load, setup and hold on the current estimates
 proc repair_level {} {
     global max_fanout slew_margin hold_margin hold_buffer_percent
+    keep_port_buffers 0
     set_max_fanout $max_fanout [current_design]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    keep_port_buffers 1
     repair_timing -setup -repair_tns 20
+    keep_port_buffers 0
     set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
-
-    # Free the kept port buffers for hold repair, which stops with
-    # RSZ-3009 on a port whose only load is a kept buffer
-    set kept {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst isDoNotTouch]} {
-            $inst setDoNotTouch 0
-            lappend kept $inst
-        }
-    }
 
     # Hold repair stops with an error at its buffer limit. The stage goes
     # on, and what is left shows in its report.
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
         puts "hold repair stopped: $error"
     }
-    foreach inst $kept {
-        $inst setDoNotTouch 1
-    }
+    keep_port_buffers 1
     unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
 }
 

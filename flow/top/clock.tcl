@@ -119,9 +119,21 @@ dict for {index cells} $cones {
 
 # Buffer the enables' new wires. test_mode is held by case analysis and
 # repair leaves a constant net alone, so it is freed for this repair.
+# The kept port buffers are freed for it, since a kept load stops
+# repair_design (RSZ-3006).
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
 repair_design
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # Take every sink off the clock port's net
