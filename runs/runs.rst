@@ -10,6 +10,13 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+part-route-4    part     commit e584593 (clean build)   global    -55.7    -665        +9.0 0        n/a   59,679 cells (9.9% SLVT)
+                                                        route
+part-route-4    part     commit e584593                 tree      -46.2    -98         +13  n/a      n/a   58,366 cells (7.9% SLVT)
+part-route-4    part     commit e584593                 placement -2.1     -7.0        n/a  n/a      n/a   51,282 cells (7.5% SLVT)
+top-place-3     top      trial of commit fc4b6d2 on     placement -639.4   -60,665     n/a  n/a      n/a   32,433 cells (1.0% SLVT);
+                         part-route-4's placed views                                                       port paths count the
+                                                                                                           placed views' insertion
 top-route-3     top      commit 9d7697d (partition      routed    -235.2   -31,672     -135 5,404    8     before sign-off; setup in
                          views of part-route-3)                                                            clk, -338.6 in scan_en's
                                                                                                            flow-only group

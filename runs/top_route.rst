@@ -378,3 +378,35 @@ sessions at a time (two of six were killed for memory at four on
 top-route-2). ``make ir-maps`` draws both partition rails within 0.5% and
 the top's VDD at 2.86%, and fails on the top's VDD_SW and VSS, which have
 no drop files on the old grid.
+
+Restart resets (trial top-place-3)
+----------------------------------
+
+The restart resets of top-route-3 missed by 235 ps because synthesis
+merges the eight ``held_n`` and ``part_rst_n_near`` registers of
+``u_part_reset`` into one pair for slots 0 to 3 and one for slots 4 to 7,
+and the control region at the south end held that pair and the logic
+that feeds it. The placement script (``flow/top/macros.tcl``) now puts
+each pair in a region of the west column among the four slots it serves
+(at the boundaries of slots 1 and 2 and of slots 5 and 6), the core
+reset's synchronizer between them at mid-column, and leaves the restart
+logic of ``u_part_reset`` to the placer.
+
+The trial ran floorplan to placement on 4 threads with the placed views
+of part-route-4 (its views from placement, not from routing), so only the
+paths between the top's own registers compare with a routed run. With
+the two pairs in their regions but their logic still in the control
+region, the repair at placement ended at -723 ps on
+``u_part_reset/part_rst_n_near[4]``, since the path ran from the
+synchronizer at mid-column to the south end and back up to slot 6. With
+the logic free, the same path reads::
+
+    Startpoint: u_power/state[1]$_SDFF_PP0_
+    Endpoint: u_part_reset/held_n[4]$_SDFF_PP0_
+      517.5   data arrival time
+      373.6   slack (MET)
+
+The worst paths of the trial are then the partitions' scan and
+configuration inputs and the output ports, whose budgets at placement
+count from the placed views' insertion (956 ps at SS, against about
+450 ps in a routed partition's views), so they are not judged here.
