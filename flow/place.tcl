@@ -46,9 +46,24 @@ write_db $build_dir/7_global.odb
 # Stitch the scan chains
 source flow/stitch.tcl
 
-# Keep the port buffers. The setup repair removes buffers it finds on a
-# path (RSZ-0059) and took scan_in[1]'s on part-route-3, which left that
-# port meeting logic directly.
+# Repair slew, capacitance and fanout, then setup
+# test_mode is static and held by case analysis, and repair leaves a
+# constant net alone, so it is freed for the slew repair alone
+estimate_parasitics -placement
+set static_ports [get_ports -quiet test_mode]
+if {$level eq "top"} {
+    unset_case_analysis $static_ports
+}
+set_max_fanout $max_fanout [current_design]
+repair_design
+if {$level eq "top"} {
+    set_case_analysis 0 $static_ports
+}
+
+# Keep the port buffers from here on. The setup repair removes buffers it
+# finds on a path (RSZ-0059) and took scan_in[1]'s on part-route-3, which
+# left that port meeting logic directly. repair_design runs before, since
+# a kept load stops it (RSZ-3006).
 set kept 0
 foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
@@ -65,19 +80,6 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 puts "place: $kept port buffers kept from removal and resizing"
 
-# Repair slew, capacitance and fanout, then setup
-# test_mode is static and held by case analysis, and repair leaves a
-# constant net alone, so it is freed for the slew repair alone
-estimate_parasitics -placement
-set static_ports [get_ports -quiet test_mode]
-if {$level eq "top"} {
-    unset_case_analysis $static_ports
-}
-set_max_fanout $max_fanout [current_design]
-repair_design
-if {$level eq "top"} {
-    set_case_analysis 0 $static_ports
-}
 repair_timing -setup -repair_tns 100
 
 # Return SLVT cells with slack to spare to LVT, then repair again with

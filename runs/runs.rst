@@ -10,6 +10,10 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-4     top      commit e584593 (partition      tree      -464.6   -94,248     -0.9 n/a      n/a   40,781 cells; stopped in
+                         views of part-route-4)                                                            the repair at global
+                                                                                                           routing
+top-route-4     top      commit e584593 (same views)    placement -168.8   -4,313      n/a  n/a      n/a   32,290 cells (1.1% SLVT)
 part-route-4    part     commit e584593 (clean build)   global    -55.7    -665        +9.0 0        n/a   59,679 cells (9.9% SLVT)
                                                         route
 part-route-4    part     commit e584593                 tree      -46.2    -98         +13  n/a      n/a   58,366 cells (7.9% SLVT)

@@ -410,3 +410,50 @@ The worst paths of the trial are then the partitions' scan and
 configuration inputs and the output ports, whose budgets at placement
 count from the placed views' insertion (956 ps at SS, against about
 450 ps in a routed partition's views), so they are not judged here.
+
+Fourth pass (top-route-4)
+-------------------------
+
+top-route-4 was built from a clean build with commit e584593 against the
+routed views of part-route-4 (385.5 ps of insertion at SS, 227.1 ps at
+FF). It carried the restart-reset regions above, the new grid of commit
+ce87653, a hold buffer limit of 20% and port buffers kept through setup
+repair. It was stopped during the repair at global routing, when the
+tree stage showed the configuration bus out of place (below).
+
+The placed tree again meets each partition at SS. The slots' registers
+lead their partitions by 23 to 27 ps at FF, as on top-route-3, since the
+delay lines are tuned at SS:
+
+==== ============ ============ ============ ============
+Slot Partition SS Slot mean SS Partition FF Slot mean FF
+==== ============ ============ ============ ============
+0        940.7 ps     939.5 ps     549.3 ps     522.5 ps
+1        918.7 ps     917.4 ps     535.8 ps     510.3 ps
+2        934.5 ps     934.1 ps     546.6 ps     522.2 ps
+3        936.7 ps     933.9 ps     544.6 ps     516.1 ps
+4        914.6 ps     911.5 ps     540.2 ps     512.2 ps
+5        930.6 ps     928.7 ps     542.1 ps     515.9 ps
+6        942.2 ps     940.8 ps     549.8 ps     525.7 ps
+7        913.9 ps     912.9 ps     533.8 ps     511.3 ps
+==== ============ ============ ============ ============
+
+Hold repair after the tree inserted 2,490 buffers and ended at +5.0 ps,
+where top-route-3 stopped at its 8% limit (RSZ-0060) with 397 endpoints
+short. Setup after the tree read -464.6 ps, of which the worst in
+``clk`` was the configuration bus into ``u_part7``::
+
+    Startpoint: u_cfg_bus/u_stage7/out_hit$_SDFF_PP0_
+    Endpoint: u_part7 (cfg_valid)
+      928.9 ^ u_cfg_bus/u_stage7/out_hit$_SDFF_PP0_/CLK
+     1455.0   data arrival time (8 repair buffers over about 650 um)
+     -307.2   slack (VIOLATED)
+
+The worst path in all (-464.6 ps) is the flow-only group of ``scan_en``
+into the APB slave's scan enables, which sign-off's modes do not have.
+The valid and track flops of configuration stages 3 to 7 and the bus's
+reset stages (``u_cfg_bus/reset[3]`` to ``[7]``) all lay in channel 1,
+while each stage drives its partition's configuration pins on the south
+edge, 21 to 121 um from the partition's west edge. The placement script
+now puts each stage and its reset stage in a region of the channel under
+its partition along those pins, and the next run starts from there.
