@@ -80,6 +80,7 @@ endef
 $(eval $(call stages,part))
 $(eval $(call stages,top,$(BUILD)/part/final.gds))
 $(BUILD)/top/final.gds: $(BUILD)/part/final.gds
+$(BUILD)/top/8_place.odb: flow/top/stages.tcl
 
 # Views of each routed level: abstract LEF, Liberty one corner a session
 # from the extracted routing, and for the top the flat SDC of each mode

@@ -43,6 +43,11 @@ if {$level eq "top"} {
 global_placement -timing_driven -density $place_density
 write_db $build_dir/7_global.odb
 
+# Move the top's configuration bus stages to their channels
+if {$level eq "top"} {
+    source flow/top/stages.tcl
+}
+
 # Stitch the scan chains
 source flow/stitch.tcl
 

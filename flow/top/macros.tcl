@@ -73,31 +73,4 @@ dict for {place entry} $reset_places {
     puts [format "macros: %s at y %.1f um: %s" $place $middle [join $names {, }]]
 }
 
-# Place each configuration bus stage and its reset stage in the channel
-# under its partition, along the partition's configuration pins. Left to
-# the placer, the valid and track flops of stages 3 to 7 and their reset
-# stages gathered in channel 1, and stage 7 reached u_part7's cfg_valid
-# over 650 um (-307 ps after the tree).
-set cfg_left [expr {$core_left + $west_column + 21.0}]
-set cfg_right [expr {$core_left + $west_column + 122.0}]
-for {set index 0} {$index < 8} {incr index} {
-    set bottom [expr {$core_bottom + $index * $slot}]
-    set region [odb::dbRegion_create $block cfg_stage_$index]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [ord::microns_to_dbu $cfg_left] [ord::microns_to_dbu $bottom] \
-        [ord::microns_to_dbu $cfg_right] [ord::microns_to_dbu [expr {$bottom + $channel_height}]]
-    set group [odb::dbGroup_create $region cfg_stage_$index]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[regexp "^u_cfg_bus/(u_stage$index/|reset\\W+$index\\W)" [$inst getName]]} {
-            $group addInst $inst
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "macros: no cells for configuration stage $index"
-    }
-    puts "macros: configuration stage $index, $count cells in channel $index"
-}
-
 write_db $build_dir/3_macros.odb
