@@ -27,6 +27,14 @@ foreach vt {L R SL} {
     }
 }
 filler_placement $fill_cells
+
+# Release the kept port buffers, which global_connect leaves without
+# supply connections (838 pins of part-route-4)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
 check_placement -verbose
 

@@ -248,3 +248,58 @@ port's), and the rtl check finds 4 registers of the RTL
 the netlist and 23 ``u_cdf_stage.row_data`` registers without an RTL
 partner. The synthesized netlist of this pass already has that; its cause
 was not found in this pass. Each stands in ``signoff/pending``.
+
+Fourth pass (part-route-4)
+--------------------------
+
+part-route-4 is a clean build of commit e584593 on 8 threads. It carried
+three changes: the port buffers marked dont_touch from placement on, so
+that the setup repair cannot remove them (RSZ-0059 took ``scan_in[1]``'s
+on part-route-3), and released for repair_design and hold repair, which
+stop on a kept load (RSZ-3006, RSZ-3009, both seen in this run's first
+attempts); BUFx4 in place of BUFx2 as the balancing and useful-skew
+buffer; and hold repair after the tree with its stop fixed (the first
+attempt stopped at the first kept port buffer, RSZ-3009, and was rerun
+from the tree). Placement read as part-route-3's (-2.1 ps, 51,282
+cells). Detailed routing ended with no violation after 16,313, 2,714,
+1,947, 28, 1, 1 and 0 in its passes, in 1 h 18 min, partly beside
+another routing job.
+
+The whole run of ``signoff/edec_part.toml`` (``--record``) ended::
+
+    SIGNOFF FAIL edec_part (not signed off): 22 passed; failed: rtl, grid,
+    ir, clocks, electrical; open: slack
+
+================================ ================ ================
+Item                             part-route-3     part-route-4
+================================ ================ ================
+Setup at SS                      -30.2 ps, 60     -27.5 ps, 84
+Hold at FF                       +1.5 ps          +3.5 ps
+Slew over 320 ps at SS           1 pin, 334 ps    none
+Port buffers                     scan_in[1] none  all buffered
+RTL registers                    27 unpaired      pass
+Clock slew at TT over 60 ps      88.9 ps, 15      87.2 ps, 15
+Port skew at SS                  44.5 ps          64.9 ps, 64
+Supply pins on no net            none             838
+VDD drop                         0.156%           not analysed
+Power (workload, non-anchor)     42.33 mW         42.37 mW
+================================ ================ ================
+
+The rtl, slew and port-buffer items now pass, and their pending rows
+made those checks fail until they were removed. The rtl check's unpaired
+registers are gone with no change to synthesis (the synthesized netlist
+is bit-identical to part-route-3's), so they came from that run's layout
+or the check's pairing and are not explained further. A probe of the
+netlist found 17 flops without names (10 read-pointer copies that
+``memory_map`` builds, 7 ``u_ctx_fetch.byte_select`` flops that ORFS's
+``opt -purge`` rebuilds after its renaming), which pair by function.
+
+Two new failures come from the kept port buffers. global_connect leaves
+cells marked dont_touch alone, so the 419 port buffers' 838 supply pins
+are on no net, and the drop analysis cannot count their current (the ir
+check ends with an error). The final stage now releases them before
+global_connect. Port skew rose from 44.5 to 64.9 ps at SS at
+``u_ctx_fetch/east_hold[18]``, a port register on a leaf that useful
+skew delays. BUFx4 balancing buffers moved the clock slew of
+``u_dequant/u_queue`` by 1.7 ps only, so its cause is the clock gates'
+own load rather than their input slew.

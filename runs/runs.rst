@@ -14,7 +14,8 @@ top-route-4     top      commit e584593 (partition      tree      -464.6   -94,2
                          views of part-route-4)                                                            the repair at global
                                                                                                            routing
 top-route-4     top      commit e584593 (same views)    placement -168.8   -4,313      n/a  n/a      n/a   32,290 cells (1.1% SLVT)
-part-route-4    part     commit e584593 (clean build)   global    -55.7    -665        +9.0 0        n/a   59,679 cells (9.9% SLVT)
+part-route-4    part     commit e584593 (clean build)   routed    -27.5    -258        -0.5 0        0     127,764 cells with fill
+part-route-4    part     commit e584593 (same run)      global    -55.7    -665        +9.0 0        n/a   59,679 cells (9.9% SLVT)
                                                         route
 part-route-4    part     commit e584593                 tree      -46.2    -98         +13  n/a      n/a   58,366 cells (7.9% SLVT)
 part-route-4    part     commit e584593                 placement -2.1     -7.0        n/a  n/a      n/a   51,282 cells (7.5% SLVT)

@@ -18,38 +18,43 @@ on the east. The routed top of top-route-3 is in
 
 ## Status
 
-The design is not signed off. Run part-route-3 closed the partition's
-static drop and most of its slew and halved its setup miss with useful
-skew. In top-route-3 a scripted distribution replaced the top's clock tree
-(a trunk up the east column, a tap per slot with the partition's clock
-gate, and delay lines that stand for the partitions' insertion). Every
-failing item stands in `signoff/pending` with its figure and cause.
+The design is not signed off. The partition's figures come from the
+whole sign-off run of part-route-4 (`--record`, `runs/signoff.csv`), a
+clean build of commit e584593. It cleared the rtl, slew and port-buffer
+items of part-route-3 and brought setup to -27.5 ps, but the port buffers
+that it keeps from the setup repair were left off the supply nets, so its
+grid and drop checks fail, and port skew rose to 64.9 ps. Commit 4c7af44
+and later release the buffers before the final supply connection; no run
+has been made with that yet.
 
-The partition's figures come from the whole sign-off run of part-route-3,
-the top's from that of top-route-3 (both `--record`, `runs/signoff.csv`).
-top-route-3 was placed and routed against part-route-3's views with
-commit 9d7697d. The top's new grid (commit ce87653) came after it and has
-only been checked on a re-gridded copy of the placed top, so the top's
-grid, supply and drop rows below are those of the old grid.
+The top's figures come from the whole sign-off run of top-route-3
+(commit 9d7697d, old grid). A clean build of the top with the new grid,
+the restart resets placed among their slots and a hold buffer limit of
+20% (top-route-4) reached its tree stage with hold repaired (+5.0 ps
+against 397 endpoints short on top-route-3), then showed the
+configuration bus stages out of place. The run after it places each
+stage in its channel and had not reached routing at this commit. Every
+failing item stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-3 run |
+| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-4 run |
 | Non-anchor rate per lane | 1000 per mille | 1000 | same |
 | West-to-east latency | at most 21 cycles | 18 (workload), 20 (worst, `edges`) | bench |
-| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-3 sign-off |
-| Coverage, partition | 90% lines and branches | 99.4%, 98.5% | part-route-3 sign-off |
-| Setup at SS, partition | met | -30.2 ps, 60 endpoints in the MAC array's first feature stage | part-route-3 sign-off |
-| Hold at FF, partition | met | +1.5 ps | part-route-3 sign-off |
-| Router violations, DRC, LVS, grid, partition | none | 0, pass, pass, pass | part-route-3 sign-off |
-| Slew, partition | at most 320 ps | 1 pin at 334 ps (SS) | part-route-3 sign-off |
-| Clock slew at TT, partition | at most 60 ps | 88.9 ps at 15 pins of `u_dequant/u_queue` | part-route-3 sign-off |
-| Port skew, partition | at most 50 ps | 44.5 ps at SS | part-route-3 sign-off |
-| Static IR drop, partition | 0.5% | VDD 0.156% (1.09 mV), VSS 0.145% | part-route-3 sign-off |
-| Partition power (workload, non-anchor pass) | | 42.33 mW, of which clock 4.78 mW and SRAMs 20.13 mW | part-route-3 sign-off |
+| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-4 sign-off |
+| Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-4 sign-off |
+| Setup at SS, partition | met | -27.5 ps, 84 endpoints in the MAC array's first feature stage (-30.2 ps on part-route-3) | part-route-4 sign-off |
+| Hold at FF, partition | met | +3.5 ps | part-route-4 sign-off |
+| Router violations, DRC, LVS, partition | none | 0, pass, pass | part-route-4 sign-off |
+| Supply pins, partition | every pin on its net | 838 pins of the kept port buffers on no net (pass on part-route-3) | part-route-4 sign-off |
+| Slew, partition | at most 320 ps | met (1 pin at 334 ps on part-route-3) | part-route-4 sign-off |
+| Clock slew at TT, partition | at most 60 ps | 87.2 ps at 15 pins of `u_dequant/u_queue` | part-route-4 sign-off |
+| Port skew, partition | at most 50 ps | 64.9 ps at SS, 50.5 ps at TT (44.5 ps on part-route-3) | part-route-4 sign-off |
+| Static IR drop, partition | 0.5% | not analysed (supply pins on no net); VDD 0.156%, VSS 0.145% on part-route-3 | part-route-4 sign-off |
+| Partition power (workload, non-anchor pass) | | 42.37 mW, of which clock 4.81 mW and SRAMs 20.13 mW | part-route-4 sign-off |
 | Top power (workload, non-anchor pass) | | 352.7 mW with the partitions at 42.33 mW each; 14.05 mW of the top's own cells, 8.28 mW of clock | top-route-3 sign-off |
-| Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,436 placed | part-route-3 sign-off |
-| Port buffers, RTL registers, partition | every port buffered; netlist equals RTL | `scan_in[1]` unbuffered; 4 merged and 23 unpaired registers | part-route-3 sign-off |
+| Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,841 placed | part-route-4 sign-off |
+| Port buffers, RTL registers, partition | every port buffered; netlist equals RTL | pass, pass | part-route-4 sign-off |
 | Top clock, placed tree | slots meet their partitions | slot means within 5 ps of their partitions at SS, 22 to 24 ps ahead at FF (874 to 1,805 ps spread on top-route-2) | top-route-3 tree stage |
 | Setup at SS, top | met | -235 ps, 205 endpoints (restart resets to slots 5 to 7); -1,486 ps on top-route-2 | top-route-3 sign-off |
 | Hold, top | met | -135 ps at SS, -126 ps at FF (scan paths between lane input stages of neighboring slots; hold repair stopped at its 8% buffer limit); -824 ps on top-route-2 | top-route-3 sign-off |
@@ -81,10 +86,13 @@ What is open:
 - The new switched grid in a routed top, and the static drop with the
   partitions' power counted, which the replay puts over 1.9% on every rail
   because of the current the partitions draw through their own M6 pins.
-- Partition. Setup -30.2 ps (the leaves left for useful skew keep too
+- Partition. Setup -27.5 ps (the leaves left for useful skew keep too
   little output slack), 15 clock pins over the slew limit in
-  `u_dequant/u_queue`, one slew pin, the port buffer of `scan_in[1]`
-  removed by the setup repair, and the rtl check's unpaired registers.
+  `u_dequant/u_queue` behind their clock gates, port skew of 64.9 ps at
+  `u_ctx_fetch/east_hold[18]`, and the kept port buffers' supply pins,
+  which also stop the drop analysis (fixed in the flow, not yet run).
+- Top. The configuration bus stages moved into their channels, not yet
+  through a tree or routing run.
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
