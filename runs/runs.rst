@@ -10,6 +10,8 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-5     top      commit 3d4516a (partition      placement -221.6   -3,689      n/a  n/a      n/a   32,676 cells (1.3% SLVT);
+                         views of part-route-4)                                                            stopped after placement
 top-route-4     top      commit e584593 (partition      tree      -464.6   -94,248     -0.9 n/a      n/a   40,781 cells; stopped in
                          views of part-route-4)                                                            the repair at global
                                                                                                            routing

@@ -457,3 +457,23 @@ while each stage drives its partition's configuration pins on the south
 edge, 21 to 121 um from the partition's west edge. The placement script
 now puts each stage and its reset stage in a region of the channel under
 its partition along those pins, and the next run starts from there.
+
+Configuration bus stages (top-route-5)
+--------------------------------------
+
+Regions in the channels for the configuration stages stopped legalization
+(DPL-0036 on 385 cells, mostly repair buffers), since the legalizer keeps
+other cells out of a region and the channels are full. top-route-5
+(commit 3d4516a) moved each stage and its reset stage into its channel
+after global placement instead (``flow/top/stages.tcl``). The stage-7 flop
+then sat in channel 7 at (43.9, 762.2) um, but the path to ``u_part7``
+still read -221.6 ps at placement, through the buffers that timing-driven
+global placement had put on its net while the flop was in channel 1::
+
+    u_cfg_bus/u_stage7/out_hit$_SDFF_PP0_/QN   54.0
+    wire8635, wire8634, place7471 ... place7467  (7 buffers)
+    u_part7/cfg_valid                          706.3 arrival, -221.6 slack
+
+The script now takes out those buffers (named ``place*`` and ``wire*``)
+on each moved cell's outputs, as the clock stage does for the enable
+cones, and leaves the nets to the repair that follows.

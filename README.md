@@ -32,9 +32,12 @@ The top's figures come from the whole sign-off run of top-route-3
 the restart resets placed among their slots and a hold buffer limit of
 20% (top-route-4) reached its tree stage with hold repaired (+5.0 ps
 against 397 endpoints short on top-route-3), then showed the
-configuration bus stages out of place. The run after it places each
-stage in its channel and had not reached routing at this commit. Every
-failing item stands in `signoff/pending` with its figure and cause.
+configuration bus stages out of place. top-route-5 moved each stage into
+its channel after global placement, but the buffers that global placement
+had put on the stages' nets still led back to their old places (-221.6 ps
+into `u_part7` at placement). The placement script now takes those
+buffers out (runs record "Top clock tree and routing"). Every failing item
+stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -91,8 +94,8 @@ What is open:
   `u_dequant/u_queue` behind their clock gates, port skew of 64.9 ps at
   `u_ctx_fetch/east_hold[18]`, and the kept port buffers' supply pins,
   which also stop the drop analysis (fixed in the flow, not yet run).
-- Top. The configuration bus stages moved into their channels, not yet
-  through a tree or routing run.
+- Top. The configuration bus stages moved into their channels with
+  their old buffers taken out, not yet through a tree or routing run.
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
