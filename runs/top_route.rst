@@ -474,6 +474,13 @@ global placement had put on its net while the flop was in channel 1::
     wire8635, wire8634, place7471 ... place7467  (7 buffers)
     u_part7/cfg_valid                          706.3 arrival, -221.6 slack
 
-The script now takes out those buffers (named ``place*`` and ``wire*``)
-on each moved cell's outputs, as the clock stage does for the enable
-cones, and leaves the nets to the repair that follows.
+A first attempt to take out those buffers (named ``place*`` and
+``wire*``) on each moved cell's outputs, as the clock stage does for the
+enable cones, stopped the repair that follows with ORD-2018 ("Pin is not
+ITerm or BTerm or modITerm"): the nets cross module boundaries of the
+hierarchical netlist, and reconnecting their database terminals left the
+module nets behind. That step was taken back out, so the placement script
+moves the stages and leaves their buffers, and the -221.6 ps path stays
+open. Removing the buffers must go through the hierarchy-aware commands
+(remove_buffers on the named instances) or the move must happen before
+global placement.

@@ -15,32 +15,6 @@ set slot [expr {ceil(($partition_height + $channel_height) / 2.16) * 2.16}]
 set cfg_left [ord::microns_to_dbu [expr {$core_left + $west_column + 21.0}]]
 set cfg_right [ord::microns_to_dbu [expr {$core_left + $west_column + 122.0}]]
 
-# Take out the buffers that global placement put on a moved cell's
-# output, which served its old place
-proc unbuffer {net} {
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {[$term isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-            || ![regexp {^(place|wire)[0-9]+$} [$inst getName]]} {
-            continue
-        }
-        set driven [[$inst findITerm Y] getNet]
-        unbuffer $driven
-        foreach load [$driven getITerms] {
-            if {[$load getInst] ne $inst} {
-                $load disconnect
-                $load connect $net
-            }
-        }
-        foreach port [$driven getBTerms] {
-            $port disconnect
-            $port connect $net
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $driven
-    }
-}
-
 for {set index 0} {$index < 8} {incr index} {
     set y [ord::microns_to_dbu [expr {$core_bottom + $index * $slot + $channel_height / 2}]]
     set moved 0
@@ -50,11 +24,6 @@ for {set index 0} {$index < 8} {incr index} {
         }
         set x [lindex [$inst getLocation] 0]
         $inst setLocation [expr {max($cfg_left, min($cfg_right, $x))}] $y
-        foreach term [$inst getITerms] {
-            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                unbuffer [$term getNet]
-            }
-        }
         incr moved
     }
     if {$moved == 0} {

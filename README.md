@@ -35,8 +35,9 @@ against 397 endpoints short on top-route-3), then showed the
 configuration bus stages out of place. top-route-5 moved each stage into
 its channel after global placement, but the buffers that global placement
 had put on the stages' nets still led back to their old places (-221.6 ps
-into `u_part7` at placement). The placement script now takes those
-buffers out (runs record "Top clock tree and routing"). Every failing item
+into `u_part7` at placement). Taking those buffers out by database edits
+broke the hierarchical nets (ORD-2018) and was withdrawn (runs record "Top
+clock tree and routing"). Every failing item
 stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Run |
@@ -94,8 +95,9 @@ What is open:
   `u_dequant/u_queue` behind their clock gates, port skew of 64.9 ps at
   `u_ctx_fetch/east_hold[18]`, and the kept port buffers' supply pins,
   which also stop the drop analysis (fixed in the flow, not yet run).
-- Top. The configuration bus stages moved into their channels with
-  their old buffers taken out, not yet through a tree or routing run.
+- Top. The configuration bus stages sit in their channels, but the
+  buffers from global placement still route stage 7 to `u_part7` by way
+  of channel 1 (-221.6 ps at placement).
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
