@@ -7,8 +7,11 @@ that review. Rows C1 to C6 come from a second reading of the plan, which
 worked cases through it without running anything. Rows K1 to K14 come from
 a review of the top's clock distribution, as Clocking and scan in the
 Linaria-EDEC specification gives it, by a reviewer who worked only from the
-requirements and that section. Testbench runs are named by their
-``+test`` argument.
+requirements and that section. Rows M1 to M6 come from a review of two later changes, the
+top's lines aimed at the partitions' mean register arrival and the 10.8 um
+channels (sections "Clocking and scan" and "Sizes"), by a reviewer who
+worked only from the requirements and the changed specification.
+Testbench runs are named by their ``+test`` argument.
 
 ======= ======== ================================================ ================================================ ==========================================
 ID      Severity Failing case                                     Fix                                              Covered by
@@ -107,4 +110,24 @@ K13     minor    Duty-cycle distortion through about 26 stages    Open beyond si
                  was not analysed.
 K14     minor    The trunk's topology could only be inferred from The section gives the buffers by channel.        None beyond the tree stage's log
                  prose.
+M1      major    Each corner's row gives one derate, but a        The lines are balanced with the same derate on   Sign-off hold at FF and SS, and flat
+                 register's derate depends on whether it          both sides (late at SS, early at FF), which is   timing
+                 launches or captures: top-to-partition hold at   balance at nominal arrival. The OCV between a
+                 FF sees the partition 21 ps later than the FF    launch and a capture is timed by each check and
+                 row, so the slot leads by 29 to 38 ps.           repaired by hold repair.
+M2      major    Nothing keeps the partition's port registers     The partition's useful skew stops at the port    Sign-off port skew of the partition
+                 within 50 ps of the mean that the top aims at;   registers' mean plus 30 ps (its settings), and
+                 six useful-skew buffers could move one 120 ps.   sign-off's port skew holds them within 50 ps.
+M3      minor    The partitions arrive over 819 to 857 ps at SS   Open. Taps are delayed in whole buffers on       Sign-off setup and hold across the gather
+                 (38 ps), and a link router serves two            placement estimates. The links' paths are timed  links, and flat timing
+                 partitions from one slot's line.                 and repaired with that spread.
+M4      minor    The partition counts its budgets from its mean   Kept. The top derates the partition's arcs as    Flat timing across the partition
+                 (278 ps at SS), the top from 1.05 times it, so   it derates its own cells. Flat timing, which     boundaries
+                 a port can meet both budgets and miss flat.      has no budgets, judges the interfaces.
+M5      major    A VDD bump of the middle row reaches 2.6 um over The bumps are power sources, put only on the     Sign-off LVS and static IR of the top
+                 ``u_part4``, where the M9 straps carry VDD_SW:   straps of their own rail. No bump is drawn in
+                 a short.                                         the top's layout.
+M6      minor    Channel 8 lies above the last bump row, so it    Open until a routed top on the new grid gives    Sign-off static IR of the top
+                 cannot feed VDD to the always-on cells of        the drop at those cells.
+                 channels 5 to 7.
 ======= ======== ================================================ ================================================ ==========================================

@@ -371,9 +371,12 @@ partitions 3 and 4. Every partition's clock passes an identical clock gate
 (an ICG behind a wrapper, which the flow sizes to ``ICGx3`` before the
 clock tree) at the top. Each partition's registers sit behind its own
 tree, so a partition register is clocked at the arrival at its ``clk``
-pin plus the partition's insertion delay from its timing view at that
-corner. The top's registers are balanced against that time, not against
-the pin. Flat timing at SS and FF checks the interfaces. ``pclk`` clocks
+pin plus the partition's insertion delay. The top's registers are balanced
+against the partition's mean register arrival, not against the pin and
+not against the latest register: the partition's port budgets count from
+that mean, and its port registers lie within 50 ps of it. The views stage
+writes the mean beside each timing view, one corner a session, and the
+top applies the late derate to it (1.05) as to the partition's arcs. Flat timing at SS and FF checks the interfaces. ``pclk`` clocks
 only the APB slave and its half of the crossing. In ``shift``, both
 clocks run at 100 MHz.
 
@@ -387,7 +390,7 @@ tree runs down and up the column with a repeater in every channel it
 passes. Its four branch buffers each drive the tap of their own channel
 and that of the channel below, and each tap sits beside its partition's
 ``clk`` pin. Every tap is therefore six buffers from the pin, on the same
-wire but for the last slot of 108 um. The trunk first ran over the
+wire but for the last slot. The trunk first ran over the
 partitions at the clock pins' axis, but there M7 is the only vertical
 layer, and the global router took its nets through the east column
 anyway, 100 um out of their way and up to 200 ps late.
@@ -423,8 +426,14 @@ and each gate then gets its own delay in front of its clock pin. After the
 trees are built, the early taps are delayed to the latest partition, and
 then each line and each gate is lengthened in passes until the mean
 arrival of its registers is within half a buffer (about 10 ps) of its
-partition's register arrival at SS. Every line thus aims at one time, and
-stands for the partition's clock gate and insertion delay. LVT buffers
+partition's mean register arrival at SS. Every line thus aims at one
+time, and stands for the partition's clock gate and insertion delay.
+Up to top-route-6 the lines aimed at the view's latest register
+(``max_clock_tree_path``, 385.5 ps at SS against a mean of 278 ps), so the
+slots' registers were late on the partitions' outputs: 300 paths into
+``u_gather`` missed hold by up to 85 ps at SS, and the tree took 1,375
+delay buffers and hold repair 1,791 buffers. Aimed at the mean
+(top-route-7), the tree took 830 delay buffers and hold repair 1,177. LVT buffers
 track the partition's own tree from SS to FF more closely than RVT
 buffers, which left the top's registers 49 ps ahead of the partition's at
 FF on a trial tree, against about 35 ps with LVT (22 to 24 ps on
@@ -432,18 +441,21 @@ top-route-3). Hold repair at FF
 covers that lead. The port budgets count from the mean register arrival
 of the tree, in the flow and in sign-off.
 
-The table gives the figures of the placed tree of top-route-3 with
-placement parasitics (1,202 delay buffers, 106 trunk and line buffers).
-The routed figures stand under Status in the Linaria-EDEC README, each
-with the run that made them.
+The table gives the figures of the placed tree of top-route-7 with
+placement parasitics (830 delay buffers, 106 trunk and line buffers),
+the partition's registers at their mean arrival with the same derate as
+the slot's registers (late at SS, early at FF), which compares them at
+nominal arrival. The routed figures stand under
+Status in the Linaria-EDEC README, each with the run that made them.
 
 =============================== =============== ===============
-Figure (top-route-3, placed)    SS              FF
+Figure (top-route-7, placed)    SS              FF
 =============================== =============== ===============
-Tap arrival                     465 to 490 ps   279 to 291 ps
-Partition register arrival      906 to 936 ps   528 to 544 ps
-Slot register mean              906 to 939 ps   505 to 523 ps
-Slot register spread            16 to 81 ps     12 to 58 ps
+Tap arrival                     455 to 487 ps   273 to 290 ps
+Partition register arrival      819 to 857 ps   471 to 495 ps
+Slot register mean              819 to 857 ps   463 to 483 ps
+Slot register spread            17 to 64 ps     15 to 45 ps
+Slot lead on its partition      -3 to +6 ps     8 to 17 ps
 Delay buffer                    about 20 ps     about 12 ps
 =============================== =============== ===============
 
@@ -569,20 +581,33 @@ of 33.25 by 46.8 um and four anchor banks of 16.72 by 42.0 um) and its
 cells 5,717 um2 after synthesis. At 54% utilization and an aspect of two,
 the core is 193.536 by 97.2 um, rounded to the row and track grid, and the
 die adds a 1.08 um margin on each side. The top stacks the eight
-partitions in slots of 108 um (the partition and an 8.64 um channel), with
-a 20.736 um west column, a 12.096 um east column and a 2.16 um margin.
+partitions in slots of 110.16 um (the partition and a 10.8 um channel),
+with a 20.736 um west column, a 12.096 um east column and a 2.16 um
+margin.
 
 The first routing of the top (run top-route-1) overflowed in the 2.16 um
 margin above ``u_part7``, whose north edge held the core's edge and left
-its gather ports no channel. The top therefore gets one more 8.64 um
-channel above ``u_part7``, and these outlines are fixed at RTL freeze:
+its gather ports no channel. The top therefore gets one more channel
+above ``u_part7``.
+
+The channels were 8.64 um wide up to run top-route-7. On the new power
+grid, global routing of top-route-7 left 29,292 wire overflow (CUGR),
+and its routes in channels 2 to 5 took 69 to 90% of the M4 tracks across
+the partitions' width (31,637 of 35,262 um of track in channel 4, 16,932
+of 26,447 um on M6), shared by the gather buses, the clamps and the
+repair's buffer nets. Over the partitions no horizontal layer is free for
+the top, so every net that moves across the column does so in a channel.
+The channels therefore grow to 10.8 um, the widest that the 2.16 um slot
+grid allows within 12 um, which gives each channel 25% more horizontal
+track. The outlines:
 
 ========= ============ ============= ================
 Level     Width (um)   Height (um)   die_area_um2
 ========= ============ ============= ================
 Partition 195.696      99.360        19,444.4
-Top       232.848      876.960       204,198.4
+Top       232.848      896.400       208,724.9
 ========= ============ ============= ================
 
-Run top-route-1 still has the die of 232.848 by 868.32 um without that
-channel. From run top-route-2 on, the top has it.
+Run top-route-1 has the die of 232.848 by 868.32 um without the north
+channel, runs top-route-2 to top-route-7 the die of 232.848 by 876.96 um
+with 8.64 um channels.

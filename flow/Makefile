@@ -80,7 +80,26 @@ endef
 $(eval $(call stages,part))
 $(eval $(call stages,top,$(BUILD)/part/final.gds))
 $(BUILD)/top/final.gds: $(BUILD)/part/final.gds
-$(BUILD)/top/8_place.odb: flow/top/stages.tcl
+$(BUILD)/top/8_place.odb: flow/top/stages.tcl flow/top/partition_clock.tcl
+$(BUILD)/top/9_cts.odb: flow/top/partition_clock.tcl
+
+# The top reads the routed partition's views from its floorplan on: its
+# abstract, its Liberty and its registers' mean clock arrival per corner
+PART_VIEWS := $(BUILD)/part/edec_part.lef \
+	$(foreach corner,slow typical fast,$(BUILD)/part/edec_part_$(corner).lib $(BUILD)/part/edec_part_$(corner).clock)
+$(PART_VIEWS): $(BUILD)/part/views.done ;
+$(BUILD)/top/1_floorplan.odb: $(PART_VIEWS)
+
+# The partition's timing ECO on the routed block in rounds, each on the
+# routed result of the one before; its final stage reads the last
+# (eco_database in its settings)
+$(BUILD)/part/12_eco.odb: $(BUILD)/part/11_route.odb flow/eco.tcl flow/part/settings.tcl $(COMMON)
+	flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=part ECO_INPUT=11_route.odb ECO_OUTPUT=12_eco.odb $(OPENROAD) flow/eco.tcl
+$(BUILD)/part/13_eco.odb: $(BUILD)/part/12_eco.odb flow/eco.tcl flow/part/settings.tcl $(COMMON)
+	flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=part ECO_INPUT=12_eco.odb ECO_OUTPUT=13_eco.odb $(OPENROAD) flow/eco.tcl
+$(BUILD)/part/14_eco.odb: $(BUILD)/part/13_eco.odb flow/eco.tcl flow/part/settings.tcl $(COMMON)
+	flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=part ECO_INPUT=13_eco.odb ECO_OUTPUT=14_eco.odb $(OPENROAD) flow/eco.tcl
+$(BUILD)/part/final.odb: $(BUILD)/part/14_eco.odb
 
 # Views of each routed level: abstract LEF, Liberty one corner a session
 # from the extracted routing, and for the top the flat SDC of each mode

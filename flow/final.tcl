@@ -3,9 +3,9 @@ set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set input_db $build_dir/11_route.odb
 
-# A level with an ECO stage finishes from that stage's database
-if {[info exists eco_stage] && $eco_stage} {
-    set input_db $build_dir/12_eco.odb
+# A level with ECO rounds finishes from the last round's database
+if {[info exists eco_database]} {
+    set input_db $build_dir/$eco_database
 }
 
 # FINAL_FROM names an earlier stage's database instead, so that sign-off
@@ -47,7 +47,11 @@ write_verilog $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# Each corner reads the wires: a read without -corner left the fast
+# corner's hold off from sign-off's
+foreach corner $library_corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
 set_propagated_clock [all_clocks]
 # A report that fails must not cost the stage its database
 if {[catch {stage_report final} error]} {

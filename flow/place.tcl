@@ -23,12 +23,12 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 
 # The partitions' timing views carry their clock insertion in every arc.
-# Until the tree exists, the top's registers get the same latency, which
-# the tree will give them when it balances them against the partitions.
+# Until the tree exists, the top's registers get the partitions' mean
+# register arrival as latency, which the tree will give them when it
+# balances them against the partitions.
 if {$level eq "top"} {
-    set view [open [string map {@corner@ slow} [lindex $macro_libs 0]]]
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
-    close $view
+    source flow/top/partition_clock.tcl
+    set insertion [partition_clock_arrival slow]
     set top_registers {}
     foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */CLK]] {
         if {![string match u_part* [get_full_name $pin]]} {

@@ -57,3 +57,16 @@ if {$placed} {
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design \
     $view_dir/${design}_$::env(VIEW_CORNER).lib
 puts "views: $view_dir/${design}_$::env(VIEW_CORNER).lib"
+
+# The registers' mean clock arrival from the clock port, which the
+# level's port budgets count from and the level above balances its own
+# registers against. The Liberty view holds only the earliest and latest
+# register (min_clock_tree_path, max_clock_tree_path).
+set clock_file $view_dir/${design}_$::env(VIEW_CORNER).clock
+set out [open $clock_file w]
+puts $out "# Mean register clock arrival (ps) of $design at $library_corner, written by flow/views.tcl"
+foreach clock [all_clocks] {
+    puts $out "[get_name $clock] [format %.2f [mean_clock_arrival [get_name $clock]]]"
+}
+close $out
+puts "views: $clock_file"

@@ -398,3 +398,44 @@ between rows of the feature store. An ECO stage on the routed database
 was tried in a scratch folder on part-route-4: repair took setup to +3.6
 ps and hold at FF to -10.7 ps, and its detailed routing stopped with
 DRT-1231 after 81 minutes; it is not part of the flow.
+
+ECO rounds on the routed partition (part-route-6)
+-------------------------------------------------
+
+part-route-6 is part-route-5's routed database (commit 82fbcbe) taken
+through the new ECO stage, ``flow/eco.tcl``, in two rounds, each on the
+routed result of the one before, and then the final stage. A round
+extracts the routed wires, sizes up the clock buffers whose registers
+break the clock slew target at TT in a session of that corner alone,
+repairs slew and load, setup with a margin and hold at SS and FF on the
+extracted wires, legalizes the new and resized cells around the locked
+old ones, routes again only the nets whose pins changed or moved, and
+extracts again. Its detailed routing runs one pass over the new nets and
+then the router's repair passes, which work only where violations are.
+
+The first round (setup margin 3 ps, 8 threads, 37 minutes)::
+
+    eco: clock buffer clkbuf_leaf_49_clk_regs at 62.8 ps, BUFx8_ASAP7_75t_L to BUFx12f_ASAP7_75t_L
+    eco: clock buffer clkbuf_4_13_0_clk_regs at 63.5 ps, BUFx12f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+    eco: clock buffer clkbuf_leaf_49_clk_regs at 57.9 ps, BUFx12f_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+    eco: clock buffer clkbuf_4_13_0_clk_regs at 59.7 ps, BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+    eco: 319 cells added, 5 resized, 15 changed in Vt only, 1 removed
+    eco: 700 nets routed again, 0 routing violations
+    eco: worst slack (ps)     before    after
+    eco: setup SS              -14.7     -4.6
+    eco: hold SS                 6.5     13.5
+    eco: setup FF              271.8    272.4
+    eco: hold FF                -3.1      7.3
+
+Setup repair reached +3.3 ps on the old wires, and the routed wires of the
+changed nets took 8 ps of it (``u_ctx_mac/fs1_low[51]``, -4.6 ps). The
+routed net of ``clkbuf_leaf_49_clk_regs``, a BUFx16f leaf of 15 BIST
+registers, read 61.4 ps at TT afterwards, and 60.1 ps as a BUFx24, so its
+wire and not its drive sets its slew. The second round therefore keeps an
+8 ps setup margin, and a clock buffer that is at its largest size and
+still over the 60 ps limit is split: ``insert_buffer`` puts a copy among
+the farther half of its registers, which get that buffer's delay more,
+and the repairs that follow see it. The first round's database was
+kept: the script has changed since only in its file names and in the
+split rule, which would not have applied in that round (the BUFx24 read
+57.6 ps, under the limit).

@@ -10,6 +10,16 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-7     top      working tree after commit      global    -1,287.1 -117,477    -655 29,292   n/a   39,135 cells (1.2% SLVT);
+                         e1b9ef7 (scratch, partition    route                                              detailed routing stopped
+                         views of part-route-5)                                                            for top-route-8
+top-route-7     top      same                           tree      -362.9   -107,117    +4.1 n/a      n/a   38,714 cells; 830 delay
+                                                                                                           and 1,177 hold buffers
+top-route-7     top      same                           placement -115.6   -14,667     n/a  n/a      n/a   32,642 cells (1.0% SLVT)
+part-route-6    part     ECO round 2 on round 1         routed    -1.1     -1.1        +7.9 0        0     127,469 cells with fill
+                         (margin 8 ps)
+part-route-6    part     ECO round 1 on part-route-5's  routed    -4.6     -8.6        +7.3 0        0     127,456 cells with fill
+                         routed database (margin 3 ps)
 top-route-6     top      commit 82fbcbe (scratch,       global    -1,395.7 -127,807    -765 28,977   n/a   41,574 cells (1.6% SLVT);
                          partition views of             route                                              detailed routing stopped
                          part-route-4)                                                                     out of memory

@@ -587,3 +587,80 @@ of their partitions, since the delay lines are tuned at SS), which every
 path from a slot register into a partition must make up. That is the
 likely cause of the added channel demand; a tree whose lines meet the
 partitions at FF as well as SS has not been tried.
+
+Tree aimed at the partitions' mean register arrival (top-route-7)
+-----------------------------------------------------------------
+
+A count of the hold misses on the tree of top-route-6 before repair
+(9_cts_tree.odb, both corners) sorted them by the registers at their ends:
+
+=============================================== ========= =============
+Paths                                           Endpoints Worst at SS
+=============================================== ========= =============
+Bitstream and parameter inputs to ``u_lane_in`` 784       -131.9 ps
+Partition outputs to ``u_gather``               300       -84.8 ps
+Scan between ``u_lane_in`` stages               186       -43.5 ps
+Partition outputs to ``u_lane_out``             72        -60.3 ps
+=============================================== ========= =============
+
+The input misses come from OCV on the clock: the port's budget counts
+from the reference register's early arrival and the capture register's
+late one, about 0.1 of 900 ps of insertion apart, which no tree shape
+removes. The partition outputs were late for another reason. The lines
+aimed at the view's ``max_clock_tree_path`` (385.5 ps at SS), the
+partition's latest register, while its mean register arrival, from which
+its port budgets count, is 278 ps::
+
+    Startpoint: u_part3 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_gather3/high_wrsp_data[38]$_DFF_P_
+                          487.9  487.9   clock network delay (propagated)
+         1    3.4   19.9  349.8  837.7 v u_part3/ga_esrv_rsp_data[38] (edec_part)
+                          924.5  924.5   clock network delay (propagated)
+                               -80.8   slack (VIOLATED)
+
+The views stage now writes each corner's mean register arrival beside
+its Liberty view (``edec_part_slow.clock``: 278.17 ps, fast 177.19 ps,
+typical 212.69 ps on part-route-5), and the tree stage aims at it with the
+late derate (292.1 ps). top-route-7 ran that script in a scratch folder
+from the floorplan (partition views of part-route-5 before its ECO, 4
+threads):
+
+================================ ============== ==============
+Figure                           top-route-6    top-route-7
+================================ ============== ==============
+Delay buffers in the lines       1,375          830
+Slot lead at FF                  23 to 27 ps    8 to 17 ps
+Hold buffers after the tree      1,791          1,177
+Setup after the tree             -484.4 ps      -362.9 ps
+Hold after the tree              -3.2 ps        +4.1 ps
+CUGR wire overflow               28,977         29,292
+================================ ============== ==============
+
+The overflow stayed, so the hold buffers were not its cause. The guides
+of top-route-7 summed per channel and layer over the partitions' width
+(a guide counted as one track along its length, blockages not taken
+off) show the horizontal layers of the middle channels near full:
+
+======= ============ ============ ======================================
+Channel M4 of 35,262 M6 of 26,447 Largest users (guide um)
+======= ============ ============ ======================================
+1       12,147       5,697        gather data 6,813, buffer nets 6,975
+2       24,650       13,880       buffer nets 17,595, gather data 14,584
+3       27,195       14,448       buffer nets 17,751, gather data 17,891
+4       31,637       16,932       buffer nets 18,038, clamps 7,732
+5       24,377       13,349       buffer nets 11,420, clamps 9,681
+6       14,875       7,294        gather data 4,524, clamps 3,327
+======= ============ ============ ======================================
+
+The largest buffer nets are the placement repair's trees into the gather
+registers (18,674 um in channels 2 to 4) and the clock enables' long
+wires (10,064 um). Over the partitions M7 is the top's only layer, and it
+runs north and south, so every net that moves across the column does so
+in a channel. The channels therefore grow to 10.8 um (the widest on the
+2.16 um slot grid within the specification's 12 um), in the
+specification's section "Sizes". On its global routes, top-route-7 read
+-1,287.1 ps of setup and -655.1 ps of hold: CUGR took nets such as
+``u_gather2`` into ``u_part2/ga_ersp_data[1]`` (157 fF, 1,739 ps) and
+clock nets in the west column far out of their way. The setup after the
+tree is the isolation enable from ``u_power`` to ``u_lane_in7``'s skid
+registers through ``u_part7``'s clamps (-362.9 ps), 800 um in one cycle.

@@ -58,6 +58,24 @@ set route_iterations 30
 set clock_spacing_rule 1
 set route_repair 1
 
+# Timing ECO on the routed block (flow/eco.tcl), in three rounds, the
+# final stage reading the last one's database: clock buffers sized up
+# until every register's clock slew at TT is within the target, and split
+# where the largest size still breaks the limit, and setup repaired with
+# each round's margin (ps). With 3 ps, the first round on part-route-5
+# reached +3.3 ps on its estimates and -4.6 ps once routed, and the
+# second, with 8 ps, +4.4 ps and -1.1 ps. On that, a third repair took
+# the estimate to -7.1 ps, so the third round instead delays the clock of
+# each register still short of the margin by one buffer, where the paths
+# that the register launches keep this room (ps) to spare.
+set eco_database 14_eco.odb
+set clock_slew_target 57.0
+set clock_slew_limit 60.0
+set eco_setup_margin {12_eco 3.0 13_eco 8.0 14_eco 8.0}
+set eco_setup_repair {12_eco 1 13_eco 1 14_eco 0}
+set eco_capture_delay {12_eco {} 13_eco {} 14_eco BUFx2_ASAP7_75t_SL}
+set capture_delay_room 30.0
+
 # Slew and load kept in hand by the repair at global routing, which
 # detailed routing then spends (bank selects reached 377 ps against 320)
 set slew_margin 20

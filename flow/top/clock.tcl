@@ -11,17 +11,17 @@ set gate_x [ord::dbu_to_microns $gate_x]
 set east_left [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] xMax]]
 set trunk_x [expr {($east_left + [ord::dbu_to_microns [$core xMax]]) / 2}]
 
-# The partitions' insertion at SS and FF, from their timing views
-proc view_insertion {corner} {
-    global macro_libs
-    set view [open [string map [list @corner@ $corner] [lindex $macro_libs 0]]]
-    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion
-    close $view
-    return $insertion
-}
-set insertion [view_insertion slow]
-puts [format "clock: trunk at x %.3f um, gates at x %.3f um, slot %.2f um, partition insertion %.1f ps at SS, %.1f ps at FF" \
-    $trunk_x $gate_x $slot $insertion [view_insertion fast]]
+# The partitions' registers at SS and FF, at their mean arrival from the
+# clock pin. The tree balanced to the latest register (the view's
+# max_clock_tree_path, 385.5 ps at SS on top-route-6, against a mean near
+# 300) left the slots' registers late on the partitions' outputs, whose
+# paths into u_gather and u_lane_out then missed hold by up to 85 ps at SS.
+# The top's late arrivals carry the late derate, which the partition's
+# arcs get at the top too.
+source flow/top/partition_clock.tcl
+set insertion [expr {$ocv_late * [partition_clock_arrival slow]}]
+puts [format "clock: trunk at x %.3f um, gates at x %.3f um, slot %.2f um, partition registers %.1f ps at SS (derated), %.1f ps at FF" \
+    $trunk_x $gate_x $slot $insertion [expr {$ocv_early * [partition_clock_arrival fast]}]]
 
 # Height of a buffer in channel k, one row under the partition above
 proc channel_y {index} {
@@ -416,7 +416,7 @@ dict for {name group} $groups {
 puts "clock: $clock_buffers trunk and line buffers, $added delay buffers"
 
 # Report each slot's arrivals at SS and FF against its partition's
-set insertion_fast [view_insertion fast]
+set insertion_fast [expr {$ocv_early * [partition_clock_arrival fast]}]
 for {set index 0} {$index < 8} {incr index} {
     set late {}
     set early {}

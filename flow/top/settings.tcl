@@ -11,8 +11,13 @@ set macro_libs [list build/flow/part/edec_part_@corner@.lib]
 # Floorplan: one column of partitions with a channel under each, a west
 # column for the lane inputs and the control block, an east column for
 # the lane outputs
+# On run top-route-7, CUGR's guides in channels 2 to 5 took 69 to 90% of
+# the M4 tracks across the partitions' width (31,637 of 35,262 um in
+# channel 4): gather buses, clamps, and the repair's buffer nets. The
+# channels grow from 8.64 to 10.8 um, the widest on the 2.16 um slot grid
+# within the specification's 12 um.
 set core_margin 2.16
-set channel_height 8.64
+set channel_height 10.8
 set west_column 20.736
 set east_column 12.096
 set macro_halo 1.08
@@ -48,6 +53,10 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_stages 3
+# The late and early derates of the ports' constraints, which the tree
+# stage applies to the partitions' mean arrival when it balances against it
+set ocv_late 1.05
+set ocv_early 0.95
 
 # Clock tree of each slot and hold
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,0 +1,537 @@
+# Timing ECO on the routed block
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+# A round reads the database named by ECO_INPUT and writes ECO_OUTPUT,
+# both in the level's build folder, so that a second round can follow
+# the first on its routed result
+set input_db $build_dir/$::env(ECO_INPUT)
+set round [file rootname $::env(ECO_OUTPUT)]
+set routed_spef $build_dir/${round}_routed.spef
+
+# Extract the routed wires in a session of their own. Extraction rewrites
+# every wire of the database, so the session that repairs and routes
+# extracts only after it has written its database.
+if {[info exists ::env(ECO_EXTRACT)]} {
+    read_db $input_db
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $routed_spef
+    exit
+}
+
+# List the clock buffers whose register pins break the clock slew limit,
+# in a session with the typical corner alone, where sign-off judges clock
+# slew. Each such buffer is sized up a step at a time on the extracted
+# wires until its pins meet the target. One that is at the largest size
+# and still over the limit itself is split in the repair session: a copy
+# of it takes the farther half of its loads. On part-route-5 a BUFx8 leaf
+# with 16 registers went from 62.8 ps to 57.9 ps as a BUFx12f, but read
+# 61.4 ps as a BUFx16f once its net was routed again, and 60.1 ps as a
+# BUFx24, so its wire and not its drive sets its slew. The sized buffers
+# are written out with the database for the repair session, with the
+# wires as extracted.
+set upsize_file $build_dir/${round}_clock_upsize.txt
+set clock_db $build_dir/${round}_clock.odb
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    set library_corners {TT}
+    set clock_tree_built 1
+    source flow/load.tcl
+    read_spef $routed_spef
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    set steps [dict create \
+        BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+    proc worst_clock_slews {} {
+        set worst [dict create]
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set slew [get_property $pin slew_max_rise]
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set inst [get_full_name [get_cells -of_objects $driver]]
+            if {![dict exists $worst $inst] || [dict get $worst $inst] < $slew} {
+                dict set worst $inst $slew
+            }
+        }
+        return $worst
+    }
+    # Find the farther half of a buffer's loads and the middle of them,
+    # for the repair session to move to a buffer of their own
+    proc far_loads {name} {
+        global block
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set loads {}
+        foreach term [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$term getInst] eq $inst} {
+                continue
+            }
+            lassign [[$term getInst] getLocation] load_x load_y
+            lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] \
+                [[$term getInst] getName]/[[$term getMTerm] getName] $load_x $load_y]
+        }
+        set loads [lsort -integer -decreasing -index 0 $loads]
+        set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+        set x_sum 0
+        set y_sum 0
+        set pins {}
+        foreach load $far {
+            lassign $load distance pin load_x load_y
+            lappend pins $pin
+            incr x_sum $load_x
+            incr y_sum $load_y
+        }
+        puts "eco: clock buffer $name to be split, [llength $far] of [llength $loads] loads to a buffer of their own"
+        return [list [ord::dbu_to_microns [expr {$x_sum / [llength $far]}]] \
+            [ord::dbu_to_microns [expr {$y_sum / [llength $far]}]] $pins]
+    }
+    set changed {}
+    set split {}
+    set splits [dict create]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set over 0
+        dict for {inst slew} [worst_clock_slews] {
+            if {$slew <= $clock_slew_target || $inst in $split} {
+                continue
+            }
+            incr over
+            set master [get_property [get_cells $inst] ref_name]
+            if {![dict exists $steps $master]} {
+                puts "eco: clock buffer $inst ($master) at [format %.1f $slew] ps has no larger size"
+                if {$slew > $clock_slew_limit} {
+                    lappend split $inst
+                    dict set splits $inst [far_loads $inst]
+                }
+                continue
+            }
+            set bigger [dict get $steps $master]
+            puts "eco: clock buffer $inst at [format %.1f $slew] ps, $master to $bigger"
+            replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
+            lappend changed $inst
+        }
+        if {$over == 0} {
+            break
+        }
+    }
+    set out [open $upsize_file w]
+    foreach inst [lsort -unique $changed] {
+        puts $out [list size $inst]
+    }
+    dict for {inst split} $splits {
+        puts $out [list split $inst {*}$split]
+    }
+    close $out
+    write_db $clock_db
+    exit
+}
+
+# Report a step with the minutes since the start
+set start [clock seconds]
+proc progress {text} {
+    global start
+    puts [format "eco: %4.1f min, %s" [expr {([clock seconds] - $start) / 60.0}] $text]
+}
+progress "extracting $input_db"
+exec env ECO_EXTRACT=1 openroad -exit -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
+
+progress "sizing clock buffers for clock slew at TT"
+exec env ECO_CLOCK_SLEW=1 openroad -exit -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
+
+set input_db $clock_db
+set library_corners {SS FF}
+set clock_tree_built 1
+source flow/load.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Give each corner the extracted wires. A read without -corner leaves the
+# fast corner on the placement estimates.
+proc read_wires {spef} {
+    global library_corners
+    foreach corner $library_corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Measure the worst setup and hold slack of each corner (ps)
+proc worst_slacks {} {
+    global library_corners
+    set slacks {}
+    foreach corner $library_corners {
+        set scene [sta::find_scene $corner]
+        foreach {check min_max} {setup max hold min} {
+            dict set slacks "$check $corner" [format %.1f [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]]
+        }
+    }
+    return $slacks
+}
+
+read_wires $routed_spef
+set before [worst_slacks]
+dict for {name slack} $before {
+    progress "worst $name slack $slack ps"
+}
+
+# Record each cell's master and place, and each signal net's pins
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set old_pins [$net getName] [net_pins $net]
+    }
+}
+
+# Take out the fillers, if a filled database was given
+remove_fillers
+
+# Follow the repairs with incremental global routing, and load its routes
+# from the guides in the database. The repairs estimate the nets they
+# change from those routes, and without them setup repair stopped on the
+# first net it changed (RSZ-0074).
+global_route -start_incremental
+if {![grt::have_routes]} {
+    error "eco: $input_db has nets without guides"
+}
+
+# The clock buffers sized up by the typical corner's session, which the
+# list of old cells already shows at their new size
+set upsized {}
+set splits {}
+set upsize_in [open $upsize_file]
+foreach line [split [read $upsize_in] \n] {
+    switch -- [lindex $line 0] {
+        size { lappend upsized [lindex $line 1] }
+        split { lappend splits [lrange $line 1 end] }
+    }
+}
+close $upsize_in
+progress "[llength $upsized] clock buffers sized up for clock slew"
+
+# Give the farther loads of each buffer to split a copy of it among
+# them. insert_buffer puts it behind the buffer, so those loads get one
+# buffer's delay more, which the repairs below see.
+foreach split $splits {
+    lassign $split name x y pins
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set net [get_nets -of_objects [get_pins $name/Y]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins [get_pins $pins] \
+        -location [list $x $y] -buffer_name ${name}_split -net_name ${name}_split_net
+    progress "clock buffer $name split, [llength $pins] loads to ${name}_split"
+}
+
+# Keep the port buffers out of the repairs. Kept, they stop repair_design
+# (RSZ-3006) and hold repair (RSZ-3009) on a net whose load is one of them.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+    }
+}
+proc keep_port_buffers {keep} {
+    global kept
+    foreach inst $kept {
+        $inst setDoNotTouch $keep
+    }
+}
+
+# Repair slew and load on the extracted wires, so without margins
+set_max_fanout $max_fanout [current_design]
+keep_port_buffers 0
+repair_design
+keep_port_buffers 1
+
+# Repair setup on every failing endpoint, with a margin for the wires
+# that the repairs themselves change
+set setup_margin [dict get $eco_setup_margin $round]
+if {[dict get $eco_setup_repair $round]} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+
+# Delay the clock of each register that is still short of the margin,
+# where the paths that it launches have room for the buffer's delay. On
+# part-route-6 the last endpoint (u_ctx_mac/fs1_low[51]) was clocked 93 ps
+# ahead of the fetch register that launches its path, with its cells
+# already SLVT, and every round of repair lost its gain to the new wires.
+set skew_buffer [dict get $eco_capture_delay $round]
+if {$skew_buffer ne ""} {
+    set delayed 0
+    foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin] {
+        set endpoint [get_property $path endpoint]
+        set register [get_full_name [get_cells -of_objects $endpoint]]
+        set clock_pin [get_pins -quiet $register/CLK]
+        if {[llength $clock_pin] != 1} {
+            continue
+        }
+        set launch_slack 1e6
+        foreach pin [get_pins -quiet [list $register/Q $register/QN]] {
+            set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
+        }
+        if {$launch_slack < $setup_margin + $capture_delay_room} {
+            puts "eco: $register short by [format %.1f [expr {$setup_margin - [get_property $path slack]}]] ps, its own paths have [format %.1f $launch_slack] ps, left"
+            continue
+        }
+        lassign [[[ord::get_db_block] findInst [string map {\\ {}} $register]] getLocation] x y
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$skew_buffer] 0] \
+            -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_skew_$delayed -net_name clock_skew_net_$delayed
+        puts "eco: $register clocked later through clock_skew_$delayed, its own paths had [format %.1f $launch_slack] ps"
+        incr delayed
+    }
+    progress "$delayed registers clocked later"
+}
+
+# Repair hold at both corners with RVT buffers. Hold repair stops with an
+# error at its buffer limit, and what it leaves shows in the report below.
+set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
+keep_port_buffers 0
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
+    puts "eco: hold repair stopped: $error"
+}
+keep_port_buffers 1
+unset_dont_use [get_lib_cells */*_ASAP7_75t_L]
+
+# Sort the cells into added, resized and unchanged. A change of Vt keeps
+# the footprint and pins, so such a cell counts as unchanged.
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+set added {}
+set resized {}
+set vt_swapped 0
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name]} {
+        lappend added $inst
+        continue
+    }
+    set old_master [lindex [dict get $old_cells $name] 0]
+    set master [[$inst getMaster] getName]
+    if {[footprint $master] ne [footprint $old_master]} {
+        lappend resized $inst
+        continue
+    }
+    if {$master ne $old_master} {
+        incr vt_swapped
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+    }
+}
+foreach name $upsized {
+    set inst [$block findInst $name]
+    if {[lsearch -exact $resized $inst] < 0} {
+        lappend resized $inst
+        set index [lsearch -exact $locked $inst]
+        if {$index >= 0} {
+            set locked [lreplace $locked $index $index]
+        }
+    }
+}
+set removed [expr {[dict size $old_cells] + [llength $added] - [llength [$block getInsts]]}]
+progress "[llength $added] cells added, [llength $resized] resized, $vt_swapped changed in Vt only, $removed removed"
+
+# Legalize the new and resized cells around the locked old ones
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets to route again: new nets, nets whose pins changed, and the
+# nets of every cell that moved or changed its footprint
+set changed [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net])} {
+        dict set changed $name $net
+    }
+}
+set moved [concat $added $resized]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [lrange [dict get $old_cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+        lappend moved $inst
+    }
+}
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+progress "[dict size $changed] nets with changed or moved pins"
+
+# Route the changed nets globally
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/${round}_congestion.rpt
+progress "global routes updated"
+
+# Take the clock nets' spacing rule off while routing. Read back from the
+# database, the routed clock nets broke their double spacing 428 times on
+# M1 and M2 in the router's view (430 on the unchanged block), and the
+# router would move the clock nets to clear them. The rules go back on
+# after routing.
+set rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
+# Find the access points of every pin, the new ones included
+pin_access
+progress "access points found"
+
+# Take the wires off the changed nets. This follows the global routing
+# update: with wires taken off and access points found before it, the
+# global router's edge usage went below zero (GRT-0228).
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+destroy_wires [dict values $changed]
+
+# List the signal nets without wires
+proc open_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && ![$net isConnectedByAbutment]
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set rerouted [llength [open_nets]]
+set unguided 0
+foreach net [open_nets] {
+    if {[llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+progress "$rerouted nets to route in detail, $unguided of them without guides"
+
+# Route in detail, pass by pass. The router's own schedule starts with
+# three passes over the whole block (15 to 26 min each on 4 threads) that
+# route only the nets without wires and never move an old one, so the
+# second and third can't clear a violation against an old wire. Here one such pass
+# routes the new nets, and then the schedule's repair passes follow, which
+# may move any net near a violation and work only where violations are.
+# The columns are the tile size and offset in gcells, the search effort and
+# the factors of the shape, marker and fixed-shape costs.
+set shape_cost 8
+set marker_cost 32
+set repair_passes {
+    {7 0 8 1 1 2} {7 -1 8 1 1 2} {7 -2 8 1 1 2} {7 -3 8 1 1 2} {7 -4 8 1 1 2}
+    {7 -5 8 1 1 2} {7 -6 8 1 1 2} {7 0 8 2 1 3} {7 -1 8 2 1 3} {7 -2 8 2 1 3}
+    {7 -3 8 2 1 3} {7 -4 8 2 1 3} {7 -5 8 2 1 4} {7 -6 8 2 1 4} {7 0 8 4 1 4}
+    {7 -1 8 4 1 4} {7 -2 8 4 1 10} {7 -3 8 4 1 10} {7 -4 8 4 1 10} {7 -6 8 4 1 10}
+}
+proc route_passes {} {
+    global build_dir round shape_cost marker_cost repair_passes
+    detailed_route -single_step_dr -no_pin_access -output_drc $build_dir/${round}_drc.rpt -verbose 1
+    drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
+    progress "new nets routed, [drt::detailed_route_num_drvs] violations"
+    foreach pass $repair_passes {
+        if {[drt::detailed_route_num_drvs] == 0} {
+            break
+        }
+        lassign $pass size offset effort drc marker fixed
+        drt::step_dr $size $offset $effort [expr {$drc * $shape_cost}] [expr {$marker * $marker_cost}] \
+            [expr {$fixed * $shape_cost}] 0.95 0 0
+        progress "repair pass, [drt::detailed_route_num_drvs] violations"
+    }
+    drt::step_end
+}
+
+# Should an old wire meet a pin without an access point in a tile
+# (DRT-1231), that net loses its wire too and the routing starts again
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+    set route_log ""
+    if {![catch {tee -variable route_log route_passes} error]} {
+        set routed 1
+        break
+    }
+    puts "eco: detailed routing stopped: $error"
+    set nets {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+        set separator [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$separator - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+        lappend nets $net
+        puts "eco: $pin has no access point in its tile, [$net getName] is routed again"
+    }
+    if {[llength $nets] == 0} {
+        break
+    }
+    destroy_wires $nets
+}
+foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+}
+set violations [expr {$routed ? [drt::detailed_route_num_drvs] : "unknown"}]
+set unrouted [llength [open_nets]]
+progress "$violations routing violations, $unrouted nets without wires"
+if {!$routed || $unrouted > 0} {
+    puts "eco: ERROR detailed routing did not finish, no database written"
+    exit 1
+}
+write_db $build_dir/$::env(ECO_OUTPUT)
+
+# Time the new wires
+set eco_spef $build_dir/${round}.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_spef
+read_wires $eco_spef
+set after [worst_slacks]
+
+# Report before and after
+puts [format "eco: %-18s %8s %8s" "worst slack (ps)" before after]
+dict for {name slack} $before {
+    puts [format "eco: %-18s %8s %8s" $name $slack [dict get $after $name]]
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, $vt_swapped changed in Vt only, $removed removed"
+puts "eco: $rerouted nets routed again, $violations routing violations"
+progress done
