@@ -275,9 +275,15 @@ if {[dict get $eco_setup_repair $round]} {
 # already SLVT, and every round of repair lost its gain to the new wires.
 set skew_buffer [dict get $eco_capture_delay $round]
 if {$skew_buffer ne ""} {
-    set delayed 0
+    # Read the endpoints off the paths first: the path objects go stale
+    # once timing is queried or changed
+    set short {}
     foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin] {
-        set endpoint [get_property $path endpoint]
+        lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set chosen {}
+    foreach {endpoint_name slack} $short {
+        set endpoint [get_pins $endpoint_name]
         set register [get_full_name [get_cells -of_objects $endpoint]]
         set clock_pin [get_pins -quiet $register/CLK]
         if {[llength $clock_pin] != 1} {
@@ -288,15 +294,20 @@ if {$skew_buffer ne ""} {
             set launch_slack [expr {min($launch_slack, [get_property $pin slack_max])}]
         }
         if {$launch_slack < $setup_margin + $capture_delay_room} {
-            puts "eco: $register short by [format %.1f [expr {$setup_margin - [get_property $path slack]}]] ps, its own paths have [format %.1f $launch_slack] ps, left"
+            puts "eco: $register short by [format %.1f [expr {$setup_margin - $slack}]] ps, its own paths have [format %.1f $launch_slack] ps, left"
             continue
         }
-        lassign [[[ord::get_db_block] findInst [string map {\\ {}} $register]] getLocation] x y
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getLocation] x y
+        lappend chosen [list $register [get_full_name $clock_pin] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $launch_slack]
+    }
+    set delayed 0
+    foreach register $chosen {
+        lassign $register name clock_pin x y launch_slack
+        set clock_pin [get_pins $clock_pin]
         insert_buffer -buffer_cell [lindex [get_lib_cells */$skew_buffer] 0] \
-            -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -location [list $x $y] \
             -buffer_name clock_skew_$delayed -net_name clock_skew_net_$delayed
-        puts "eco: $register clocked later through clock_skew_$delayed, its own paths had [format %.1f $launch_slack] ps"
+        puts "eco: $name clocked later through clock_skew_$delayed, its own paths had [format %.1f $launch_slack] ps"
         incr delayed
     }
     progress "$delayed registers clocked later"

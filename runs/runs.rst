@@ -12,7 +12,8 @@ Run             Level    Source                         Stage     WNS (ps) TNS (
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 top-route-7     top      working tree after commit      global    -1,287.1 -117,477    -655 29,292   n/a   39,135 cells (1.2% SLVT);
                          e1b9ef7 (scratch, partition    route                                              detailed routing stopped
-                         views of part-route-5)                                                            for top-route-8
+                         views of part-route-5)                                                            after its first pass
+                                                                                                           (12,447 violations)
 top-route-7     top      same                           tree      -362.9   -107,117    +4.1 n/a      n/a   38,714 cells; 830 delay
                                                                                                            and 1,177 hold buffers
 top-route-7     top      same                           placement -115.6   -14,667     n/a  n/a      n/a   32,642 cells (1.0% SLVT)

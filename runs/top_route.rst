@@ -664,3 +664,5 @@ specification's section "Sizes". On its global routes, top-route-7 read
 clock nets in the west column far out of their way. The setup after the
 tree is the isolation enable from ``u_power`` to ``u_lane_in7``'s skid
 registers through ``u_part7``'s clamps (-362.9 ps), 800 um in one cycle.
+Detailed routing (6 threads) ended its first pass with 12,447 violations
+at 19.2 GB and was stopped there, to leave the memory to top-route-8.
