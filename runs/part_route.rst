@@ -439,3 +439,39 @@ and the repairs that follow see it. The first round's database was
 kept: the script has changed since only in its file names and in the
 split rule, which would not have applied in that round (the BUFx24 read
 57.6 ps, under the limit).
+
+The second round (margin 8 ps) repaired setup to +4.4 ps on its
+estimates, split the BIST leaf (7 of its 15 registers to
+``clkbuf_leaf_49_clk_regs_split``) and routed 331 nets again with no
+violation; setup read -1.1 ps at ``u_ctx_mac/fs1_low[51]`` once routed.
+A sign-off run of that database with ``--only slack,clocks,electrical``
+passed hold at FF, clock slew and the electrical checks, and left setup
+(-1.079 ps, one endpoint). The path is launched 93 ps after its capture
+register is clocked, and its cells are already SLVT::
+
+    399.8  399.8 ^ u_ctx_fetch/_6175_/CLK (SDFHx4_ASAP7_75t_SL)
+   1274.1   data arrival time
+    306.7 1306.7   clock network delay (propagated)
+     -1.1   slack (VIOLATED)
+
+Two third rounds were stopped: another setup repair took the estimate
+from -1.1 to -7.1 ps, and repair restricted to Vt swaps (``-sequence
+vt_swap``) to -4.0 ps. The third round of the flow therefore repairs no
+setup. It delays the clock of each register still short of the 8 ps
+margin by one BUFx2 (SLVT), where the paths that the register launches
+have 30 ps more than the margin to spare::
+
+    eco: u_ctx_mac/fs1_low[51]$_DFFE_PP_ clocked later through clock_skew_0, its own paths had 353.6 ps
+    eco:  6.0 min, 9 registers clocked later
+    eco: 43 nets routed again, 0 routing violations
+
+========================= ============ ========== ========== ==========
+Worst slack (ps)          part-route-5 round 1    round 2    round 3
+========================= ============ ========== ========== ==========
+Setup at SS               -14.7        -4.6       -1.1       +8.6
+Hold at SS                +6.5         +13.5      +13.7      +13.7
+Hold at FF                -3.1         +7.3       +7.9       +7.9
+Cells added               n/a          319        17         22
+Nets routed again         n/a          700        331        43
+Minutes (8 threads)       n/a          37         38         32
+========================= ============ ========== ========== ==========

@@ -10,6 +10,17 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-8     top      commit 64f84cd (scratch,       detailed  n/a      n/a         n/a  n/a      6,296 first pass of detailed
+                         partition views of             route                                              routing; the run had not
+                         part-route-6's second round)                                                      ended at this record
+top-route-8     top      same                           global    -350.3   -31,959     -22  7,166    n/a   40,091 cells (1.0% SLVT);
+                                                        route                                              setup in scan_en's
+                                                                                                           flow-only group
+top-route-8     top      same                           tree      -370.7   -68,954     +3.0 n/a      n/a   39,707 cells; 966 delay
+                                                                                                           and 1,681 hold buffers
+top-route-8     top      same                           placement -94.6    -638        n/a  n/a      n/a   33,236 cells (0.4% SLVT)
+part-route-6    part     ECO round 3 on round 2         routed    +8.6     0           +7.9 0        0     127,490 cells with fill;
+                         (commit bc52c3d)                                                                  sign-off in the README
 top-route-7     top      working tree after commit      global    -1,287.1 -117,477    -655 29,292   n/a   39,135 cells (1.2% SLVT);
                          e1b9ef7 (scratch, partition    route                                              detailed routing stopped
                          views of part-route-5)                                                            after its first pass

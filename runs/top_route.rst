@@ -666,3 +666,35 @@ tree is the isolation enable from ``u_power`` to ``u_lane_in7``'s skid
 registers through ``u_part7``'s clamps (-362.9 ps), 800 um in one cycle.
 Detailed routing (6 threads) ended its first pass with 12,447 violations
 at 19.2 GB and was stopped there, to leave the memory to top-route-8.
+
+Channels of 10.8 um (top-route-8)
+---------------------------------
+
+top-route-8 ran commit 64f84cd in a scratch folder from the floorplan
+(die 232.848 by 896.400 um, slot 110.16 um, partition views of
+part-route-6's second ECO round, 4 threads to global routing, 6 for
+detailed routing):
+
+============================ ============== ==============
+Figure                       top-route-7    top-route-8
+============================ ============== ==============
+Channel                      8.64 um        10.8 um
+Setup at placement           -115.6 ps      -94.6 ps
+TNS at placement             -14,667 ps     -638 ps
+Delay buffers in the lines   830            966
+Hold buffers after the tree  1,177          1,681
+CUGR wire overflow           29,292         7,166
+Setup at global route        -1,287.1 ps    -350.3 ps
+Hold at global route         -655.1 ps      -21.7 ps
+Violations after the first   12,447         6,296
+detailed routing pass
+============================ ============== ==============
+
+The worst setup at global routing is ``scan_en`` into the APB registers'
+scan enables, a group that only the flow times (sign-off holds
+``scan_en`` by case analysis in its functional modes); in ``clk`` it is
+``u_tile/cols[36]`` to ``u_ctl_link5`` (-187.6 ps) through a chain of
+BUFx3 placement buffers whose last wires CUGR took out of their way.
+Detailed routing used 20 GB and took 35 minutes for 40% of its second
+pass (4,040 violations there); the run had not ended when this record
+was written, so the top on the new grid has not been through sign-off.
