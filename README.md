@@ -10,93 +10,80 @@ top level (`edec_top`), built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
 ![Routed lane partition](doc/images/edec_part_routed.png)
 
-The routed lane partition of run part-route-3 (flow of commit 9d7697d):
-the CDF SRAM west of centre, the four anchor banks along the north edge in
-two pairs, parameters and bitstream entering on the west, latents leaving
-on the east. The routed top of top-route-3 is in
-`doc/images/edec_top_routed.png`.
+The routed lane partition of run part-route-6 (part-route-5's routed
+database through the ECO stage of commit bc52c3d): the CDF SRAM west of
+centre, the four anchor banks along the north edge in two pairs,
+parameters and bitstream entering on the west, latents leaving on the
+east. The routed top of top-route-3 is in `doc/images/edec_top_routed.png`.
 
 ## Status
 
-The design is not signed off. The partition's figures come from the
-whole sign-off run of part-route-5 (`--record`, `runs/signoff.csv`),
-commit 82fbcbe, in which the partition's clock gates hang on its register
-tree. It passes grid, drop and port skew, and misses setup by 14.7 ps (26
-endpoints), hold at FF by 3.1 ps (3 scan paths) and clock slew by 3.5 ps
-(8 pins). Rows below that name part-route-4 were not changed by that run
-or are superseded by the list that follows the table.
+The partition is signed off: the whole sign-off run of part-route-6
+(`signoff run signoff/edec_part.toml --record`, `runs/signoff.csv`) ended
+`SIGNOFF PASS edec_part: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`. part-route-6 is part-route-5's routed
+database (flow of commit 82fbcbe) through the three rounds of the ECO
+stage of commit bc52c3d, which took setup from -14.7 to +6.6 ps, hold at
+FF from -3.1 to +7.9 ps and clock slew from 63.5 to 54.7 ps (runs record
+"Partition routing", section "ECO rounds on the routed partition"). A
+clean `make` rebuilds the partition through the same stages; its
+placement-to-routing stages were kept here by their input digests.
 
-The top's figures come from the whole sign-off run of top-route-3
-(commit 9d7697d, old grid). On the new grid the top reached global
-routing in top-route-6 (scratch, partition views of part-route-4), with
-the configuration stages' placement buffers now removed (`u_part7`'s
-`cfg_valid` +271.9 ps at placement), but CUGR left 28,977 wire overflow
-in the channels, where the hold buffers of the tree stage sit, and
-detailed routing ran out of memory (runs record "Top clock tree and
-routing", sections on top-place-6 and top-route-6). Every failing item
-stands in `signoff/pending` with its figure and cause.
-
-Partition, part-route-5 sign-off: setup -14.7 ps at SS (26 endpoints),
-hold -3.1 ps at FF (3 endpoints), clock slew 63.5 ps at TT (8 pins), port
-skew, supply pins and DRC, LVS and routing pass, drop 0.411% on VDD and
-0.382% on VSS (limit 0.5%), power 43.01 mW, mutants and coverage pass.
+The top is not signed off. Its sign-off figures below are still those of
+top-route-3 (commit 9d7697d, old grid, 8.64 um channels), the last top
+that went through sign-off. Since then the top has the new grid, a tree
+aimed at the partitions' mean register arrival and, from commit 64f84cd,
+10.8 um channels. With them, top-route-8 (scratch, partition views of
+part-route-6's second ECO round) reached global routing with 7,166 CUGR
+overflow, against 29,292 with 8.64 um channels (top-route-7), and
+its detailed routing left 6,296 violations after its first pass (12,447 for top-route-7) and had not ended when these figures were written. Every failing item stands in `signoff/pending` with its figure and
+cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-4 run |
+| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-6 run |
 | Non-anchor rate per lane | 1000 per mille | 1000 | same |
 | West-to-east latency | at most 21 cycles | 18 (workload), 20 (worst, `edges`) | bench |
-| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-4 sign-off |
-| Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-4 sign-off |
-| Setup at SS, partition | met | -27.5 ps, 84 endpoints in the MAC array's first feature stage (-30.2 ps on part-route-3) | part-route-4 sign-off |
-| Hold at FF, partition | met | +3.5 ps | part-route-4 sign-off |
-| Router violations, DRC, LVS, partition | none | 0, pass, pass | part-route-4 sign-off |
-| Supply pins, partition | every pin on its net | 838 pins of the kept port buffers on no net (pass on part-route-3) | part-route-4 sign-off |
-| Slew, partition | at most 320 ps | met (1 pin at 334 ps on part-route-3) | part-route-4 sign-off |
-| Clock slew at TT, partition | at most 60 ps | 87.2 ps at 15 pins of `u_dequant/u_queue` | part-route-4 sign-off |
-| Port skew, partition | at most 50 ps | 64.9 ps at SS, 50.5 ps at TT (44.5 ps on part-route-3) | part-route-4 sign-off |
-| Static IR drop, partition | 0.5% | not analysed (supply pins on no net); VDD 0.156%, VSS 0.145% on part-route-3 | part-route-4 sign-off |
-| Partition power (workload, non-anchor pass) | | 42.37 mW, of which clock 4.81 mW and SRAMs 20.13 mW | part-route-4 sign-off |
+| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-6 sign-off |
+| Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-6 sign-off |
+| Setup at SS, partition | met | +6.6 ps (func and shift) | part-route-6 sign-off |
+| Hold, partition | met at SS and FF | +13.7 ps at SS, +7.9 ps at FF | part-route-6 sign-off |
+| Router violations, DRC, LVS, partition | none | 0, pass, pass | part-route-6 sign-off |
+| Clock slew at TT, partition | at most 60 ps | 54.7 ps | part-route-6 sign-off |
+| Port skew, partition | at most 50 ps | 43.9 ps at SS, 34.7 ps at TT and FF | part-route-6 sign-off |
+| Static IR drop, partition | 0.5% | VDD 0.411%, VSS 0.382% | part-route-6 sign-off |
+| Partition power (workload, non-anchor pass) | | 43.09 mW, of which clock 5.55 mW and SRAMs 20.13 mW | part-route-6 sign-off |
+| Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,549 placed | part-route-6 sign-off |
 | Top power (workload, non-anchor pass) | | 352.7 mW with the partitions at 42.33 mW each; 14.05 mW of the top's own cells, 8.28 mW of clock | top-route-3 sign-off |
-| Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,841 placed | part-route-4 sign-off |
-| Port buffers, RTL registers, partition | every port buffered; netlist equals RTL | pass, pass | part-route-4 sign-off |
-| Top clock, placed tree | slots meet their partitions | slot means within 5 ps of their partitions at SS, 22 to 24 ps ahead at FF (874 to 1,805 ps spread on top-route-2) | top-route-3 tree stage |
-| Setup at SS, top | met | -235 ps, 205 endpoints (restart resets to slots 5 to 7); -1,486 ps on top-route-2 | top-route-3 sign-off |
-| Hold, top | met | -135 ps at SS, -126 ps at FF (scan paths between lane input stages of neighboring slots; hold repair stopped at its 8% buffer limit); -824 ps on top-route-2 | top-route-3 sign-off |
-| Port skew, top | at most 50 ps | 119 ps at SS (723 ps on top-route-2) | top-route-3 sign-off |
-| Clock slew at TT, top | at most 60 ps | 107.7 ps at 43 pins (2,053 ps on top-route-2) | top-route-3 sign-off |
-| Slew, top | at most 320 ps | 423 pins at SS, up to 1.46 ns (741 pins up to 3.2 ns on top-route-2) | top-route-3 sign-off |
-| Routing of the top | no overflow, no violation | 5,404 wire overflow (CUGR), 8 spacing violations at the partitions' west edges, no short (33 with 5 shorts on top-route-2) | top-route-3 |
-| LVS, top | pass | pass | top-route-3 sign-off |
-| Static IR drop, top | 1.9% | VDD 2.86% on the old grid, each partition counted at its 42.33 mW; a replay on the new grid gives VDD 2.04%, VDD_SW 2.93%, VSS 2.82% with that power (1.40% and 0.64% with the partitions at none), most of it in the partitions' own M6 pins | top-route-3 sign-off; grid check of commit ce87653 |
-| Switched grid | every partition on one VSS and one VDD_SW mesh | cut off on the old grid; joined on the new grid (check_power_grid on the re-gridded copy) | top-route-3 sign-off; commit ce87653 |
+| Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
+| Setup at SS, top | met | -235 ps, 205 endpoints (restart resets to slots 5 to 7) | top-route-3 sign-off |
+| Hold, top | met | -135 ps at SS, -126 ps at FF (scan paths between lane input stages of neighboring slots) | top-route-3 sign-off |
+| Port skew, top | at most 50 ps | 119 ps at SS | top-route-3 sign-off |
+| Clock slew at TT, top | at most 60 ps | 107.7 ps at 43 pins (the APB gate, which has its own tree since commit 82fbcbe) | top-route-3 sign-off |
+| Slew, top | at most 320 ps | 423 pins at SS, up to 1.46 ns | top-route-3 sign-off |
+| Global routing of the top | no overflow | 7,166 (CUGR) with 10.8 um channels; 29,292 with 8.64 um channels on the new grid (top-route-7); 5,404 on the old grid (top-route-3) | top-route-8 |
+| Detailed routing of the top | no violation | 6,296 after the first pass, the run not ended (12,447 with 8.64 um channels, top-route-7); 8 spacing violations on the old grid (top-route-3) | top-route-8 |
+| LVS, top | pass | pass on the old grid | top-route-3 sign-off |
+| Static IR drop, top | 1.9% | VDD 2.86% on the old grid; a replay on the new grid gives VDD 2.04%, VDD_SW 2.93%, VSS 2.82% with the partitions' power, most of it in the partitions' own M6 pins | top-route-3 sign-off; grid check of commit ce87653 |
+| Switched grid | every partition on one VSS and one VDD_SW mesh | cut off on the old grid; joined on the new grid (check_power_grid on a re-gridded copy), not yet in a top through sign-off | top-route-3 sign-off; commit ce87653 |
 | Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-3 and top-route-3 | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
 | Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles, 379 always-on flop checks clean | `make iso-sim`, same netlists |
-| Flat timing, SS and FF | met | fail: setup -235.2 ps at SS, hold -152.1 ps at SS and -142.1 ps at FF; across partition boundaries -182.2 ps setup and -120.6 ps hold; all six sessions wrote their result | `make flat-timing`, same netlists and SPEF |
-| IR maps per rail | each limit met | partition VDD 0.16% and VSS 0.14% met; top VDD 2.86% missed; top VDD_SW and VSS not drawn (no drop files on the old grid) | `make ir-maps` |
+| Flat timing, SS and FF | met | fail: setup -235.2 ps at SS, hold -152.1 ps at SS and -142.1 ps at FF | `make flat-timing` on part-route-3 and top-route-3 |
+| IR maps per rail | each limit met | partition VDD 0.16% and VSS 0.14% met; top VDD 2.86% missed; top VDD_SW and VSS not drawn | `make ir-maps` on part-route-3 and top-route-3 |
 
 What is open:
 
-- Top timing. The clock now meets each partition, but the restart resets
-  from the control block to slots 5 to 7, which run the length of the
-  column, miss in one cycle. Hold misses by 135 ps on scan paths between
-  lane input stages of neighboring slots, where hold repair stopped at its
-  buffer limit. Port skew is 119 ps, from clock gates at the lane outputs
-  that arrive late on their gate line (run record "Top clock tree and
-  routing", section "Sign-off of top-route-3").
-- Top slew on the clamps' enable and the clock enables, repaired on
-  placement estimates before CUGR routed them.
-- Top routing. 5,404 wire overflow in global routing and 8 spacing
-  violations at the partitions' west edges.
-- The new switched grid in a routed top, and the static drop with the
-  partitions' power counted, which the replay puts over 1.9% on every rail
-  because of the current the partitions draw through their own M6 pins.
-- Partition (part-route-5). Setup -14.7 ps after the first feature
-  stage of the MAC array, hold -3.1 ps on 3 scan paths of the feature
-  store, and clock slew 63.5 ps on 8 registers on upper tree nets.
-- Top. On the new grid, global routing overflows in channels 2 to 5
-  (28,977 on top-route-6); the hold buffers that make up the slots' lead
-  at FF are the likely cause.
+- Top timing. The restart resets from the control block to slots 5 to 7
+  miss in one cycle on top-route-3, and on top-route-7 the isolation
+  enable from `u_power` to `u_lane_in7` through `u_part7`'s clamps
+  (-362.9 ps after the tree). The input ports' hold needs about 100 ps
+  of hold buffers at SS, from OCV on 900 ps of clock insertion.
+- Top slew on the clamps' enable and the clock enables, and port skew.
+- Top routing with the 10.8 um channels to the end, and then the new
+  switched grid and the static drop with the partitions' power counted
+  through sign-off; the replay puts the drop over 1.9% on every rail.
+- The own checks (flat timing, IR maps, scan, reset, BIST and isolation
+  simulations) on the netlists of a routed top of the new grid.
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
