@@ -70,9 +70,13 @@ proc enable_cone {term depth} {
         if {[regexp {DFF|SDF} [[$inst getMaster] getName]]} {
             continue
         }
+        # Count no depth for the placement's buffers. Slot 7's enable
+        # passed eleven of them on top-route-19, and at a depth of 12 its
+        # register stayed in the control block.
+        set next [expr {[string match BUF* [[$inst getMaster] getName]] ? $depth : $depth - 1}]
         foreach input [$inst getITerms] {
             if {[$input isInputSignal]} {
-                lappend cone {*}[enable_cone $input [expr {$depth - 1}]]
+                lappend cone {*}[enable_cone $input $next]
             }
         }
     }
