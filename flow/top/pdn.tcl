@@ -286,7 +286,10 @@ foreach net [list $vdd $vdd_sw] {
 # u_part0's obstruction and M2 and M4 spacing to it. With the keep-out
 # west of the edge alone, top-route-18 ended with 19, every one a via
 # stack up from M4 that the router put inside the partition, past the
-# 0.12 um pin. The keep-out stops short of the grid's wires that cross it.
+# 0.12 um pin. With it inside too, top-route-19 ended with 10, each a
+# net that climbs from M4 to an M7 track just inside the edge to run over
+# the partition, so M7 is kept out there as well. The keep-out stops short
+# of the grid's wires that cross it.
 set strap_gap [ord::microns_to_dbu 0.1]
 set parts_west [lmap index {0 1 2 3 4 5 6 7} {[$block findInst u_part$index] getBBox}]
 set x_edge [[lindex $parts_west 0] xMin]

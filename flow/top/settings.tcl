@@ -26,7 +26,7 @@ set pin_keepout 3.24
 # Routing keep-out at each partition's west edge, outside and inside it
 set edge_keepout 0.3
 set edge_keepout_inside 0.5
-set edge_keepout_layers {M2 M3 M5 M6}
+set edge_keepout_layers {M2 M3 M5 M6 M7}
 set control_height 50.0
 
 # Pitch of the cells' M5 straps. At 2.16 um, the via stacks from the M2
