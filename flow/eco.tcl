@@ -471,16 +471,24 @@ proc destroy_wires {nets} {
 destroy_wires [dict values $changed]
 
 # A level whose changed nets crowd its old wires is routed again whole, on
-# the new guides
+# the new guides. The clock nets that kept their pins keep their wires,
+# on which the clock buffers were sized for clock slew above.
 set route_whole [expr {[info exists eco_route_whole] && $eco_route_whole}]
 if {$route_whole} {
     set signal_nets {}
+    set clock_kept 0
     foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            lappend signal_nets $net
+        if {[$net isSpecial]} {
+            continue
         }
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} {
+            incr clock_kept
+            continue
+        }
+        lappend signal_nets $net
     }
     destroy_wires $signal_nets
+    progress "$clock_kept unchanged clock nets keep their wires"
 }
 
 # List the signal nets without wires
