@@ -248,6 +248,129 @@ foreach split $splits {
     progress "clock buffer $name split, [llength $pins] loads to ${name}_split"
 }
 
+# Trim the top's clock lines on the extracted wires. The tree stage tunes
+# each slot's lines on placement estimates so that their registers meet
+# the partition's mean register arrival. Routed, they missed it by -81 to
+# +58 ps at SS (top-route-18), which the port skew and the paths between
+# a slot and its partition pay for. The lines start at the tap without
+# delay buffers of their own to take out, so a slot whose latest line is
+# late gets delay buffers in front of its partition's clock gate, and
+# then each line that is early gets them at its input.
+if {$level eq "top" && [$block findInst clock_tap_0] ne "NULL"} {
+    source flow/top/partition_clock.tcl
+    set insertion [expr {$ocv_late * [partition_clock_arrival slow]}]
+    proc line_registers {net} {
+        set found {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {DFF|SDF} $master]} {
+                lappend found [$inst getName]/CLK
+            } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend found {*}[line_registers [$output getNet]]
+                    }
+                }
+            }
+        }
+        return $found
+    }
+    proc mean_arrival {pins} {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+        }
+        return [expr {$total / [llength $pins]}]
+    }
+    set retrims 0
+    proc delay_pin {name x y count} {
+        global retrims delay_buffer
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_buffer] 0] \
+                -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_retrim_$retrims -net_name clock_retrim_net_$retrims
+            incr retrims
+        }
+    }
+
+    # Measure the delay of the tree stage's own delay buffers
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match clock_trim_* [$inst getName]]} {
+            set name [$inst getName]
+            set total [expr {$total + [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+            incr count
+        }
+    }
+    set stage_delay [expr {$total / $count}]
+    progress [format "clock lines: %d delay buffers of %.1f ps" $count $stage_delay]
+
+    proc line_leads {index} {
+        global block insertion delay_stages
+        set target [expr {[get_property [get_pins u_part$index/clk] arrival_max_rise] + $insertion}]
+        set leads [dict create]
+        foreach kind {west channel east gates_west gates_channel gates_east} {
+            set stages [expr {[string match gates* $kind] ? 1 : $delay_stages}]
+            set last [$block findInst clock_${kind}_${index}_$stages]
+            if {$last eq "NULL"} {
+                continue
+            }
+            set registers [line_registers [[$last findITerm Y] getNet]]
+            if {[llength $registers] > 0} {
+                dict set leads $kind [expr {$target - [mean_arrival $registers]}]
+            }
+        }
+        return $leads
+    }
+    proc delay_lines {index leads} {
+        global block stage_delay
+        dict for {kind lead} $leads {
+            set steps [expr {max(0, int(floor($lead / $stage_delay + 0.5)))}]
+            set first [$block findInst clock_${kind}_${index}_1]
+            lassign [$first getLocation] x y
+            delay_pin [$first getName]/A $x $y $steps
+            progress [format "clock line %s %d: %.1f ps ahead of u_part%d, %d delay buffers" $kind $index $lead $index $steps]
+        }
+    }
+    for {set index 0} {$index < 8} {incr index} {
+        set leads [line_leads $index]
+        set latest [tcl::mathfunc::min 0.0 {*}[dict values $leads]]
+        set gate_steps [expr {int(floor(-$latest / $stage_delay + 0.5))}]
+        set gate [$block findInst u_cg_part$index/u_icg]
+        lassign [$gate getLocation] x y
+        delay_pin u_cg_part$index/u_icg/CLK $x $y $gate_steps
+        progress "clock line gate $index: $gate_steps delay buffers"
+
+        # Measure again after the gate's buffers, whose delay on the gate's
+        # pin differs from the lines' own
+        delay_lines $index [line_leads $index]
+        delay_lines $index [line_leads $index]
+    }
+
+    # Then delay the early slots' taps to the latest slot, for the paths
+    # between slots (the core reset from slot 3 into slot 5's clock
+    # enable was launched 97 ps after its capture on top-route-18)
+    set targets {}
+    for {set index 0} {$index < 8} {incr index} {
+        lappend targets [get_property [get_pins u_part$index/clk] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}$targets]
+    for {set index 0} {$index < 8} {incr index} {
+        set steps [expr {int(floor(($latest - [lindex $targets $index]) / $stage_delay + 0.5))}]
+        set tap [$block findInst clock_tap_$index]
+        lassign [$tap getLocation] x y
+        delay_pin clock_tap_$index/A $x $y $steps
+        progress [format "clock tap %d: %.1f ps ahead of the latest slot, %d delay buffers" $index [expr {$latest - [lindex $targets $index]}] $steps]
+    }
+    progress "clock lines: $retrims delay buffers added"
+}
+
 # Keep the port buffers out of the repairs. Kept, they stop repair_design
 # (RSZ-3006) and hold repair (RSZ-3009) on a net whose load is one of them.
 set kept {}
