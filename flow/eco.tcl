@@ -243,7 +243,19 @@ foreach split $splits {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     set net [get_nets -of_objects [get_pins $name/Y]]
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins [get_pins $pins] \
+
+    # Find the pins one by one. Given the list at once, get_pins found
+    # none of the escaped names, and top-route-20's split moved one of
+    # eight loads (77.7 ps of clock slew at TT stayed).
+    set load_pins {}
+    foreach pin $pins {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] != 1} {
+            error "eco: load $pin of $name not found"
+        }
+        lappend load_pins $found
+    }
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins $load_pins \
         -location [list $x $y] -buffer_name ${name}_split -net_name ${name}_split_net
     progress "clock buffer $name split, [llength $pins] loads to ${name}_split"
 }

@@ -10,6 +10,17 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-21    top      top-route-20's tree, repair    global    -388.1   -43,582     -13  7,120    n/a   not kept: 129 slew misses
+                         on CUGR's routes (scratch)     route                                              (262), worst 1.368 ns
+top-route-20    top      ECO stage of 02e76ec: clock    ECO,      -369.7   n/a         -24  n/a      0     sign-off, whole run:
+                         lines trimmed, clock wires     routed                                             setup -98.0 ps, hold at
+                         kept, whole top routed again                                                      FF -24.1 ps (268), port
+                                                                                                           skew passes
+top-route-20    top      same                           routed    n/a      n/a         n/a  n/a      0     1 h 10 min, 20.5 GB
+top-route-20    top      commit 40b4926, part-route-7's global    -400.7   -38,068     -14  4,678    n/a   39,974 cells; clk group
+                         routed views (scratch)         route                                              -156.5 ps (scan_in)
+top-route-20    top      same                           tree      -383.3   -68,810     +4   n/a      n/a   39,483 cells
+top-route-20    top      same                           placement -69.8    -890        n/a  n/a      n/a   as top-route-10
 top-route-19    top      same, routed                   routed    n/a      n/a         n/a  n/a      10    two cfg_bus nets' via
                                                                                                            stacks inside u_part0
                                                                                                            and u_part3
