@@ -13,13 +13,14 @@ the Linaria-EDEC interface, and the decoding rules in the Linaria-EDEC
 specification.
 
 The partition is signed off. Its whole sign-off run on part-route-6 ended
-with ``SIGNOFF PASS`` and 28 checks passed. The top is not signed off. Its
-newest run, top-route-10 (commit 4a9a6bc, built against the views of
-part-route-6), was routed in a scratch folder and judged by sign-off in
-four partial runs (``--only``) instead of a whole run, before any ECO
-round at the top. Each figure below names the run that made it. Where
-top-route-10 gave no figure, the older run that did is named. Every item
-that is still open is listed under Sign-off status.
+with ``SIGNOFF PASS`` and 28 checks passed, and part-route-7 repeated it
+from a clean checkout. The top is not signed off. Its newest run,
+top-route-20 (commit 40b4926 with the ECO stage of commit 02e76ec, built
+against the views of part-route-7 in a scratch folder), went through
+routing, the ECO round and a whole sign-off run. Each figure below names
+the run that made it. Where top-route-20 gave no figure, the older run
+that did is named. Every item that is still open is listed under
+Sign-off status.
 
 Pins and budgets
 ----------------
@@ -420,50 +421,40 @@ Static drop                        0.5%         VDD 0.411%, VSS 0.382%
 Router violations, DRC, LVS        none         0, pass, pass
 ================================== ============ ==================================
 
-The top is not signed off. In top-route-10 its LVS, switched grid,
-macro supplies and port register skew pass. The table gives every row of
-the project's pending list, together with the missing whole run and the
-own checks that have not run on the current top. Each row names
-top-route-10 unless it says otherwise.
+The top is not signed off. In top-route-20 its routing, LVS, switched
+grid, macro supplies and port register skew pass. The table gives every
+row of the project's pending list, together with the own checks that have
+not run on the current top. Each row names top-route-20 unless it says
+otherwise.
 
 ============= ==================================== ==========================================
 Item          Figure                               Cause
 ============= ==================================== ==========================================
-setup at SS   -390.4 ps at 15 endpoints            ``u_tile/cols[36]`` into ``u_ctl_link5``
-                                                   through a chain of BUFx3 placement buffers
-                                                   whose last net the global router took out
-                                                   of its way, and the clock enables of slots
-                                                   5 to 7 (-177.1 ps into
-                                                   ``part_clocked[7]``, -137.5 ps into the
-                                                   enable of ``u_cg_part7``), about 800 um in
-                                                   one cycle from the control block. No ECO
-                                                   round has run on the top.
-hold          -17.0 ps at SS (16 endpoints),       at SS, scan paths between the lane input
-              -21.5 ps at FF (162 endpoints)       stages of neighboring slots. At FF, input
-                                                   ports such as ``bs_data[127]`` into
-                                                   ``u_lane_in3`` against their 0 ps
-                                                   minimum delay.
-clock slew    65.0 ps at TT on 12 pins, against    ``u_ctl_link2`` behind one BUFx16f leaf
-              60 ps                                with 16 registers
-slew          243 pins over 320 ps at SS, up to    long nets repaired on placement estimates
-              1.079 ns (133 at TT, 118 at FF)      before the global router routed them
-routing       7 rule markers                       at the partitions' west edge, where wires
-                                                   of the west column meet the partitions'
-                                                   pin shapes. 4 M6 shorts with ``u_part0``
-                                                   and 3 M2 and M4 spacing markers beside
-                                                   ``u_part2`` and ``u_part6``. There is no
-                                                   open, no short on the trace and no wire
-                                                   outside the die.
+setup at SS   -98.0 ps at 19 endpoints             bitstream inputs into ``u_lane_in6``,
+                                                   ``scan_in`` into three partitions in
+                                                   functional mode, ``u_tile`` into two
+                                                   control links
+hold          -11.5 ps at SS (2 endpoints),        at FF, input ports of slots 1 to 3
+              -24.1 ps at FF (268 endpoints)       (``bs_data``, ``prm_data``) against
+                                                   their 0 ps minimum delay: the ECO
+                                                   round's clock trims, sized at SS, left
+                                                   those slots behind the reference register
+                                                   at FF
+clock slew    77.7 ps at TT on 14 pins, against    ``u_ctl_link2`` behind one leaf with 16
+              60 ps                                registers, whose split in the ECO round
+                                                   moved one load of eight
+slew          181 pins over 320 ps at SS, up to    nets that the ECO round's whole reroute
+              0.960 ns (110 at TT, 99 at FF)       detoured away from the wires on which the
+                                                   repairs had measured them
 static drop   VSS 3.161% (22.1 mV), VDD_SW 2.911%, sign-off draws each partition's 43.09 mW
               VDD 2.069%, against 1.9%             at one node at its centre, which is the
                                                    worst node of every rail. The partition's
                                                    own run spreads the same power over its
                                                    cells and reads 0.411%. The project's own
-                                                   check of the top's drop with each
-                                                   partition's current spread over its pins
-                                                   is not written yet.
-sign-off run  no whole run                         top-route-10 was judged in four partial
-                                                   runs and not by a whole run
+                                                   check with each partition's current spread
+                                                   over its M7-to-M6 vias (``make
+                                                   ir-spread``) read VDD_SW 1.948% on
+                                                   top-route-18's placed database.
 flat timing   setup -235.2 ps at SS, hold          ``make flat-timing`` on part-route-3 and
               -152.1 ps at SS and -142.1 ps at FF, top-route-3, on the paths that the
               across partition boundaries          sign-off of top-route-3 missed

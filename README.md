@@ -18,9 +18,9 @@ The routed lane partition of run part-route-6 (part-route-5's routed
 database through the ECO stage of commit bc52c3d): the CDF SRAM west of
 centre, the four anchor banks along the north edge in two pairs,
 parameters and bitstream entering on the west, latents leaving on the
-east. The routed top of top-route-10 (detailed routing, before any ECO
-round) is in `doc/images/edec_top_routed.png`: the partitions in one
-column, M7 crossing them, the channels between them.
+east. The routed top of top-route-20 (after its ECO round) is in
+`doc/images/edec_top_routed.png`: the partitions in one column, M7
+crossing them, the channels between them.
 
 ## Status
 
@@ -35,17 +35,20 @@ rebuilt, levels, faults, record`. Every stage and every figure of
 partition" and "A clean rebuild"). The run was stopped there, before
 the top's stages.
 
-The top is not signed off. Its figures below come from top-route-10
-(commit 4a9a6bc: the 10.8 um channels of commit 64f84cd, the cells' M5
-straps at 4.32 um, the signed-off partition's views), routed in a scratch
-folder to 7 router violations and judged by sign-off in four `--only`
-parts, not by a whole run, and before any ECO round at the top. Rows
-that top-route-10 did not reach keep the run named in them. Every
-failing item stands in `signoff/pending` with its figure and cause.
-The flow of commit f911b30 adds the top's ECO round and the routing
-keep-out at the partitions' west edge; no top of that flow has been
-through a whole `make signoff` yet, and its parts were tried on the
-scratch tops top-route-18 and top-route-19.
+The top is not signed off. Its figures below come from top-route-20,
+the first top of the committed flow through routing, its ECO round and
+a whole sign-off run (`signoff run signoff/edec_top.toml`, signoff
+1.6d): commit 40b4926 to detailed routing and the ECO stage of commit
+02e76ec, against part-route-7's routed views and GDS, in a scratch
+folder. Its sign-off passed size, structure, design, equiv, placement,
+crossings, parasitics, corners, grid, bench, coverage, macros, power,
+gatesim, exceptions, constrained, sdc, rtl, routing and lvs. Every
+failing item stands in `signoff/pending` with its figure and cause. The
+clock-buffer split fix of commit de1dbb2 came after it and has not
+been through a run. A whole `make signoff` from a clean checkout takes
+longer than one working session on an empty machine (the partition alone
+2 h 14 min, the top's routing and ECO round about 2 h 30 min more), and
+none has run on the current flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,16 +67,16 @@ scratch tops top-route-18 and top-route-19.
 | Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,549 placed | part-route-7 sign-off (part-route-6 alike) |
 | Top power (workload, non-anchor pass) | | 357.94 mW with the partitions at 43.09 mW each; 13.25 mW of the top's own cells | top-route-10 sign-off (`--only`) |
 | Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
-| Setup at SS, top | met | -390.4 ps, 15 endpoints (`u_tile` into `u_ctl_link5`, the clock enables of slots 5 to 7) | top-route-10 sign-off (`--only`) |
-| Hold, top | met | -17.0 ps at SS (16 endpoints), -21.5 ps at FF (162, input ports into `u_lane_in3`) | top-route-10 sign-off (`--only`) |
-| Port skew, top | at most 50 ps | 41.2 ps at SS | top-route-10 sign-off (`--only`) |
-| Clock slew at TT, top | at most 60 ps | 65.0 ps at 12 pins (one BUFx16f leaf of slot 2) | top-route-10 sign-off (`--only`) |
-| Slew, top | at most 320 ps | 243 pins at SS, up to 1.079 ns | top-route-10 sign-off (`--only`) |
-| Global routing of the top | no overflow | 4,563 (CUGR), 5,838 with the cells' straps at 2.16 um (top-route-9), 29,292 with 8.64 um channels (top-route-7) | top-route-10 |
-| Detailed routing of the top | no violation | 7 rule markers (4 M6 shorts and 3 spacing at the partitions' west edge); no open, short or wire outside the die | top-route-10 sign-off (`--only`) |
-| LVS, top | pass | pass | top-route-10 sign-off (`--only`) |
-| Static IR drop, top | 1.9% | VSS 3.161%, VDD_SW 2.911%, VDD 2.069%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`) | top-route-10 sign-off (`--only`) |
-| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-10 sign-off (`--only`) |
+| Setup at SS, top | met | -98.0 ps, 19 endpoints (bitstream inputs into `u_lane_in6`, `scan_in` into three partitions, `u_tile` into two control links); shift meets | top-route-20 sign-off |
+| Hold, top | met | -11.5 ps at SS (2 endpoints), -24.1 ps at FF (268, input ports of slots 1 to 3) | top-route-20 sign-off |
+| Port skew, top | at most 50 ps | passes at SS | top-route-20 sign-off |
+| Clock slew at TT, top | at most 60 ps | 77.7 ps at 14 pins (one leaf of slot 2, whose split failed) | top-route-20 sign-off |
+| Slew, top | at most 320 ps | 181 pins at SS, up to 0.960 ns | top-route-20 sign-off |
+| Global routing of the top | no overflow | 4,678 (CUGR), 4,563 on top-route-10, 29,292 with 8.64 um channels (top-route-7) | top-route-20 |
+| Detailed routing of the top | no violation | 0 after routing and after the ECO round; sign-off's routing check passes | top-route-20 sign-off |
+| LVS, top | pass | pass | top-route-20 sign-off |
+| Static IR drop, top | 1.9% | VSS 3.161%, VDD_SW 2.911%, VDD 2.069%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d) | top-route-20 sign-off |
+| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-20 sign-off |
 | Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-3 and top-route-3 | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
 | Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles, 379 always-on flop checks clean | `make iso-sim`, same netlists |
 | Flat timing, SS and FF | met | fail: setup -235.2 ps at SS, hold -152.1 ps at SS and -142.1 ps at FF | `make flat-timing` on part-route-3 and top-route-3 |
@@ -81,28 +84,26 @@ scratch tops top-route-18 and top-route-19.
 
 What is open:
 
-- Top timing on top-route-10: `u_tile` into `u_ctl_link5` (-390.4 ps)
-  and the clock enables of slots 5 to 7 (-177.1 ps), about 800 um in
-  one cycle from the control block; hold at FF on input ports. The top's
-  ECO round (whole top routed again) took a scratch top, top-route-18,
-  to -156.9 ps of setup (the core reset into the moved clock enables),
-  -13.9 ps of hold at FF, clock slew within 60 ps and 10 router markers,
-  but left 197 slew pins on nets that the second routing detoured, and
-  port skew at 69.9 ps (runs record "Top clock tree and routing", section "A new
-  machine").
-- Top slew and port skew after the ECO round, and the router markers at
-  the partitions' west edge: with the keep-out reaching inside the
-  partitions, top-route-19 ended with 10 markers on two nets of
-  `u_cfg_bus` (7 on top-route-10, 19 with the keep-out outside alone).
+- Top timing on top-route-20: setup -98.0 ps at SS (bitstream inputs
+  into `u_lane_in6`, `scan_in` into three partitions in functional
+  mode, `u_tile` into two control links), and hold at FF -24.1 ps on 268
+  endpoints, nearly all input ports of slots 1 to 3. The ECO round trims
+  the clock lines at SS, and its hold repair measured the inputs against
+  a reference register chosen before the trims.
+- Clock slew at TT (77.7 ps at one leaf of slot 2, whose split in the
+  ECO round failed on escaped pin names, fixed since) and signal slew
+  (181 pins at SS up to 0.960 ns on nets that the ECO round's whole
+  reroute detoured). Three attempts at the slew are in the runs record
+  "Top clock tree and routing".
 - The static drop at the top: sign-off draws each partition's power at
   one node at its centre, which is the worst node of every rail (VSS
-  3.161%). The own check that stands in, `make ir-spread`, spreads each
-  partition's current over its pins. On top-route-18's placed database,
-  with the top's cells at an even 13.25 mW, it reads VDD_SW 1.948%
-  against 1.9% at the north-west corner of `u_part7`, far from the
-  VDD_SW bumps; it has not run on a routed top with sign-off's power.
+  3.161% on top-route-20), still so in signoff 1.6d. The own check that
+  stands in, `make ir-spread`, spreads each partition's current over its
+  pins. On top-route-18's placed database, with the top's cells at an
+  even 13.25 mW, it reads VDD_SW 1.948% against 1.9% at the north-west
+  corner of `u_part7`, far from the VDD_SW bumps.
 - The own checks (flat timing, IR maps, scan, reset, BIST and isolation
-  simulations) on the netlists of a routed top of the new grid.
+  simulations) on the netlists of a routed top of the current grid.
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
