@@ -65,7 +65,7 @@ none has run on the current flow.
 | Static IR drop, partition | 0.5% | VDD 0.411%, VSS 0.382% | part-route-7 sign-off (part-route-6 alike) |
 | Partition power (workload, non-anchor pass) | | 43.09 mW, of which clock 5.55 mW and SRAMs 20.13 mW | part-route-7 sign-off (part-route-6 alike) |
 | Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,549 placed | part-route-7 sign-off (part-route-6 alike) |
-| Top power (workload, non-anchor pass) | | 357.94 mW with the partitions at 43.09 mW each; 13.25 mW of the top's own cells | top-route-10 sign-off (`--only`) |
+| Top power (workload, non-anchor pass) | | 358.04 mW with the partitions at 43.09 mW each; 13.35 mW of the top's own cells | top-route-20 sign-off |
 | Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
 | Setup at SS, top | met | -98.0 ps, 19 endpoints (bitstream inputs into `u_lane_in6`, `scan_in` into three partitions, `u_tile` into two control links); shift meets | top-route-20 sign-off |
 | Hold, top | met | -11.5 ps at SS (2 endpoints), -24.1 ps at FF (268, input ports of slots 1 to 3) | top-route-20 sign-off |
@@ -75,12 +75,12 @@ none has run on the current flow.
 | Global routing of the top | no overflow | 4,678 (CUGR), 4,563 on top-route-10, 29,292 with 8.64 um channels (top-route-7) | top-route-20 |
 | Detailed routing of the top | no violation | 0 after routing and after the ECO round; sign-off's routing check passes | top-route-20 sign-off |
 | LVS, top | pass | pass | top-route-20 sign-off |
-| Static IR drop, top | 1.9% | VSS 3.161%, VDD_SW 2.911%, VDD 2.069%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d) | top-route-20 sign-off |
+| Static IR drop, top | 1.9% | VSS 3.161%, VDD_SW 2.911%, VDD 2.069%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.000%, VSS 1.328%, VDD_SW 1.948% | top-route-20 sign-off and `make ir-spread` |
 | Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-20 sign-off |
-| Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-3 and top-route-3 | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles, 379 always-on flop checks clean | `make iso-sim`, same netlists |
-| Flat timing, SS and FF | met | fail: setup -235.2 ps at SS, hold -152.1 ps at SS and -142.1 ps at FF | `make flat-timing` on part-route-3 and top-route-3 |
-| IR maps per rail | each limit met | partition VDD 0.41% and VSS 0.38% met (part-route-7); top VDD 2.86% missed; top VDD_SW and VSS not drawn (top-route-3) | `make ir-maps` |
+| Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-20: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles, 379 always-on flop checks clean | `make iso-sim` on the netlists of part-route-3 and top-route-3 |
+| Flat timing, SS and FF | met | fail: setup -151.7 ps at SS (`scan_in` into a partition's scan flop in functional mode), hold -11.5 ps at SS and -24.1 ps at FF, across partition boundaries hold -10.8 ps at FF; in shift mode 128 partition register clock pins read no clock | `make flat-timing` on part-route-7 and top-route-20 (all six sessions wrote their result) |
+| IR maps per rail | each limit met | partition VDD 0.41% and VSS 0.38% met (part-route-7); top VDD 2.07%, VDD_SW 2.91%, VSS 3.16% missed, each at a partition's one node of sign-off's drop files (top-route-20) | `make ir-maps` |
 
 What is open:
 
@@ -99,11 +99,13 @@ What is open:
   one node at its centre, which is the worst node of every rail (VSS
   3.161% on top-route-20), still so in signoff 1.6d. The own check that
   stands in, `make ir-spread`, spreads each partition's current over its
-  pins. On top-route-18's placed database, with the top's cells at an
-  even 13.25 mW, it reads VDD_SW 1.948% against 1.9% at the north-west
-  corner of `u_part7`, far from the VDD_SW bumps.
-- The own checks (flat timing, IR maps, scan, reset, BIST and isolation
-  simulations) on the netlists of a routed top of the current grid.
+  pins. On top-route-20 with sign-off's power it reads VDD 1.000% and
+  VSS 1.328%, and VDD_SW 1.948% against 1.9% at the north-west corner
+  of `u_part7`, far from the VDD_SW bumps.
+- Flat timing on part-route-7 and top-route-20 (setup -151.7 ps at SS
+  through `scan_in`, hold -24.1 ps at FF, 128 partition clock pins
+  without a clock in shift mode) and the IR maps, which draw sign-off's
+  drop files. Scan shift, reset and BIST pass on those netlists.
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
