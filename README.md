@@ -68,7 +68,7 @@ none has run on the current flow.
 | Top power (workload, non-anchor pass) | | 358.04 mW with the partitions at 43.09 mW each; 13.35 mW of the top's own cells | top-route-20 sign-off |
 | Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
 | Setup at SS, top | met | -98.0 ps, 19 endpoints (bitstream inputs into `u_lane_in6`, `scan_in` into three partitions, `u_tile` into two control links); shift meets | top-route-20 sign-off |
-| Hold, top | met | -11.5 ps at SS (2 endpoints), -24.1 ps at FF (268, input ports of slots 1 to 3) | top-route-20 sign-off |
+| Hold, top | met | -11.5 ps at SS (2 endpoints), -24.1 ps at FF (268 endpoints, 231 of them input ports of slots 1 to 3) | top-route-20 sign-off |
 | Port skew, top | at most 50 ps | passes at SS | top-route-20 sign-off |
 | Clock slew at TT, top | at most 60 ps | 77.7 ps at 14 pins (one leaf of slot 2, whose split failed) | top-route-20 sign-off |
 | Slew, top | at most 320 ps | 181 pins at SS, up to 0.960 ns | top-route-20 sign-off |
@@ -87,7 +87,7 @@ What is open:
 - Top timing on top-route-20: setup -98.0 ps at SS (bitstream inputs
   into `u_lane_in6`, `scan_in` into three partitions in functional
   mode, `u_tile` into two control links), and hold at FF -24.1 ps on 268
-  endpoints, nearly all input ports of slots 1 to 3. The ECO round trims
+  endpoints, 231 of them input ports of slots 1 to 3. The ECO round trims
   the clock lines at SS, and its hold repair measured the inputs against
   a reference register chosen before the trims.
 - Clock slew at TT (77.7 ps at one leaf of slot 2, whose split in the
