@@ -171,10 +171,10 @@ Level             Power                                        Run
 ================= ============================================ ===============================
 one partition     43.09 mW, of which clock 5.55 mW and SRAMs   part-route-6, sign-off
                   20.13 mW
-top, its own      13.25 mW                                     top-route-10, sign-off
-cells                                                          (``--only``)
-block, every      357.94 mW, each partition counted at         top-route-10, sign-off
-partition on      43.09 mW                                     (``--only``)
+top, its own      13.35 mW                                     top-route-20, sign-off
+cells
+block, every      358.04 mW, each partition counted at         top-route-20, sign-off
+partition on      43.09 mW
 ================= ============================================ ===============================
 
 Supply sequence
@@ -298,7 +298,8 @@ Chains   Clock    Flops                    Note
 
 The lengths and inversions are those that ``make scan-sim`` reported on
 the netlists of part-route-3 and top-route-3, where it shifts random data
-through every chain at 100 MHz and passes.
+through every chain at 100 MHz and passes. It passes on the netlists of
+part-route-7 and top-route-20 as well (37 chains, 51,073 scan flops).
 
 Hold ``test_mode`` high for the whole test and set ``scan_en`` high to
 shift. ``test_mode`` forces isolation off, ``sw_en`` high, every partition
@@ -337,7 +338,8 @@ not loaded, so load the tables again before you decode. In the run of
 ``make mbist-sim`` on the netlists of part-route-2 and top-route-2, the
 march of all 40 SRAMs took about 5,330 ``clk`` cycles and left every fail
 bit clear. The same check passes on the netlists of part-route-3 and
-top-route-3.
+top-route-3, and on those of part-route-7 and top-route-20 (a run of 6,999
+cycles).
 
 SRAM views
 ----------
@@ -453,19 +455,17 @@ static drop   VSS 3.161% (22.1 mV), VDD_SW 2.911%, sign-off draws each partition
                                                    cells and reads 0.411%. The project's own
                                                    check with each partition's current spread
                                                    over its M7-to-M6 vias (``make
-                                                   ir-spread``) read VDD_SW 1.948% on
-                                                   top-route-18's placed database.
-flat timing   setup -235.2 ps at SS, hold          ``make flat-timing`` on part-route-3 and
-              -152.1 ps at SS and -142.1 ps at FF, top-route-3, on the paths that the
-              across partition boundaries          sign-off of top-route-3 missed
-              -182.2 ps setup, -120.6 ps hold
-IR maps       top VDD 2.86% against 1.9%, no map   ``make ir-maps`` on part-route-3 and
-              of the top's VDD_SW and VSS          top-route-3, whose grid, before the
-                                                   current one, gave no drop for those two
-                                                   rails. The partition's two maps are
-                                                   within 0.5%.
-own checks    not run on the current top           the scan, reset, BIST and isolation
-                                                   simulations, flat timing and the IR maps
-                                                   last ran on the netlists of part-route-3
-                                                   and top-route-3
+                                                   ir-spread``) reads VDD 1.000%, VSS 1.328%
+                                                   and VDD_SW 1.948%.
+flat timing   setup -151.7 ps at SS, hold -11.5 ps ``make flat-timing`` on part-route-7 and
+              at SS and -24.1 ps at FF, across     top-route-20: ``scan_in`` into a
+              partition boundaries hold -10.8 ps   partition's scan input in functional mode,
+              at FF                                the input ports above, and in shift mode
+                                                   128 partition registers without a clock
+                                                   (the first sits behind a clock gate whose
+                                                   scan enable is held at 1, which the
+                                                   check's timer leaves unclocked)
+IR maps       top VDD 2.07%, VDD_SW 2.91%, VSS     ``make ir-maps`` draws sign-off's drop
+              3.16% against 1.9%                   files, with each partition at one node. The
+                                                   partition's two maps are within 0.5%.
 ============= ==================================== ==========================================
