@@ -40,10 +40,15 @@ the first top of the committed flow through routing, its ECO round and
 a whole sign-off run (`signoff run signoff/edec_top.toml`, signoff
 1.6d): commit 40b4926 to detailed routing and the ECO stage of commit
 02e76ec, against part-route-7's routed views and GDS, in a scratch
-folder. Its sign-off passed size, structure, design, equiv, placement,
-crossings, parasitics, corners, grid, bench, coverage, macros, power,
-gatesim, exceptions, constrained, sdc, rtl, routing and lvs. Every
-failing item stands in `signoff/pending` with its figure and cause. The
+folder. It ended `SIGNOFF FAIL edec_top (not signed off): 23 passed;
+failed: routing, record; open: ir, slack, clocks, electrical`. Size,
+structure, design, equiv, placement, crossings, parasitics, corners,
+grid, bench, coverage, macros, power, gatesim, exceptions, constrained,
+sdc, rtl, lvs, mutants, drc, levels and goals passed. Routing failed
+only because its pending row was still listed with nothing failing
+under it (removed since), and record because `runs/signoff.csv` still
+holds the top's figures of top-route-3. Every other failing item stands
+in `signoff/pending` with its figure and cause. The
 clock-buffer split fix of commit de1dbb2 came after it and has not
 been through a run. A whole `make signoff` from a clean checkout takes
 longer than one working session on an empty machine (the partition alone
