@@ -83,7 +83,7 @@ none has run on the current flow.
 | Static IR drop, top | 1.9% | VSS 3.161%, VDD_SW 2.911%, VDD 2.069%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.000%, VSS 1.328%, VDD_SW 1.948% | top-route-20 sign-off and `make ir-spread` |
 | Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-20 sign-off |
 | Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-20: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles, 379 always-on flop checks clean | `make iso-sim` on the netlists of part-route-3 and top-route-3 |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-20 |
 | Flat timing, SS and FF | met | fail: setup -151.7 ps at SS (`scan_in` into a partition's scan flop in functional mode), hold -11.5 ps at SS and -24.1 ps at FF, across partition boundaries hold -10.8 ps at FF; in shift mode 128 partition register clock pins read no clock | `make flat-timing` on part-route-7 and top-route-20 (all six sessions wrote their result) |
 | IR maps per rail | each limit met | partition VDD 0.41% and VSS 0.38% met (part-route-7); top VDD 2.07%, VDD_SW 2.91%, VSS 3.16% missed, each at a partition's one node of sign-off's drop files (top-route-20) | `make ir-maps` |
 
@@ -110,7 +110,8 @@ What is open:
 - Flat timing on part-route-7 and top-route-20 (setup -151.7 ps at SS
   through `scan_in`, hold -24.1 ps at FF, 128 partition clock pins
   without a clock in shift mode) and the IR maps, which draw sign-off's
-  drop files. Scan shift, reset and BIST pass on those netlists.
+  drop files. Scan shift, reset, BIST and the isolation test pass on
+  those netlists.
 - Every open item is a row of `signoff/pending`.
 
 ## RTL freeze
