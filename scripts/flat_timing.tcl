@@ -106,6 +106,27 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {fakeram7_64x256/* fake
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram7_64x256/* fakeram_256x64/*}]
 progress "constraints read from $sdc_file"
 
+# Open the clock gates that shift holds open
+# In shift, ENA is held at 1 on every gate whose ENA reads 0 while SE reads
+# 1. OpenSTA's constant propagation takes GCLK from CLK and ENA alone, so it
+# reads such a gate as stopped although SE opens it. The case sits on the
+# gate's own pin, leaves the net's other loads at 0 and draws warning 1521
+# once per gate. A gate whose clock is stopped still fails below.
+set open_gates {}
+if {$mode eq "shift"} {
+    foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICGx*" *] {
+        set name [get_full_name $gate]
+        if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"
+            && [sta::pin_sim_logic_value [get_pins $name/ENA]] eq "0"} {
+            lappend open_gates $name
+        }
+    }
+    foreach name $open_gates {
+        set_case_analysis 1 [get_pins $name/ENA]
+    }
+    progress "[llength $open_gates] clock gates with ENA tied low opened by SE"
+}
+
 # Check the parasitic annotation
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -174,6 +195,12 @@ foreach pin [lrange $unclocked 0 199] {
 puts $report "\nRegister clock pins stopped in this mode: [llength $stopped]"
 foreach pin [lrange $stopped 0 199] {
     puts $report "  $pin"
+}
+if {$mode eq "shift"} {
+    puts $report "\nClock gates with ENA tied low, held at 1 as SE opens them: [llength $open_gates]"
+    foreach name $open_gates {
+        puts $report "  $name"
+    }
 }
 close $report
 set boundary_pins [get_pins -quiet [lmap instance $partitions { string cat $instance /* }]]
