@@ -92,6 +92,12 @@ $(PART_VIEWS): $(BUILD)/part/views.done ;
 $(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco final,\
 	$(BUILD)/top/$(stage).odb): $(PART_VIEWS)
 
+# Every stage reads its level's constraints as well
+$(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco final,\
+	$(BUILD)/top/$(stage).odb): $(TOP_SDC)
+$(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco 13_eco 14_eco final,\
+	$(BUILD)/part/$(stage).odb): $(PART_SDC)
+
 # Timing ECO on each routed level in rounds, each on the routed result of
 # the one before; the final stage reads the last (eco_database in the
 # level's settings)
