@@ -54,9 +54,25 @@ if {$placed} {
     read_spef $build_dir/final.spef
     set_propagated_clock [all_clocks]
 }
-write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design \
-    $view_dir/${design}_$::env(VIEW_CORNER).lib
-puts "views: $view_dir/${design}_$::env(VIEW_CORNER).lib"
+set lib_file $view_dir/${design}_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $lib_file
+
+# Give every input pin the kit's transition limit of 320 ps. The model's
+# input constraints are scalar, so a slow slew at a pin changes nothing
+# in the view, and with no limit the level above could deliver any slew
+# unseen: top-route-20 reached 1.32 ns at u_part2/ga_ersp_data[34], where
+# the partition's own sign-off drives its inputs from a BUFx2.
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+set limited [regsub -all {\n( *)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : 320;" text]
+if {$limited == 0} {
+    error "views: no input pin in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
+puts "views: $lib_file, $limited input pins limited to 320 ps"
 
 # The registers' mean clock arrival from the clock port, which the
 # level's port budgets count from and the level above balances its own

@@ -92,6 +92,175 @@ for {set index 0} {$index < 8} {incr index} {
         dict incr uses $cell
     }
 }
+
+# Take out the buffers below a net, and their own buffers
+proc take_out_buffers {net} {
+    set buffers {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        }
+    }
+    set removed 0
+    foreach buffer $buffers {
+        set driven [[$buffer findITerm Y] getNet]
+        if {[llength [$driven getBTerms]]} {
+            continue
+        }
+        incr removed [take_out_buffers $driven]
+        foreach term [$driven getITerms] {
+            if {[$term getInst] ne $buffer} {
+                $term disconnect
+                $term connect $net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $driven
+        incr removed
+    }
+    return $removed
+}
+
+# Place a cell beside a partition's clock gate
+proc move_beside {cell index} {
+    global gate_x
+    if {[$cell getGroup] ne "NULL"} {
+        [$cell getGroup] removeInst $cell
+    }
+    $cell setLocation [ord::microns_to_dbu [expr {$gate_x - 2.0}]] [ord::microns_to_dbu [channel_y $index]]
+}
+
+# Follow a pin's net back through buffers to its first other driver
+proc driver_past_buffers {term} {
+    while 1 {
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $driver
+        }
+        set term [[$driver getInst] findITerm A]
+    }
+}
+
+# Take out buffers left without loads
+proc prune {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return
+    }
+    set driver {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            return
+        }
+        set driver $term
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return
+    }
+    set buffer [$driver getInst]
+    set feed [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    prune $feed
+}
+
+# Feed a moved gate's reset input from the root of the core reset, which
+# leaves the synchronizer in the middle of the column, rather than from
+# the control block's branch at the south end. An inverter of the control
+# block on the way is copied beside the gate.
+set reset_copies 0
+proc reset_from_root {gate index} {
+    global block db reset_copies
+    set root [$block findNet core_reset]
+    foreach term [$gate getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set driver [driver_past_buffers $term]
+        if {$driver eq ""} {
+            continue
+        }
+        set net [$driver getNet]
+        set inst [$driver getInst]
+        if {$net eq $root} {
+            set old [$term getNet]
+            $term disconnect
+            $term connect $root
+            prune $old
+            continue
+        }
+        if {![string match INV* [[$inst getMaster] getName]] || ![string match u_clock_enable/* [$inst getName]]} {
+            continue
+        }
+        set feed [driver_past_buffers [$inst findITerm A]]
+        if {$feed eq "" || [$feed getNet] ne $root} {
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] u_clock_enable/reset_near_$reset_copies]
+        set output [odb::dbNet_create $block u_clock_enable/reset_near_net_$reset_copies]
+        incr reset_copies
+        [$copy findITerm A] connect $root
+        [$copy findITerm Y] connect $output
+        set old [$term getNet]
+        $term disconnect
+        $term connect $output
+        prune $old
+        move_beside $copy $index
+        $copy setPlacementStatus PLACED
+    }
+}
+
+# Move a register's synchronous reset gate along with it, when the gate
+# feeds nothing else. Left in the control block, the gate of
+# enable_near[7] took its input from the reset synchronizer in the middle
+# of the column down to the south end and back up (-282.3 ps at SS after
+# the tree's repair on top-route-20).
+proc move_reset_gate {register index} {
+    set chain {}
+    set term [$register findITerm D]
+    while 1 {
+        set input [$term getNet]
+        if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]]} {
+            return {}
+        }
+        foreach term [$input getITerms] {
+            if {[$term isOutputSignal]} {
+                break
+            }
+        }
+        set inst [$term getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend chain $inst
+        set term [$inst findITerm A]
+    }
+    if {![string match u_clock_enable/* [$inst getName]] || [regexp {DFF|SDF} [[$inst getMaster] getName]]} {
+        return {}
+    }
+    foreach buffer $chain {
+        set feed [[$buffer findITerm A] getNet]
+        set driven [[$buffer findITerm Y] getNet]
+        set load [lindex [lsearch -all -inline -not [$driven getITerms] [$buffer findITerm Y]] 0]
+        $load disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $driven
+        $load connect $feed
+    }
+    move_beside $inst $index
+    reset_from_root $inst $index
+    return [list [$inst getName]]
+}
+
 dict for {index cells} $cones {
     set names {}
     foreach cell $cells {
@@ -112,14 +281,48 @@ dict for {index cells} $cones {
             odb::dbNet_destroy $driven
             continue
         }
-        if {[$cell getGroup] ne "NULL"} {
-            [$cell getGroup] removeInst $cell
-        }
-        $cell setLocation [ord::microns_to_dbu [expr {$gate_x - 2.0}]] [ord::microns_to_dbu [channel_y $index]]
+        move_beside $cell $index
         lappend names [$cell getName]
+        if {[regexp {DFF|SDF} [[$cell getMaster] getName]]} {
+            lappend names {*}[move_reset_gate $cell $index]
+        }
     }
     puts "clock: [join $names {, }] beside u_part$index/clk"
 }
+
+# Move each partition's clocked flag, and the inverter on its output,
+# beside the gate too. The flag follows the gate's enable and goes to that
+# slot's control link and the gather routers on either side. From the
+# control block, part_clocked[4] reached u_gather4 500 um away in one
+# cycle (-62.3 ps at SS on top-route-20). The placement's buffers on its
+# old wires are taken out, and the repair below buffers the new ones.
+for {set index 0} {$index < 8} {incr index} {
+    set flags {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_clock_enable/part_clocked\\\\?\\\[$index\\\\?\\\]" [$inst getName]]} {
+            lappend flags $inst
+        }
+    }
+    if {[llength $flags] != 1} {
+        error "clock: [llength $flags] registers for part_clocked\[$index\]"
+    }
+    set flag [lindex $flags 0]
+    move_beside $flag $index
+    set names [list [$flag getName] {*}[move_reset_gate $flag $index]]
+    set output [[$flag findITerm QN] getNet]
+    set removed [take_out_buffers $output]
+    foreach term [$output getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match INV* [[$inst getMaster] getName]] \
+                && [string match u_clock_enable/* [$inst getName]]} {
+            move_beside $inst $index
+            incr removed [take_out_buffers [[$inst findITerm Y] getNet]]
+            lappend names [$inst getName]
+        }
+    }
+    puts "clock: [join $names {, }] beside u_part$index/clk, $removed buffers taken out"
+}
+puts "clock: $reset_copies reset inverters copied beside the gates"
 
 # Buffer the enables' new wires. test_mode is held by case analysis and
 # repair leaves a constant net alone, so it is freed for this repair.
