@@ -21,16 +21,16 @@ edec_top,bench_latency_cycles,18
 edec_top,bench_nonanchor_end_ns,102106
 edec_top,bench_nonanchor_rate_permille,1000
 edec_top,bench_nonanchor_start_ns,98071
-edec_top,cell_area_um2,4089.47
-edec_top,core_area_um2,199423
-edec_top,die_area_um2,204198
+edec_top,cell_area_um2,4013.64
+edec_top,core_area_um2,203865
+edec_top,die_area_um2,208725
 edec_top,excepted_endpoints,502
 edec_top,exceptions,15
-edec_top,hold_slack_ns,-0.13539
+edec_top,hold_slack_ns,-0.016818
 edec_top,max_delays_ns,1
 edec_top,period_ns,1
-edec_top,power_mw,352.707
-edec_top,setup_slack_ns,-0.23519
+edec_top,power_mw,358.054
+edec_top,setup_slack_ns,-0.055785
 edec_top,synth_cells,15972
 edec_top,timed_endpoints,37578
-edec_top,wire_length_um,601385
+edec_top,wire_length_um,599809

@@ -1,9 +1,9 @@
 # Bump plan and power sources for sign-off
 #
 # Writes signoff/edec_top.bumps.toml from the routed top: bumps on a
-# 50 um grid centred on the die, VDD_SW over partitions 4 to 7, VDD over
-# the rest, VSS in between, and for each bump source points on the M9
-# straps of its rail under its footprint.
+# 50 um grid, VDD_SW over partitions 4 to 7, VDD over the rest, VSS in
+# between, and for each bump source points on the M9 straps of its rail
+# under its footprint.
 #
 # BUMPS_DB names another stage's database of the same grid (the straps
 # are drawn by the grid stage and never change after it).
@@ -47,9 +47,20 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
 set rows [expr {int(floor($die_height / $bump_pitch))}]
-set x_first [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
-set y_first [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set half [expr {$bump_size / 2}]
+
+# Put a bump at the switched region's north-west corner, as near as the
+# die's edges allow. On a grid centred on the die that corner of u_part7
+# lay 37 um and 33 um from the nearest VDD_SW bumps, and it was the worst
+# point of VDD_SW (1.948% by make ir-spread on top-route-20).
+proc clamp {value low high} {
+    return [expr {min(max($value, $low), $high)}]
+}
+set x_first [clamp [expr {$sw_x0 + $half}] $half [expr {$die_width - $half - ($columns - 1) * $bump_pitch}]]
+set y_first [clamp [expr {$sw_y1 - $half - ($rows - 1) * $bump_pitch}] $half \
+    [expr {$die_height - $half - ($rows - 1) * $bump_pitch}]]
+puts [format "bumps: grid from (%.3f, %.3f) um, %d columns, %d rows" $x_first $y_first $columns $rows]
+
 foreach net {VDD VSS VDD_SW} {
     set points($net) {}
     set bumps($net) 0
