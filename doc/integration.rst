@@ -143,19 +143,20 @@ latents exact in 37,940 cycles and 379 checks of the 28,165 watched
 flops clean, as it did on part-route-3 and top-route-3.
 
 Bumps are 16 um square on a 50 um grid of 5 columns and 17 rows. The
-grid starts at (24.848, 75.440) um, so that a bump sits at the north-west
-corner of ``u_part7``, which was the worst point of VDD_SW with the grid
-centred on the die. VSS takes every bump whose row and column add up to an
-odd number. Of the others, those over partitions 4 to 7 carry VDD_SW and the
-rest VDD. Each bump feeds the M9 straps of its own rail under its
-footprint. ``flow/top/bumps.tcl`` writes the plan from the 896.400 um die
-and the current grid, and the drop analysis of top-route-10 used it:
+rows are centred on the die, and the first column stands over the west
+edge of the partitions at x = 24.848 um, so that the north-west corner of
+``u_part7`` is no longer the far corner of VDD_SW. VSS takes every bump
+whose row and column add up to an odd number. Of the others, those over
+partitions 4 to 7 carry VDD_SW and the rest VDD. Each bump feeds the M9
+straps of its own rail under its footprint. ``flow/top/bumps.tcl``
+writes the plan from the 896.400 um die and the current grid, and the
+drop analyses of top-route-22 used it:
 
 ====== ===== ========================================
 Rail   Bumps Feeds
 ====== ===== ========================================
-VDD    25    the top and ``u_part0`` to ``u_part3``
-VDD_SW 18    ``u_part4`` to ``u_part7``
+VDD    27    the top and ``u_part0`` to ``u_part3``
+VDD_SW 16    ``u_part4`` to ``u_part7``
 VSS    42    the whole block
 ====== ===== ========================================
 

@@ -527,9 +527,10 @@ is cut with a 0.6 um gap, and no via joins VDD to VDD_SW. pdngen draws one
 net per grid, so the script draws the grid on VDD and then hands the
 shapes over the switched partitions to VDD_SW.
 
-Bumps are at a 50 um pitch, 16 um square, in 5 columns and 17 rows,
-with one at the north-west corner of ``u_part7``, the point of the
-switched region farthest from the bumps of a grid centred on the die.
+Bumps are at a 50 um pitch, 16 um square, in 5 columns and 17 rows. The
+rows are centred on the die and the first column stands over the
+partitions' west edge, since with the columns centred the north-west
+corner of ``u_part7`` lay 50 um from the nearest VDD_SW bump.
 VDD_SW is fed only by the bumps over
 partitions 4 to 7, VDD by those over the rest, and VSS by bumps everywhere.
 Each bump feeds the M9 straps under its whole footprint, at several source

@@ -49,16 +49,17 @@ set columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
 set rows [expr {int(floor($die_height / $bump_pitch))}]
 set half [expr {$bump_size / 2}]
 
-# Put a bump at the switched region's north-west corner, as near as the
-# die's edges allow. On a grid centred on the die that corner of u_part7
-# lay 37 um and 33 um from the nearest VDD_SW bumps, and it was the worst
-# point of VDD_SW (1.948% by make ir-spread on top-route-20).
+# Put the first column over the switched region's west edge, as near as
+# the die's edge allows, and centre the rows. With the columns centred,
+# the north-west corner of u_part7 lay 50 um from the nearest VDD_SW bump
+# and was VDD_SW's worst point (1.948% by make ir-spread on top-route-20).
+# Rows aligned with that corner as well left the south edge 75 um from
+# the first row, and VSS then dropped 2.246% there (top-route-22).
 proc clamp {value low high} {
     return [expr {min(max($value, $low), $high)}]
 }
 set x_first [clamp [expr {$sw_x0 + $half}] $half [expr {$die_width - $half - ($columns - 1) * $bump_pitch}]]
-set y_first [clamp [expr {$sw_y1 - $half - ($rows - 1) * $bump_pitch}] $half \
-    [expr {$die_height - $half - ($rows - 1) * $bump_pitch}]]
+set y_first [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 puts [format "bumps: grid from (%.3f, %.3f) um, %d columns, %d rows" $x_first $y_first $columns $rows]
 
 foreach net {VDD VSS VDD_SW} {
