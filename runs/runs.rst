@@ -10,6 +10,10 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-22    top      top-route-20's routed database ECO,      -365.4   n/a         -17  n/a      0     sign-off, whole run:
+                         through the ECO stage of       routed                                             setup -55.8 ps, hold at
+                         5850e23 (scratch)                                                                 FF -16.8 ps (109), 164
+                                                                                                           slew pins; DRC, LVS pass
 top-route-21    top      top-route-20's tree, repair    global    -388.1   -43,582     -13  7,120    n/a   not kept: 129 slew misses
                          on CUGR's routes (scratch)     route                                              (262), worst 1.368 ns
 top-route-20    top      ECO stage of 02e76ec: clock    ECO,      -369.7   n/a         -24  n/a      0     sign-off, whole run:
