@@ -109,24 +109,56 @@ IR_PART_LIMIT ?= 0.5
 IR_TOP_LIMIT ?= 1.9
 IR_MAPS = $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(CHECKS)
 
+# The top's maps draw the solution of make ir-spread, which must have run
+# after sign-off. Sign-off draws each partition's whole current at one
+# node, and that node would be the worst of every map. Without ir-spread's
+# files, or with files older than sign-off's layout, the top's maps fail.
 ir-maps:
 	@status=0; \
 	$(IR_MAPS) --level part --limit $(IR_PART_LIMIT) --signoff $(PART_SIGNOFF) --nets $(IR_PART_NETS) || status=1; \
-	$(IR_MAPS) --level top --limit $(IR_TOP_LIMIT) --signoff $(TOP_SIGNOFF) --nets $(IR_TOP_NETS) || status=1; \
+	$(IR_MAPS) --level top --limit $(IR_TOP_LIMIT) --signoff $(TOP_SIGNOFF) --voltages $(IR_SPREAD_DIR) \
+		--nets $(IR_TOP_NETS) || status=1; \
 	if [ $$status = 0 ]; then echo "ir-maps: PASS"; else echo "ir-maps: FAIL"; fi; \
 	exit $$status
 
-# Must fail: a voltage file without its Voltage column
+# Must fail: a voltage file without its Voltage column, a partition drop
+# over its limit, then a top solution over its limit, one below 0 V on VSS,
+# one missing and one older than the layout
+IR_MAPS_BAD = $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(BAD_DIR)
 ir-maps-bad:
-	@mkdir -p $(BAD_DIR)/ir_signoff/ir
+	@mkdir -p $(BAD_DIR)/ir_signoff/ir $(BAD_DIR)/ir_signoff/layout $(BAD_DIR)/ir_spread_maps
 	@printf 'Instance,Terminal,Layer,X location,Y location\nu_cell,VDD,M1,1.0,2.0\n' \
 		> $(BAD_DIR)/ir_signoff/ir/VDD.voltage.csv
 	@echo "ir-maps-bad: a voltage file without a Voltage column must fail"
-	@! $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(BAD_DIR) \
-		--limit $(IR_PART_LIMIT) --level part --signoff $(BAD_DIR)/ir_signoff --nets VDD
+	@! $(IR_MAPS_BAD) --limit $(IR_PART_LIMIT) --level part --signoff $(BAD_DIR)/ir_signoff --nets VDD
 	@printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu_cell,VDD,M1,1.0,2.0,0.69\nu_other,VDD,M1,3.0,4.0,0.60\n' \
 		> $(BAD_DIR)/ir_signoff/ir/VDD.voltage.csv
 	@echo "ir-maps-bad: a drop of 14% against the partition's 0.5% must fail"
-	@! $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(BAD_DIR) \
-		--limit $(IR_PART_LIMIT) --level part --signoff $(BAD_DIR)/ir_signoff --nets VDD
-	@echo "ir-maps-bad: PASS, it failed"
+	@! $(IR_MAPS_BAD) --limit $(IR_PART_LIMIT) --level part --signoff $(BAD_DIR)/ir_signoff --nets VDD
+	@printf 'VERSION 5.8 ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 10000 10000 ) ;\n' \
+		> $(BAD_DIR)/ir_signoff/layout/final.def
+	@printf 'Instance,Node,Layer,X location,Y location,Voltage\nu_cell,ITermNode_M1_1000_2000,M1,1.0,2.0,0.69\nu_part0,Node_M6_3000_4000,M6,3.0,4.0,0.60\n' \
+		> $(BAD_DIR)/ir_spread_maps/VDD.spread_voltage.csv
+	@echo "ir-maps-bad: a top solution 14% down against the top's 1.9% must fail"
+	@! $(IR_MAPS_BAD) --limit $(IR_TOP_LIMIT) --level top --signoff $(BAD_DIR)/ir_signoff \
+		--voltages $(BAD_DIR)/ir_spread_maps --nets VDD | tee $(BAD_DIR)/ir_maps_spread.log
+	@grep -q '^ir top VDD: FAIL .* over the limit' $(BAD_DIR)/ir_maps_spread.log
+	@printf 'Instance,Node,Layer,X location,Y location,Voltage\nu_cell,ITermNode_M1_1000_2000,M1,1.0,2.0,-0.0101\n' \
+		> $(BAD_DIR)/ir_spread_maps/VSS.spread_voltage.csv
+	@echo "ir-maps-bad: a VSS solution below 0 V must fail"
+	@! $(IR_MAPS_BAD) --limit $(IR_TOP_LIMIT) --level top --signoff $(BAD_DIR)/ir_signoff \
+		--voltages $(BAD_DIR)/ir_spread_maps --nets VSS | tee $(BAD_DIR)/ir_maps_spread.log
+	@grep -q '^ir top VSS: FAIL .* below 0 V' $(BAD_DIR)/ir_maps_spread.log
+	@rm $(BAD_DIR)/ir_spread_maps/VSS.spread_voltage.csv
+	@echo "ir-maps-bad: a missing top solution must fail"
+	@! $(IR_MAPS_BAD) --limit $(IR_TOP_LIMIT) --level top --signoff $(BAD_DIR)/ir_signoff \
+		--voltages $(BAD_DIR)/ir_spread_maps --nets VSS | tee $(BAD_DIR)/ir_maps_spread.log
+	@grep -q '^ir top VSS: FAIL .* does not exist' $(BAD_DIR)/ir_maps_spread.log
+	@printf 'Instance,Node,Layer,X location,Y location,Voltage\nu_cell,ITermNode_M1_1000_2000,M1,1.0,2.0,0.6995\n' \
+		> $(BAD_DIR)/ir_spread_maps/VDD.spread_voltage.csv
+	@touch -d '1 hour ago' $(BAD_DIR)/ir_spread_maps/VDD.spread_voltage.csv
+	@echo "ir-maps-bad: a top solution older than the layout must fail"
+	@! $(IR_MAPS_BAD) --limit $(IR_TOP_LIMIT) --level top --signoff $(BAD_DIR)/ir_signoff \
+		--voltages $(BAD_DIR)/ir_spread_maps --nets VDD | tee $(BAD_DIR)/ir_maps_spread.log
+	@grep -q '^ir top VDD: FAIL .* is older than' $(BAD_DIR)/ir_maps_spread.log
+	@echo "ir-maps-bad: PASS, each failed"

@@ -7,7 +7,7 @@ handoff_dir=$2
 iso_log=${HANDOFF_ISO_LOG:-build/gates-power/iso/iso.log}
 ir_maps=${HANDOFF_IR_MAPS:-build/checks}
 part_signoff=${HANDOFF_PART_SIGNOFF:-build/signoff/edec_part}
-top_signoff=${HANDOFF_TOP_SIGNOFF:-build/signoff/edec_top}
+ir_spread=${HANDOFF_IR_SPREAD:-build/checks/ir_spread}
 missing=()
 
 # Copy one file, or note it as missing
@@ -59,15 +59,16 @@ result() {
     take "$source" "$target"
 }
 
-# Copy the IR map and the node voltages of each rail
+# Copy the IR map and the node voltages of each rail, from the files that
+# the map was drawn from (NET in the pattern stands for the rail)
 ir() {
     local level=$1
     local design=$2
-    local signoff_dir=$3
+    local voltages=$3
     shift 3
     for net in "$@"; do
         result "$ir_maps/ir_${level}_$net.png" "$handoff_dir/$design/ir_$net.png" "$flow_dir/$level/final.v"
-        result "$signoff_dir/ir/$net.voltage.csv" "$handoff_dir/$design/ir_$net.voltage.csv" "$flow_dir/$level/final.v"
+        result "${voltages//NET/$net}" "$handoff_dir/$design/ir_$net.voltage.csv" "$flow_dir/$level/final.v"
     done
 }
 
@@ -77,8 +78,8 @@ views top edec_top func func_iso shift
 take views/edec_top.upf "$handoff_dir/edec_top/edec_top.upf"
 
 # Add the results of the own checks
-ir part edec_part "$part_signoff" VDD VSS
-ir top edec_top "$top_signoff" VDD VDD_SW VSS
+ir part edec_part "$part_signoff/ir/NET.voltage.csv" VDD VSS
+ir top edec_top "$ir_spread/NET.spread_voltage.csv" VDD VDD_SW VSS
 result "$iso_log" "$handoff_dir/edec_top/iso_sim.log" "$flow_dir/top/final.v" "$flow_dir/part/final.v"
 if [ -f "$iso_log" ] && ! grep -q '^ISO PASS' "$iso_log"; then
     echo "handoff: note $iso_log has no ISO PASS line, so the isolation test did not pass"
@@ -93,7 +94,7 @@ ls -l "$handoff_dir"/edec_part "$handoff_dir"/edec_top
 if [ ${#missing[@]} -gt 0 ]; then
     echo "handoff: FAIL, ${#missing[@]} missing or stale:"
     printf 'handoff:   %s\n' "${missing[@]}"
-    echo "handoff: the IR maps come from make ir-maps, the node voltages from the sign-off runs and the isolation log from make iso-sim"
+    echo "handoff: the IR maps come from make ir-maps, the node voltages from the partition's sign-off run and the top's make ir-spread, and the isolation log from make iso-sim"
     exit 1
 fi
 echo "handoff: PASS"

@@ -15,6 +15,12 @@ import numpy as np
 COLUMNS = ("Instance", "X location", "Y location", "Voltage")
 MAP_PIXELS = 640
 GAP_FILL_UM = 3.0
+# Points of make ir-spread's solution fill wider, because its via points
+# into a partition's M6 straps lie 8.64 um apart along a strap and 4.32 um
+# across
+SPREAD_FILL_UM = 7.0
+# Negative drop tolerated from rounding in the voltage files
+NEGATIVE_DROP_V = 1e-6
 NO_DATA = (225, 225, 225)
 WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
@@ -77,7 +83,7 @@ def colour(fraction):
     return np.stack(channels, axis=-1).astype(np.uint8)
 
 
-def drop_grid(points, drops, die, pixel_um):
+def drop_grid(points, drops, die, pixel_um, fill_um):
     """Worst drop in each pixel, with small gaps between cells filled from their neighbours."""
     x0, y0, x1, y1 = die
     width = max(1, math.ceil((x1 - x0) / pixel_um))
@@ -88,7 +94,7 @@ def drop_grid(points, drops, die, pixel_um):
     np.maximum.at(grid, (rows, columns), drops)
 
     # Fill the gaps between rows and cells, never the open areas
-    for _ in range(max(1, math.ceil(GAP_FILL_UM / pixel_um))):
+    for _ in range(max(1, math.ceil(fill_um / pixel_um))):
         empty = np.isinf(grid)
         if not empty.any():
             break
@@ -135,9 +141,13 @@ def write_png(path, image, title):
         stream.write(chunk(b"IEND", b""))
 
 
-def draw_map(level, net, names, table, supply, ground, die, out_path, limit_pct):
+def draw_map(level, net, names, table, supply, ground, die, out_path, limit_pct, source):
     voltages = table[:, 2]
     drops = voltages if ground else supply - voltages
+    beyond = int(np.count_nonzero(drops < -NEGATIVE_DROP_V))
+    if beyond:
+        side = "below 0 V" if ground else f"above the {supply:g} V supply"
+        raise CheckError(f"points lie {side} ({beyond} of {len(drops)}, by up to {-1e3 * drops.min():.3f} mV)")
     worst = int(np.argmax(drops))
     worst_v = float(drops[worst])
     worst_mv = 1e3 * worst_v
@@ -146,7 +156,7 @@ def draw_map(level, net, names, table, supply, ground, die, out_path, limit_pct)
         die = (table[:, 0].min(), table[:, 1].min(), table[:, 0].max(), table[:, 1].max())
     x0, y0, x1, y1 = die
     pixel_um = max(x1 - x0, y1 - y0) / MAP_PIXELS
-    grid = drop_grid(table[:, :2], drops, die, pixel_um)
+    grid = drop_grid(table[:, :2], drops, die, pixel_um, source["fill_um"])
 
     # Colour the map against the worst drop
     scale = worst_v if worst_v > 0 else 1.0
@@ -163,14 +173,15 @@ def draw_map(level, net, names, table, supply, ground, die, out_path, limit_pct)
 
     # Lay out title, map with its outline, and the colour bar
     verdict = "met" if worst_pct <= limit_pct else "MISSED"
-    title = (f"edec_{level} {net}: worst drop {worst_mv:.2f} mV ({worst_pct:.2f} % of {supply:.2f} V), "
+    title = (f"edec_{level} {net} from {source['name']}: worst drop {worst_mv:.3f} mV ({worst_pct:.3f} % of {supply:.2f} V), "
              f"limit {limit_pct:.2f} % {verdict}")
+    caption = f"{x1 - x0:.1f} x {y1 - y0:.1f} um, worst between the marks, grey: no {source['point']}"
     margin, title_px, label_px, bar_px = 16, 18, 12, 18
     map_height, map_width = grid.shape
     label_width = text_mask(f"{worst_mv:.2f} mV", label_px).shape[1]
-    title_width = text_mask(title, title_px).shape[1]
-    width = max(2 * margin + title_width, 2 * margin + map_width + 2 + margin + bar_px + 8 + label_width)
-    height = margin + title_px + margin + map_height + 2 + margin + label_px + margin
+    text_width = max(text_mask(title, title_px).shape[1], text_mask(source["file"], label_px).shape[1])
+    width = max(2 * margin + text_width, 2 * margin + map_width + 2 + margin + bar_px + 8 + label_width)
+    height = margin + title_px + margin + map_height + 2 + margin + 2 * label_px + label_px // 2 + margin
     image = np.full((height, width, 3), WHITE, dtype=np.uint8)
     paste_text(image, title, margin, margin, title_px)
     top, left = 2 * margin + title_px, margin
@@ -181,7 +192,8 @@ def draw_map(level, net, names, table, supply, ground, die, out_path, limit_pct)
     image[top + 1:top + 1 + map_height, bar_left:bar_left + bar_px] = np.repeat(ramp, bar_px, axis=1)
     paste_text(image, f"{worst_mv:.2f} mV", top, bar_left + bar_px + 8, label_px)
     paste_text(image, "0 mV", top + map_height - label_px, bar_left + bar_px + 8, label_px)
-    paste_text(image, f"{x1 - x0:.1f} x {y1 - y0:.1f} um, worst between the marks, grey: no cell", top + map_height + 2 + margin, margin, label_px)
+    paste_text(image, caption, top + map_height + 2 + margin, margin, label_px)
+    paste_text(image, source["file"], top + map_height + 2 + margin + label_px + label_px // 2, margin, label_px)
     write_png(out_path, image, title)
     return worst_mv, worst_pct, names[worst], table[worst, 0], table[worst, 1]
 
@@ -190,6 +202,8 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the static IR drop of each supply net over the die.")
     parser.add_argument("--level", required=True, help="part or top")
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off output folder of the level")
+    parser.add_argument("--voltages", type=Path,
+                        help="folder of make ir-spread's solution (NET.spread_voltage.csv), drawn in place of sign-off's drop files")
     parser.add_argument("--nets", required=True, nargs="+")
     parser.add_argument("--ground", nargs="*", default=["VSS"], help="nets whose drop is their rise above 0 V")
     parser.add_argument("--supply", required=True, type=float, help="supply voltage in V")
@@ -198,25 +212,47 @@ def main():
     options = parser.parse_args()
 
     options.out.mkdir(parents=True, exist_ok=True)
-    die = read_die(options.signoff / "layout" / "final.def")
     def_path = options.signoff / "layout" / "final.def"
+    die = read_die(def_path)
     print(f"ir {options.level}: die from {def_path}" if die else f"ir {options.level}: no {def_path}, die from the voltage points")
+    if options.voltages:
+        print(f"ir {options.level}: drawing make ir-spread's solution in {options.voltages}")
+        if die is None:
+            print(f"ir {options.level}: FAIL, no die in {def_path} to draw make ir-spread's solution on")
+            return 1
     failed = False
     for net in options.nets:
-        voltage_file = options.signoff / "ir" / f"{net}.voltage.csv"
         out_path = options.out / f"ir_{options.level}_{net}.png"
+        out_path.unlink(missing_ok=True)
         try:
+            # Pick the net's drop file
+            if options.voltages:
+                voltage_file = options.voltages / f"{net}.spread_voltage.csv"
+                source = {"name": "make ir-spread", "point": "cell pin or via point", "fill_um": SPREAD_FILL_UM,
+                          "file": f"make ir-spread, each partition's current spread over its via points: {voltage_file}"}
+                if not voltage_file.exists():
+                    raise CheckError(f"{voltage_file} does not exist; make ir-spread writes it")
+
+                # Refuse a solution older than the sign-off layout, which an
+                # earlier ir-spread run leaves behind
+                if voltage_file.stat().st_mtime < def_path.stat().st_mtime:
+                    raise CheckError(f"{voltage_file} is older than {def_path}; run make ir-spread again")
+            else:
+                voltage_file = options.signoff / "ir" / f"{net}.voltage.csv"
+                source = {"name": "sign-off", "point": "cell", "fill_um": GAP_FILL_UM,
+                          "file": f"sign-off's static IR analysis: {voltage_file}"}
+
             names, table = read_voltages(voltage_file)
             worst_mv, worst_pct, instance, x, y = draw_map(options.level, net, names, table, options.supply,
-                                                           net in options.ground, die, out_path, options.limit)
+                                                           net in options.ground, die, out_path, options.limit, source)
         except CheckError as error:
             print(f"ir {options.level} {net}: FAIL {error}")
             failed = True
             continue
-        print(f"ir {options.level} {net}: {len(table)} points, worst drop {worst_mv:.2f} mV ({worst_pct:.2f} %) "
+        print(f"ir {options.level} {net}: {len(table)} points of {voltage_file}, worst drop {worst_mv:.3f} mV ({worst_pct:.3f} %) "
               f"at {instance} ({x:.2f}, {y:.2f}), map {out_path}")
         if worst_pct > options.limit:
-            print(f"ir {options.level} {net}: FAIL {worst_pct:.2f} % over the limit of {options.limit:.2f} %")
+            print(f"ir {options.level} {net}: FAIL {worst_pct:.3f} % over the limit of {options.limit:.2f} %")
             failed = True
     return 1 if failed else 0
 

@@ -245,6 +245,23 @@ def place_of(node, boxes, pin_of, dbu):
     return f"{what} ({x / dbu:.3f}, {y / dbu:.3f}) um, {where}"
 
 
+def write_solution(path, voltages, names, worst_node, source_volts, ground, dbu):
+    """Solved voltages of the cell pins and named nodes, in the columns of psm's voltage files."""
+    rows = []
+    for node, volts in voltages.items():
+        if node.startswith("ITermNode_") or node in names or node == worst_node:
+            _, layer, x, y = split_node(node)
+            drop = abs(volts - source_volts)
+            rows.append((names.get(node, node), node, layer, x / dbu, y / dbu, source_volts + drop if ground else source_volts - drop))
+    if not rows:
+        raise CheckError(f"no cell pin or via point to write to {path}")
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(("Instance", "Node", "Layer", "X location", "Y location", "Voltage"))
+        writer.writerows((name, node, layer, f"{x:.4f}", f"{y:.4f}", f"{volts:.9f}") for name, node, layer, x, y, volts in rows)
+    print(f"ir-spread: {path.name}: {len(rows)} nodes")
+
+
 def analyse(net, points, args, work, session, supplies, pins):
     """Cross-check against psm with its own current, then spread the macros' current."""
     dbu = session["dbu"]
@@ -268,9 +285,11 @@ def analyse(net, points, args, work, session, supplies, pins):
 
     # Compare with psm's voltage at every instance's pin
     differences = []
+    cell_of = {}
     with open(work / f"{net}.voltage.csv", newline="") as stream:
         for row in csv.DictReader(stream):
             node = f"ITermNode_{row['Layer']}_{round(float(row['X location']) * dbu)}_{round(float(row['Y location']) * dbu)}"
+            cell_of.setdefault(node, row["Instance"].replace("\\", ""))
             if node in voltages:
                 differences.append(abs(abs(float(row["Voltage"]) - source_volts) - abs(voltages[node] - source_volts)))
     if not differences:
@@ -346,6 +365,17 @@ def analyse(net, points, args, work, session, supplies, pins):
                                     1e3 * abs(voltages[own] - source_volts), place_of(own, boxes, pin_of, dbu)))
     result["nodes"] = len(spread_sinks)
 
+    # Write the judged solution for the maps. psm draws a ground net's
+    # current out of it as it does a supply's, so the solution of VSS lies
+    # below 0 V. Each node is written at its judged drop from the source,
+    # as a rise for a ground net, as psm's voltage files give it. A pin
+    # node shared by two cells is named as in the report, and the worst
+    # node is kept even if it is neither a pin nor a via point.
+    names = cell_of | {node: iterm.rsplit("/", 1)[0] for node, iterm in pin_of.items()}
+    names |= {node: instance for instance, nodes in targets.items() for node in nodes}
+    write_solution(args.out / f"{net}.spread_voltage.csv", voltages, names, worst_node, source_volts,
+                   net in args.ground, dbu)
+
     # Count the current drawn against the power given
     result["given_mw"] = 1e3 * sum({row["instance"]: float(row["watts"]) for row in rows}.values())
     result["given_ma"] = result["given_mw"] / args.supply
@@ -406,6 +436,11 @@ def main():
     work = args.out / "work"
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
+
+    # Remove the solutions of an earlier run
+    for net in args.nets:
+        (args.out / f"{net}.spread_voltage.csv").unlink(missing_ok=True)
+
     lines, results = [], []
     try:
         # Check the inputs and write them for the grid session

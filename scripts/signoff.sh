@@ -30,7 +30,7 @@ step edec_part signoff run signoff/edec_part.toml -j "$jobs" --out build/signoff
 step edec_top signoff run signoff/edec_top.toml -j "$jobs" --out build/signoff/edec_top
 
 # Own checks
-for check in flat-timing layout-figures ir-maps ir-spread scan-sim reset-sim iso-sim mbist-sim; do
+for check in flat-timing layout-figures ir-spread ir-maps scan-sim reset-sim iso-sim mbist-sim; do
     step "$check" make --no-print-directory "$check"
 done
 
