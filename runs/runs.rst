@@ -10,6 +10,14 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-23    top      top-route-20's placement, tree ECO,      -333.5   n/a         -43  n/a      0     sign-off --only slack,
+                         and global routing of f21c4fa, routed                                             clocks, electrical:
+                         ECO of 5850e23 (scratch)                                                          setup -201.4 ps, hold at
+                                                                                                           FF -31.2 ps, 204 slew
+                                                                                                           pins, clock slew passes
+top-route-23    top      same                           global    -400.3   n/a         -11  5,969    n/a   clk group -147.5 ps
+                                                        route
+top-route-23    top      same                           tree      -375.3   n/a         +4   n/a      n/a   clk group -163.0 ps
 top-route-22    top      top-route-20's routed database ECO,      -365.4   n/a         -17  n/a      0     sign-off, whole run:
                          through the ECO stage of       routed                                             setup -55.8 ps, hold at
                          5850e23 (scratch)                                                                 FF -16.8 ps (109), 164
