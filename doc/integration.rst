@@ -14,13 +14,13 @@ specification.
 
 The partition is signed off. Its whole sign-off run on part-route-6 ended
 with ``SIGNOFF PASS`` and 28 checks passed, and part-route-7 repeated it
-from a clean checkout. The top is not signed off. Its newest run,
-top-route-20 (commit 40b4926 with the ECO stage of commit 02e76ec, built
-against the views of part-route-7 in a scratch folder), went through
-routing, the ECO round and a whole sign-off run. Each figure below names
-the run that made it. Where top-route-20 gave no figure, the older run
-that did is named. Every item that is still open is listed under
-Sign-off status.
+from a clean checkout. The top is not signed off. Its newest complete
+run, top-route-22 (commit 40b4926 to detailed routing with the ECO stage
+of commit 5850e23, built against the views of part-route-7 in a scratch
+folder), went through routing, the ECO round and a whole sign-off run.
+Each figure below names the run that made it. Where top-route-22 gave no
+figure, the older run that did is named. Every item that is still open
+is listed under Sign-off status.
 
 Pins and budgets
 ----------------
@@ -102,17 +102,17 @@ Pin      Figure                                   SS            FF            Li
 ======== ======================================== ============= ============= ===== ==========================
 ``clk``  arrival at the taps                      455 to 487 ps 273 to 290 ps       top-route-7, placed tree
 ``clk``  mean arrival of each slot's registers    819 to 857 ps 463 to 483 ps       top-route-7, placed tree
-``clk``  port register skew                       41.2 ps       not recorded  50 ps top-route-10, sign-off
-``pclk`` mean arrival at the port registers       224.0 ps      121.5 ps            top-route-2, sign-off
-``pclk`` port register skew                       8.3 ps        4.3 ps              top-route-2, sign-off
+``clk``  mean arrival at the port registers       802.9 ps      523.2 ps            top-route-22, sign-off
+``clk``  port register skew                       23.4 ps       32.7 ps       50 ps top-route-22, sign-off
+``pclk`` mean arrival at the port registers       217.4 ps      118.5 ps            top-route-22, sign-off
+``pclk`` port register skew                       8.1 ps        5.2 ps              top-route-22, sign-off
 ======== ======================================== ============= ============= ===== ==========================
 
-The record of top-route-10 gives only the skew, so the arrivals of
-``clk`` are those of the placed tree of top-route-7 on placement
-parasitics, the newest run whose record gives them at SS and FF. There a
-slot's registers were within -3 to +6 ps of their partition's mean at SS
-and 8 to 17 ps ahead of it at FF. ``pclk`` has a small tree of its own at
-the south end, and its figures are still those of top-route-2.
+The arrivals at the taps and of each slot's registers are those of the
+placed tree of top-route-7 on placement parasitics, the newest run whose
+record gives them per slot. There a slot's registers were within -3 to
++6 ps of their partition's mean at SS and 8 to 17 ps ahead of it at FF.
+``pclk`` has a small tree of its own at the south end.
 
 Power
 -----
@@ -174,9 +174,9 @@ Level             Power                                        Run
 ================= ============================================ ===============================
 one partition     43.09 mW, of which clock 5.55 mW and SRAMs   part-route-6, sign-off
                   20.13 mW
-top, its own      13.35 mW                                     top-route-20, sign-off
+top, its own      13.37 mW                                     top-route-22, sign-off
 cells
-block, every      358.04 mW, each partition counted at         top-route-20, sign-off
+block, every      358.05 mW, each partition counted at         top-route-22, sign-off
 partition on      43.09 mW
 ================= ============================================ ===============================
 
@@ -426,49 +426,41 @@ Static drop                        0.5%         VDD 0.411%, VSS 0.382%
 Router violations, DRC, LVS        none         0, pass, pass
 ================================== ============ ==================================
 
-The top is not signed off. In top-route-20 its routing, LVS, switched
-grid, macro supplies and port register skew pass. The table gives every
-row of the project's pending list, together with the own checks that have
-not run on the current top. Each row names top-route-20 unless it says
-otherwise.
+The top is not signed off. In top-route-22 its routing, DRC, LVS,
+switched grid, macro supplies and port register skew pass. The table
+gives every row of the project's pending list, together with the own
+checks that fail. Each row names top-route-22 unless it says otherwise.
 
 ============= ==================================== ==========================================
 Item          Figure                               Cause
 ============= ==================================== ==========================================
-setup at SS   -98.0 ps at 19 endpoints             bitstream inputs into ``u_lane_in6``,
-                                                   ``scan_in`` into three partitions in
-                                                   functional mode, ``u_tile`` into two
-                                                   control links
-hold          -11.5 ps at SS (2 endpoints),        at FF, input ports of slots 1 to 3
-              -24.1 ps at FF (268 endpoints)       (``bs_data``, ``prm_data``) against
-                                                   their 0 ps minimum delay: the ECO
-                                                   round's clock trims, sized at SS, left
-                                                   those slots behind the reference register
-                                                   at FF
-clock slew    77.7 ps at TT on 14 pins, against    ``u_ctl_link2`` behind one leaf with 16
-              60 ps                                registers, whose split in the ECO round
-                                                   moved one load of eight
-slew          181 pins over 320 ps at SS, up to    nets that the ECO round's whole reroute
-              0.960 ns (110 at TT, 99 at FF)       detoured away from the wires on which the
-                                                   repairs had measured them
-static drop   VSS 3.161% (22.1 mV), VDD_SW 2.911%, sign-off draws each partition's 43.09 mW
-              VDD 2.069%, against 1.9%             at one node at its centre, which is the
-                                                   worst node of every rail. The partition's
-                                                   own run spreads the same power over its
-                                                   cells and reads 0.411%. The project's own
-                                                   check with each partition's current spread
-                                                   over its M7-to-M6 vias (``make
-                                                   ir-spread``) reads VDD 1.000%, VSS 1.328%
-                                                   and VDD_SW 1.948%.
-flat timing   setup -151.7 ps at SS, hold -11.5 ps ``make flat-timing`` on part-route-7 and
-              at SS and -24.1 ps at FF, across     top-route-20: ``scan_in`` into a
-              partition boundaries hold -10.8 ps   partition's scan input in functional mode,
-              at FF                                the input ports above, and in shift mode
-                                                   128 partition registers without a clock
-                                                   (the first sits behind a clock gate whose
-                                                   scan enable is held at 1, which the
-                                                   check's timer leaves unclocked)
-IR maps       top VDD 2.07%, VDD_SW 2.91%, VSS     ``make ir-maps`` draws sign-off's drop
-              3.16% against 1.9%                   files, with each partition at one node. The
-                                                   partition's two maps are within 0.5%.
+setup at SS   -55.8 ps at 40 endpoints             ``u_tile`` into the control links of
+                                                   slots 5 and 6, the core reset into
+                                                   ``enable_near[7]``, ``enable_near[4]``
+                                                   into ``u_power``, bitstream inputs into
+                                                   ``u_lane_in6``
+hold          -4.7 ps at SS (2 endpoints),         at FF, 62 input ports of ``u_lane_in4``
+              -16.8 ps at FF (109 endpoints)       against their 0 ps minimum delay, timed
+                                                   by sign-off from another reference
+                                                   register than the ECO round's session,
+                                                   which loads SS and FF together
+clock slew    61.1 ps at TT on 3 pins of           one leaf of slot 0
+              ``u_gather0``, against 60 ps
+slew          164 pins over 320 ps at SS, up to    nets that the ECO round made and that
+              0.941 ns (102 at TT, 98 at FF)       the global router detoured through the
+                                                   next channel, whose wire overflow at
+                                                   global routing was 4,678
+static drop   VSS 3.150% (22.1 mV), VDD_SW 2.900%, sign-off draws each partition's 43.09 mW
+              VDD 2.066%, against 1.9%             at one node at its centre, which is the
+                                                   worst node of every rail. The project's
+                                                   own check with each partition's current
+                                                   spread over its M7-to-M6 vias (``make
+                                                   ir-spread``) passes with VDD 1.144%,
+                                                   VDD_SW 1.879% and VSS 1.445%, and ``make
+                                                   ir-maps`` draws it.
+flat timing   setup -90.7 ps at SS, hold -4.7 ps   ``make flat-timing`` on part-route-7 and
+              at SS and -16.8 ps at FF, across     top-route-22: ``scan_in`` into a
+              partition boundaries hold -8.2 ps    partition's scan input in functional mode,
+              at FF                                which ``scan_en`` holds out of use there,
+                                                   and the paths above
 ============= ==================================== ==========================================
