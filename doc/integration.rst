@@ -302,7 +302,8 @@ Chains   Clock    Flops                    Note
 The lengths and inversions are those that ``make scan-sim`` reported on
 the netlists of part-route-3 and top-route-3, where it shifts random data
 through every chain at 100 MHz and passes. It passes on the netlists of
-part-route-7 and top-route-20 as well (37 chains, 51,073 scan flops).
+part-route-7 and top-route-20, and of part-route-7 and top-route-22, as
+well (37 chains, 51,073 scan flops).
 
 Hold ``test_mode`` high for the whole test and set ``scan_en`` high to
 shift. ``test_mode`` forces isolation off, ``sw_en`` high, every partition
@@ -341,8 +342,8 @@ not loaded, so load the tables again before you decode. In the run of
 ``make mbist-sim`` on the netlists of part-route-2 and top-route-2, the
 march of all 40 SRAMs took about 5,330 ``clk`` cycles and left every fail
 bit clear. The same check passes on the netlists of part-route-3 and
-top-route-3, and on those of part-route-7 and top-route-20 (a run of 6,999
-cycles).
+top-route-3, and on those of part-route-7 with top-route-20 and with
+top-route-22 (a run of 6,999 cycles each).
 
 SRAM views
 ----------
