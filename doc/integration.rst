@@ -138,9 +138,9 @@ passes an AND2 clamp in ``PD_TOP`` that holds it at 0 while
 power-state register, and ``test_mode`` forces it high. The UPF of the
 hand-off set describes these clamps as its isolation strategy and asks for
 no new cells. ``make iso-sim`` runs the netlists of part-route-7 and
-top-route-20 with partitions 4 to 7 unpowered and passes, with 81,920
+top-route-22 with partitions 4 to 7 unpowered and passes, with 81,920
 latents exact in 37,940 cycles and 379 checks of the 28,165 watched
-flops clean, as it did on part-route-3 and top-route-3.
+flops clean, as it did on top-route-20, part-route-3 and top-route-3.
 
 Bumps are 16 um square on a 50 um grid of 5 columns and 17 rows. The
 rows are centred on the die, and the first column stands over the west

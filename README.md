@@ -90,7 +90,7 @@ would rebuild the partition as well.
 | Static IR drop, top | 1.9% | VSS 3.150%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.144%, VDD_SW 1.879%, VSS 1.445%, all met | top-route-22 sign-off (`power,ir` with the bumps of commit b936b28) and `make ir-spread` |
 | Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-22 sign-off |
 | Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-22: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-20 |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-22 (top-route-20 alike) |
 | Flat timing, SS and FF | met | fail: setup -90.7 ps at SS (`scan_in` into a partition's scan flop in functional mode), hold -4.7 ps at SS and -16.8 ps at FF, across partition boundaries hold -8.2 ps at FF; every register clocked in shift | `make flat-timing` on part-route-7 and top-route-22 (all six sessions wrote their result) |
 | IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.144%, VDD_SW 1.879%, VSS 1.445% from `make ir-spread`'s solution (top-route-22); pictures in `doc/images/` | `make ir-maps` |
 
@@ -118,9 +118,8 @@ What is open:
   bumps' first column stands over the partitions' west edge, and
   `make ir-maps` draws it.
 - Flat timing on part-route-7 and top-route-22 (setup -90.7 ps at SS
-  through `scan_in`, hold -16.8 ps at FF). Scan shift, reset and BIST
-  pass on top-route-22's netlists; the isolation test passed on
-  top-route-20's and has not run on top-route-22's.
+  through `scan_in`, hold -16.8 ps at FF). Scan shift, reset, BIST and
+  the isolation test pass on top-route-22's netlists.
 - No whole `make signoff` from a clean checkout on the current flow.
 - Every open item is a row of `signoff/pending`.
 
