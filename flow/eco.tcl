@@ -593,7 +593,9 @@ set access_found 0
 if {$global_router eq "cugr"} {
     pin_access
     set access_found 1
+    set_routing_layers -signal $cugr_min_layer-$max_routing_layer -clock M4-$max_routing_layer
     global_route -use_cugr -verbose -allow_congestion
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
     progress "guides of every net from CUGR"
 
     # Give the nets that the round left alone their old guides back, so

@@ -72,7 +72,9 @@ if {$global_router eq "cugr"} {
         detailed_placement
     }
     pin_access
+    set_routing_layers -signal $cugr_min_layer-$max_routing_layer -clock M4-$max_routing_layer
     global_route -use_cugr -verbose -allow_congestion
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 } else {
     pin_access
     global_route -congestion_report_file $build_dir/10_congestion.rpt -verbose \

@@ -84,6 +84,12 @@ set hold_buffer_percent 20
 # passes over congestion and the detailed router's iterations
 set layer_adjustment 0.25
 set global_router cugr
+# CUGR keeps the lowest layer it is given for pin access and routes on the
+# layers above it. Given M2, it left M2 empty in the channels (8,248 um of
+# M2 in the routed top-route-22 against 159,146 um of M4) and overflowed
+# M4 instead. Given M1, it routes from M2 up, and its M1 guides are the
+# pins' own patches as before.
+set cugr_min_layer M1
 set congestion_iterations 10
 set route_iterations 12
 set clock_spacing_rule 0
