@@ -660,7 +660,7 @@ destroy_wires [dict values $changed]
 # A level whose changed nets crowd its old wires is routed again whole, on
 # the new guides. The clock nets that kept their pins keep their wires,
 # on which the clock buffers were sized for clock slew above.
-set route_whole [expr {[info exists eco_route_whole] && $eco_route_whole}]
+set route_whole [expr {[info exists eco_route_whole] && [dict get $eco_route_whole $round]}]
 if {$route_whole} {
     set signal_nets {}
     set clock_kept 0

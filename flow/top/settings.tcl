@@ -103,18 +103,19 @@ set slew_margin 20
 set balance_buffer BUFx2_ASAP7_75t_R
 set balance_step 20.0
 
-# Timing ECO on the routed top (flow/eco.tcl), one round: clock buffers
+# Timing ECO on the routed top (flow/eco.tcl), two rounds: clock buffers
 # sized up until every register's clock slew at TT is within the target,
 # slew and load repaired, setup with the scan enable held low, then hold
-set eco_database 12_eco.odb
+set eco_database 13_eco.odb
 set clock_slew_target 57.0
 set clock_slew_limit 60.0
-set eco_setup_margin {12_eco 5.0}
-set eco_setup_repair {12_eco 1}
-set eco_capture_delay {12_eco {}}
+set eco_setup_margin {12_eco 5.0 13_eco 5.0}
+set eco_setup_repair {12_eco 1 13_eco 1}
+set eco_capture_delay {12_eco {} 13_eco {}}
 set capture_delay_room 30.0
 set eco_setup_case {scan_en 0}
-# The changed nets crowd the old wires at the top (4,447 violations at
-# 60% of the first pass on top-route-18), so the round routes the whole
-# top again on new guides
-set eco_route_whole 1
+# The changed nets crowded the old wires at the top while its channels
+# overflowed (4,447 violations at 60% of the first pass on top-route-18),
+# so the first round routes the whole top again on new guides. The
+# second routes only the nets that it changed.
+set eco_route_whole {12_eco 1 13_eco 0}
