@@ -15,10 +15,10 @@ specification.
 The partition is signed off. Its whole sign-off run on part-route-6 ended
 with ``SIGNOFF PASS`` and 28 checks passed, and part-route-7 repeated it
 from a clean checkout. The top is not signed off. Its newest complete
-run, top-route-22 (commit 40b4926 to detailed routing with the ECO stage
-of commit 5850e23, built against the views of part-route-7 in a scratch
-folder), went through routing, the ECO round and a whole sign-off run.
-Each figure below names the run that made it. Where top-route-22 gave no
+run, top-route-24 (the flow of commit 33aadb0 from the clock tree of
+commit f21c4fa, built against the views of part-route-7 in a scratch
+folder), went through routing, two ECO rounds and a whole sign-off run.
+Each figure below names the run that made it. Where top-route-24 gave no
 figure, the older run that did is named. Every item that is still open
 is listed under Sign-off status.
 
@@ -102,10 +102,10 @@ Pin      Figure                                   SS            FF            Li
 ======== ======================================== ============= ============= ===== ==========================
 ``clk``  arrival at the taps                      455 to 487 ps 273 to 290 ps       top-route-7, placed tree
 ``clk``  mean arrival of each slot's registers    819 to 857 ps 463 to 483 ps       top-route-7, placed tree
-``clk``  mean arrival at the port registers       802.9 ps      523.2 ps            top-route-22, sign-off
-``clk``  port register skew                       23.4 ps       32.7 ps       50 ps top-route-22, sign-off
-``pclk`` mean arrival at the port registers       217.4 ps      118.5 ps            top-route-22, sign-off
-``pclk`` port register skew                       8.1 ps        5.2 ps              top-route-22, sign-off
+``clk``  mean arrival at the port registers       760.6 ps      481.1 ps            top-route-24, sign-off
+``clk``  port register skew                       49.95 ps      34.6 ps       50 ps top-route-24, sign-off
+``pclk`` mean arrival at the port registers       201.2 ps      110.9 ps            top-route-24, sign-off
+``pclk`` port register skew                       6.1 ps        3.0 ps              top-route-24, sign-off
 ======== ======================================== ============= ============= ===== ==========================
 
 The arrivals at the taps and of each slot's registers are those of the
@@ -138,9 +138,10 @@ passes an AND2 clamp in ``PD_TOP`` that holds it at 0 while
 power-state register, and ``test_mode`` forces it high. The UPF of the
 hand-off set describes these clamps as its isolation strategy and asks for
 no new cells. ``make iso-sim`` runs the netlists of part-route-7 and
-top-route-22 with partitions 4 to 7 unpowered and passes, with 81,920
+top-route-24 with partitions 4 to 7 unpowered and passes, with 81,920
 latents exact in 37,940 cycles and 379 checks of the 28,165 watched
-flops clean, as it did on top-route-20, part-route-3 and top-route-3.
+flops clean, as it did on top-route-22, top-route-20, part-route-3 and
+top-route-3.
 
 Bumps are 16 um square on a 50 um grid of 5 columns and 17 rows. The
 rows are centred on the die, and the first column stands over the west
@@ -150,7 +151,7 @@ whose row and column add up to an odd number. Of the others, those over
 partitions 4 to 7 carry VDD_SW and the rest VDD. Each bump feeds the M9
 straps of its own rail under its footprint. ``flow/top/bumps.tcl``
 writes the plan from the 896.400 um die and the current grid, and the
-drop analyses of top-route-22 used it:
+drop analyses of top-route-22 and top-route-24 used it:
 
 ====== ===== ========================================
 Rail   Bumps Feeds
@@ -174,9 +175,9 @@ Level             Power                                        Run
 ================= ============================================ ===============================
 one partition     43.09 mW, of which clock 5.55 mW and SRAMs   part-route-6, sign-off
                   20.13 mW
-top, its own      13.37 mW                                     top-route-22, sign-off
+top, its own      13.35 mW                                     top-route-24, sign-off
 cells
-block, every      358.05 mW, each partition counted at         top-route-22, sign-off
+block, every      358.04 mW, each partition counted at         top-route-24, sign-off
 partition on      43.09 mW
 ================= ============================================ ===============================
 
@@ -302,8 +303,8 @@ Chains   Clock    Flops                    Note
 The lengths and inversions are those that ``make scan-sim`` reported on
 the netlists of part-route-3 and top-route-3, where it shifts random data
 through every chain at 100 MHz and passes. It passes on the netlists of
-part-route-7 and top-route-20, and of part-route-7 and top-route-22, as
-well (37 chains, 51,073 scan flops).
+part-route-7 and top-route-20, -22 and -24 as well (37 chains, 51,073
+scan flops).
 
 Hold ``test_mode`` high for the whole test and set ``scan_en`` high to
 shift. ``test_mode`` forces isolation off, ``sw_en`` high, every partition
@@ -342,8 +343,8 @@ not loaded, so load the tables again before you decode. In the run of
 ``make mbist-sim`` on the netlists of part-route-2 and top-route-2, the
 march of all 40 SRAMs took about 5,330 ``clk`` cycles and left every fail
 bit clear. The same check passes on the netlists of part-route-3 and
-top-route-3, and on those of part-route-7 with top-route-20 and with
-top-route-22 (a run of 6,999 cycles each).
+top-route-3, and on those of part-route-7 with top-route-20, -22 and
+-24 (a run of 6,999 cycles each).
 
 SRAM views
 ----------

@@ -10,6 +10,20 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-24    top      second ECO round (13_eco):     ECO 2,    -4.8     n/a         -5   n/a      0     sign-off --only slack,
+                         193 nets routed again          routed                                             clocks, electrical:
+                                                                                                           setup -7.7 ps (14), hold
+                                                                                                           at FF -4.7 ps (6), 5 slew
+                                                                                                           pins, clock slew 73.9 ps
+top-route-24    top      ECO round of the current flow, ECO,      -9.7     n/a         -14  n/a      0     sign-off --only slack,
+                         whole top routed again         routed                                             clocks, electrical:
+                                                                                                           setup -13.8 ps (1), hold
+                                                                                                           at FF -14.4 ps (16), 6
+                                                                                                           slew pins
+top-route-24    top      same                           routed    n/a      n/a         n/a  n/a      0     32 min on 12 threads
+top-route-24    top      top-route-23's tree, CUGR      global    -123.8   -24,943     -25  45       n/a   clk group; 45 slew misses
+                         given M1 (commit 0839046,      route                                              (296 on top-route-23)
+                         scratch)
 top-route-23    top      top-route-20's placement, tree ECO,      -333.5   n/a         -43  n/a      0     sign-off --only slack,
                          and global routing of f21c4fa, routed                                             clocks, electrical:
                          ECO of 5850e23 (scratch)                                                          setup -201.4 ps, hold at

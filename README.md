@@ -18,7 +18,7 @@ The routed lane partition of run part-route-6 (part-route-5's routed
 database through the ECO stage of commit bc52c3d): the CDF SRAM west of
 centre, the four anchor banks along the north edge in two pairs,
 parameters and bitstream entering on the west, latents leaving on the
-east. The routed top of top-route-22 (after its ECO round) is in
+east. The routed top of top-route-24 (after its two ECO rounds) is in
 `doc/images/edec_top_routed.png`: the partitions in one column, M7
 crossing them, the channels between them.
 
@@ -35,32 +35,27 @@ rebuilt, levels, faults, record`. Every stage and every figure of
 partition" and "A clean rebuild"). The run was stopped there, before
 the top's stages.
 
-The top is not signed off. Its figures below come from top-route-22:
-top-route-20's routed database (commit 40b4926 to detailed routing,
-against part-route-7's routed views and GDS) through the ECO stage of
-commit 5850e23, in a scratch folder. Its whole sign-off run
-(`signoff run signoff/edec_top.toml --record`, signoff 1.6d) ended
-`SIGNOFF FAIL edec_top (not signed off): 22 passed; failed: drc, lvs;
-open: ir, slack, clocks, electrical`. drc and lvs failed only because
-the scratch folder had no GDS yet. Run afterwards on its GDS
-(`--only drc,lvs`), both passed, so every check that fails is an open
-item, each a row of `signoff/pending` with its figure and cause.
+The top is not signed off. Its figures below come from top-route-24:
+the flow of commit 33aadb0 from top-route-23's clock tree (commit
+f21c4fa, against part-route-7's routed views and GDS) through global
+routing, routing and two ECO rounds, in a scratch folder. Its whole
+sign-off run (`signoff run signoff/edec_top.toml --record`, signoff
+1.6d; the scratch folder has no lock to compare) ended `SIGNOFF OPEN
+edec_top (not signed off): 24 passed; open: ir, slack, clocks,
+electrical`. DRC and LVS pass on its GDS, and every check that fails is
+an open item, each a row of `signoff/pending` with its figure and cause.
 
-The flow has moved on since in ways that top-route-22 does not contain:
-the tree stage places each partition's clocked flag beside its clock
-gate, each level's timing view limits its input pins to 320 ps of
-transition, and scan_en's paths into the APB domain get ten core cycles
-in the flow (commits f21c4fa and 006be82). top-route-23 took the first
-two from the tree stage on. It was better after the tree and at global
-routing, and worse after routing and its ECO round (setup -201.4 ps,
-hold at FF -31.2 ps, 204 slew pins), with the channels' overflow up from
-4,678 to 5,969, so the figures below are top-route-22's (runs record
-"Top clock tree and routing"). A whole `make signoff` from a clean
-checkout takes longer than one working session on an empty machine (the
-partition alone 2 h 14 min, the top's routing and ECO round about
-2 h 30 min more), and none has run on the current flow. Every stage
-reads `flow/test_inputs.tcl`, which changed after part-route-7, so it
-would rebuild the partition as well.
+top-route-24 is the first top routed without overflow at global routing.
+CUGR had left M2 unused because it keeps the lowest layer it is given
+for pin access, so the channels' horizontal routing fitted only on M4
+and M6 and overflowed (4,678 to 5,969). Given M1, CUGR routes on M2
+too, and the overflow fell to 45 (runs record "Top clock tree and
+routing", section "CUGR routing on M2 (top-route-24)"). A whole
+`make signoff` from a clean checkout takes longer than one working
+session on an empty machine (the partition alone 2 h 14 min), and none
+has run on the current flow. Every stage reads `flow/test_inputs.tcl`,
+which changed after part-route-7, so it would rebuild the partition as
+well.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,39 +72,40 @@ would rebuild the partition as well.
 | Static IR drop, partition | 0.5% | VDD 0.411%, VSS 0.382% | part-route-7 sign-off (part-route-6 alike) |
 | Partition power (workload, non-anchor pass) | | 43.09 mW, of which clock 5.55 mW and SRAMs 20.13 mW | part-route-7 sign-off (part-route-6 alike) |
 | Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,549 placed | part-route-7 sign-off (part-route-6 alike) |
-| Top power (workload, non-anchor pass) | | 358.05 mW with the partitions at 43.09 mW each; 13.365 mW of the top's own cells | top-route-22 sign-off |
+| Top power (workload, non-anchor pass) | | 358.04 mW with the partitions at 43.09 mW each; 13.35 mW of the top's own cells | top-route-24 sign-off |
 | Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
-| Setup at SS, top | met | -55.8 ps, 40 endpoints (`u_tile` into two control links, the core reset into `enable_near[7]`, `enable_near[4]` into `u_power`, bitstream inputs into `u_lane_in6`); shift meets | top-route-22 sign-off |
-| Hold, top | met | -4.7 ps at SS (2 endpoints), -16.8 ps at FF (109 endpoints, 62 of them input ports of `u_lane_in4`) | top-route-22 sign-off |
-| Port skew, top | at most 50 ps | passes at SS, TT and FF | top-route-22 sign-off |
-| Clock slew at TT, top | at most 60 ps | 61.1 ps at 3 pins of `u_gather0` | top-route-22 sign-off |
-| Slew, top | at most 320 ps | 164 pins at SS, up to 0.941 ns | top-route-22 sign-off |
-| Global routing of the top | no overflow | 4,678 (CUGR) on top-route-20, 5,969 on top-route-23 | top-route-20, top-route-23 |
-| Detailed routing of the top | no violation | 0 after routing and after the ECO round; sign-off's routing check passes | top-route-22 sign-off |
-| DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-22 sign-off, `--only drc,lvs` on its GDS |
+| Setup at SS, top | met | -7.7 ps, 14 endpoints, 42.6 ps in all (`scan_in[26]` into `u_part6`'s scan port in the functional modes, the core reset synchronizer into `u_bist`'s fail flags); shift meets | top-route-24 sign-off |
+| Hold, top | met | -6.9 ps at SS and -3.2 ps at TT (1 scan endpoint each), -4.7 ps at FF (6 scan endpoints between lane stages) | top-route-24 sign-off |
+| Port skew, top | at most 50 ps | passes at SS, TT and FF | top-route-24 sign-off |
+| Clock slew at TT, top | at most 60 ps | 73.9 ps at 3 register clock pins, the worst `u_clock_enable/enable_near[0]` | top-route-24 sign-off |
+| Slew, top | at most 320 ps | 5 pins at SS, up to 0.664 ns | top-route-24 sign-off |
+| Global routing of the top | no overflow | 45 (CUGR) on top-route-24, against 4,678 on top-route-20 and 5,969 on top-route-23 | top-route-24 |
+| Detailed routing of the top | no violation | 0 after routing and after each ECO round; sign-off's routing check passes | top-route-24 sign-off |
+| DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-24 sign-off |
 | Static IR drop, top | 1.9% | VSS 3.150%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.144%, VDD_SW 1.879%, VSS 1.445%, all met | top-route-22 sign-off (`power,ir` with the bumps of commit b936b28) and `make ir-spread` |
-| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-22 sign-off |
-| Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-22: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-22 (top-route-20 alike) |
+| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-24 sign-off |
+| Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-24: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-24 (top-route-22 alike) |
 | Flat timing, SS and FF | met | fail: setup -90.7 ps at SS (`scan_in` into a partition's scan flop in functional mode), hold -4.7 ps at SS and -16.8 ps at FF, across partition boundaries hold -8.2 ps at FF; every register clocked in shift | `make flat-timing` on part-route-7 and top-route-22 (all six sessions wrote their result) |
 | IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.144%, VDD_SW 1.879%, VSS 1.445% from `make ir-spread`'s solution (top-route-22); pictures in `doc/images/` | `make ir-maps` |
 
 What is open:
 
-- Top timing on top-route-22: setup -55.8 ps at SS (`u_tile` into the
-  control links of slots 5 and 6, the core reset into
-  `enable_near[7]`, bitstream inputs into `u_lane_in6`), and hold at FF
-  -16.8 ps on 109 endpoints, 62 of them input ports of `u_lane_in4`.
-  Sign-off times the inputs at FF from another reference register than
-  the ECO round's session, which loads SS and FF together.
-- Clock slew at TT (61.1 ps at 3 pins of `u_gather0`) and signal slew
-  (164 pins at SS up to 0.941 ns). The worst are nets that the ECO round
-  made and that CUGR, with 4,678 to 5,969 of wire overflow in the
-  channels at global routing, detoured through the next channel. The
-  top is routed in detail with that overflow; the channels are already
-  at the widest that the 2.16 um slot grid allows within the
-  specification's 12 um. Three attempts at the slew are in the runs
-  record "Top clock tree and routing".
+- Top timing on top-route-24: setup -7.7 ps at SS on 14 endpoints
+  (`scan_in[26]` into `u_part6`'s scan port in the functional modes,
+  where `scan_en` holds the scan input out of use but the partition's
+  view times it, and the core reset synchronizer into `u_bist`'s fail
+  flags), and hold of -3.2 to -6.9 ps on scan paths between lane
+  stages. Each ECO round repairs hold to its 5 ps margin, and its
+  routing of the round's clock trims takes 10 to 20 ps of it back.
+- Clock slew at TT (73.9 ps at `u_clock_enable/enable_near[0]`, 74 um
+  from its leaf buffer in channel 0) and signal slew (5 pins at SS up
+  to 0.664 ns). The slew misses are two-pin nets that cross a
+  partition, which CUGR took round it through a column on M2 to M4
+  (340 um of wire for 130 um between the pins) rather than across it on
+  M7. Three earlier attempts at the slew, made while the channels
+  overflowed, are in the runs record "Top clock tree and routing"; the
+  fourth, CUGR on M2, took the misses from 164 to 5.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
   of every rail (VSS 3.150% on top-route-22), still so in signoff 1.6d
