@@ -93,7 +93,7 @@ $(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10
 	$(BUILD)/top/$(stage).odb): $(PART_VIEWS)
 
 # Every stage reads its level's constraints as well
-$(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco 13_eco final,\
+$(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco 13_eco 14_eco final,\
 	$(BUILD)/top/$(stage).odb): $(TOP_SDC)
 $(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco 13_eco 14_eco final,\
 	$(BUILD)/part/$(stage).odb): $(PART_SDC)
@@ -109,12 +109,14 @@ $(BUILD)/part/14_eco.odb: $(BUILD)/part/13_eco.odb flow/eco.tcl flow/part/settin
 	flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=part ECO_INPUT=13_eco.odb ECO_OUTPUT=14_eco.odb $(OPENROAD) flow/eco.tcl
 $(BUILD)/part/final.odb: $(BUILD)/part/14_eco.odb
 
-# The top's, two rounds
+# The top's, three rounds
 $(BUILD)/top/12_eco.odb: $(BUILD)/top/11_route.odb flow/eco.tcl flow/top/settings.tcl $(COMMON)
 	flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=top ECO_INPUT=11_route.odb ECO_OUTPUT=12_eco.odb $(OPENROAD) flow/eco.tcl
 $(BUILD)/top/13_eco.odb: $(BUILD)/top/12_eco.odb flow/eco.tcl flow/top/settings.tcl $(COMMON)
 	flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=top ECO_INPUT=12_eco.odb ECO_OUTPUT=13_eco.odb $(OPENROAD) flow/eco.tcl
-$(BUILD)/top/final.odb: $(BUILD)/top/13_eco.odb
+$(BUILD)/top/14_eco.odb: $(BUILD)/top/13_eco.odb flow/eco.tcl flow/top/settings.tcl $(COMMON)
+	flow/run_stage.sh $@ $(basename $@).log $^ -- env LEVEL=top ECO_INPUT=13_eco.odb ECO_OUTPUT=14_eco.odb $(OPENROAD) flow/eco.tcl
+$(BUILD)/top/final.odb: $(BUILD)/top/14_eco.odb
 
 # Views of each routed level: abstract LEF, Liberty one corner a session
 # from the extracted routing, and for the top the flat SDC of each mode

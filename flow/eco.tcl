@@ -110,8 +110,13 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
             if {![dict exists $steps $master]} {
                 puts "eco: clock buffer $inst ($master) at [format %.1f $slew] ps has no larger size"
                 # A clock gate driving a partition's clock pin has one load
-                # and can't be split
-                if {$slew > $clock_slew_limit && [llength [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $inst] -filter "direction==output"]] -filter "direction==input"]] > 1} {
+                # and can't be split. A buffer is split once: split again
+                # in top-route-24's third round, it put its first copy
+                # behind the second, and the port register
+                # u_cfg_bus/u_stage0/out_data[26] 23.8 ps later, 67.0 ps
+                # from the port registers' mean at SS.
+                set split_before [llength [get_cells -quiet ${inst}_split*]]
+                if {$slew > $clock_slew_limit && !$split_before && [llength [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $inst] -filter "direction==output"]] -filter "direction==input"]] > 1} {
                     lappend split $inst
                     dict set splits $inst [far_loads $inst]
                 }
@@ -441,7 +446,11 @@ if {[dict get $eco_setup_repair $round]} {
             set_case_analysis $value [get_ports $port]
         }
     }
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    set removal {}
+    if {[info exists eco_buffer_removal] && ![dict get $eco_buffer_removal $round]} {
+        set removal -skip_buffer_removal
+    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$removal
     if {[info exists eco_setup_case]} {
         foreach {port value} $eco_setup_case {
             unset_case_analysis [get_ports $port]
@@ -498,7 +507,8 @@ if {$skew_buffer ne ""} {
 # error at its buffer limit, and what it leaves shows in the report below.
 set_dont_use [get_lib_cells {*/*_ASAP7_75t_L */*_ASAP7_75t_SL}]
 keep_port_buffers 0
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
+set round_hold_margin [expr {[info exists eco_hold_margin] ? [dict get $eco_hold_margin $round] : $hold_margin}]
+if {[catch {repair_timing -hold -hold_margin $round_hold_margin -max_buffer_percent $hold_buffer_percent} error]} {
     puts "eco: hold repair stopped: $error"
 }
 keep_port_buffers 1
