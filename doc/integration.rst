@@ -428,41 +428,38 @@ Static drop                        0.5%         VDD 0.411%, VSS 0.382%
 Router violations, DRC, LVS        none         0, pass, pass
 ================================== ============ ==================================
 
-The top is not signed off. In top-route-22 its routing, DRC, LVS,
+The top is not signed off. In top-route-24 its routing, DRC, LVS,
 switched grid, macro supplies and port register skew pass. The table
 gives every row of the project's pending list, together with the own
-checks that fail. Each row names top-route-22 unless it says otherwise.
+checks that fail. Each row names top-route-24 unless it says otherwise.
 
 ============= ==================================== ==========================================
 Item          Figure                               Cause
 ============= ==================================== ==========================================
-setup at SS   -55.8 ps at 40 endpoints             ``u_tile`` into the control links of
-                                                   slots 5 and 6, the core reset into
-                                                   ``enable_near[7]``, ``enable_near[4]``
-                                                   into ``u_power``, bitstream inputs into
-                                                   ``u_lane_in6``
-hold          -4.7 ps at SS (2 endpoints),         at FF, 62 input ports of ``u_lane_in4``
-              -16.8 ps at FF (109 endpoints)       against their 0 ps minimum delay, timed
-                                                   by sign-off from another reference
-                                                   register than the ECO round's session,
-                                                   which loads SS and FF together
-clock slew    61.1 ps at TT on 3 pins of           one leaf of slot 0
-              ``u_gather0``, against 60 ps
-slew          164 pins over 320 ps at SS, up to    nets that the ECO round made and that
-              0.941 ns (102 at TT, 98 at FF)       the global router detoured through the
-                                                   next channel, whose wire overflow at
-                                                   global routing was 4,678
-static drop   VSS 3.150% (22.1 mV), VDD_SW 2.900%, sign-off draws each partition's 43.09 mW
+setup at SS   -7.7 ps at 14 endpoints              ``scan_in[26]`` into ``u_part6``'s scan
+                                                   port, which ``scan_en`` holds out of use
+                                                   in the functional modes but which the
+                                                   partition's view times; the core reset
+                                                   synchronizer into ``u_bist``'s fail flags
+hold          -6.9 ps at SS, -3.2 ps at TT (1      scan paths between lane stages and into
+              endpoint each), -4.7 ps at FF (6     the core reset synchronizer; each ECO
+              endpoints)                           round repairs them to 5 ps, and its
+                                                   routing takes 10 to 20 ps back
+clock slew    73.9 ps at TT on 3 register clock    ``u_clock_enable/enable_near[0]``, 74 um
+              pins, against 60 ps                  from its leaf buffer in channel 0
+slew          5 pins over 320 ps at SS, up to      two-pin nets that cross a partition,
+              0.664 ns (4 at TT and FF)            which the global router took round it on
+                                                   M2 to M4 instead of across it on M7
+static drop   VSS 3.151% (22.1 mV), VDD_SW 2.900%, sign-off draws each partition's 43.09 mW
               VDD 2.066%, against 1.9%             at one node at its centre, which is the
                                                    worst node of every rail. The project's
                                                    own check with each partition's current
                                                    spread over its M7-to-M6 vias (``make
-                                                   ir-spread``) passes with VDD 1.144%,
-                                                   VDD_SW 1.879% and VSS 1.445%, and ``make
+                                                   ir-spread``) passes with VDD 1.113%,
+                                                   VDD_SW 1.879% and VSS 1.423%, and ``make
                                                    ir-maps`` draws it.
-flat timing   setup -90.7 ps at SS, hold -4.7 ps   ``make flat-timing`` on part-route-7 and
-              at SS and -16.8 ps at FF, across     top-route-22: ``scan_in`` into a
-              partition boundaries hold -8.2 ps    partition's scan input in functional mode,
-              at FF                                which ``scan_en`` holds out of use there,
-                                                   and the paths above
+flat timing   setup -61.4 ps at SS, hold -6.9 ps   ``make flat-timing`` on part-route-7 and
+              at SS and -4.7 ps at FF, across      top-route-24: scan input ports into the
+              partition boundaries hold -4.3 ps    partitions' scan flops in functional
+              at FF                                mode, and the hold paths above
 ============= ==================================== ==========================================

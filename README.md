@@ -82,12 +82,12 @@ well.
 | Global routing of the top | no overflow | 45 (CUGR) on top-route-24, against 4,678 on top-route-20 and 5,969 on top-route-23 | top-route-24 |
 | Detailed routing of the top | no violation | 0 after routing and after each ECO round; sign-off's routing check passes | top-route-24 sign-off |
 | DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-24 sign-off |
-| Static IR drop, top | 1.9% | VSS 3.150%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.144%, VDD_SW 1.879%, VSS 1.445%, all met | top-route-22 sign-off (`power,ir` with the bumps of commit b936b28) and `make ir-spread` |
+| Static IR drop, top | 1.9% | VSS 3.151%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.113%, VDD_SW 1.879%, VSS 1.423%, all met | top-route-24 sign-off and `make ir-spread` |
 | Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-24 sign-off |
 | Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-24: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
 | Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-24 (top-route-22 alike) |
-| Flat timing, SS and FF | met | fail: setup -90.7 ps at SS (`scan_in` into a partition's scan flop in functional mode), hold -4.7 ps at SS and -16.8 ps at FF, across partition boundaries hold -8.2 ps at FF; every register clocked in shift | `make flat-timing` on part-route-7 and top-route-22 (all six sessions wrote their result) |
-| IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.144%, VDD_SW 1.879%, VSS 1.445% from `make ir-spread`'s solution (top-route-22); pictures in `doc/images/` | `make ir-maps` |
+| Flat timing, SS and FF | met | fail: setup -61.4 ps at SS (scan input ports into partitions' scan flops in functional mode), hold -6.9 ps at SS and -4.7 ps at FF, across partition boundaries hold -4.3 ps at FF; every register clocked in shift | `make flat-timing` on part-route-7 and top-route-24 (all six sessions wrote their result) |
+| IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.113%, VDD_SW 1.879%, VSS 1.423% from `make ir-spread`'s solution (top-route-24); pictures in `doc/images/` | `make ir-maps` |
 
 What is open:
 
@@ -97,7 +97,7 @@ What is open:
   view times it, and the core reset synchronizer into `u_bist`'s fail
   flags), and hold of -3.2 to -6.9 ps on scan paths between lane
   stages. Each ECO round repairs hold to its 5 ps margin, and its
-  routing of the round's clock trims takes 10 to 20 ps of it back.
+  routing takes 10 to 20 ps of it back.
 - Clock slew at TT (73.9 ps at `u_clock_enable/enable_near[0]`, 74 um
   from its leaf buffer in channel 0) and signal slew (5 pins at SS up
   to 0.664 ns). The slew misses are two-pin nets that cross a
@@ -108,14 +108,16 @@ What is open:
   fourth, CUGR on M2, took the misses from 164 to 5.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
-  of every rail (VSS 3.150% on top-route-22), still so in signoff 1.6d
-  (`tool:` row). The own check that stands in, `make ir-spread`, passes
-  on top-route-22 (VDD 1.144%, VDD_SW 1.879%, VSS 1.445%) since the
-  bumps' first column stands over the partitions' west edge, and
-  `make ir-maps` draws it.
-- Flat timing on part-route-7 and top-route-22 (setup -90.7 ps at SS
-  through `scan_in`, hold -16.8 ps at FF). Scan shift, reset, BIST and
-  the isolation test pass on top-route-22's netlists.
+  of every rail (VSS 3.151% on top-route-24), still so in signoff 1.6d
+  (`tool:` row, tried again this time on top-route-22 and top-route-24).
+  The own check that stands in, `make ir-spread`, passes on top-route-24
+  (VDD 1.113%, VDD_SW 1.879%, VSS 1.423%), and `make ir-maps` draws it.
+- Flat timing on part-route-7 and top-route-24: setup -61.4 ps at SS,
+  every miss a scan input port into a partition's scan flop in the
+  functional modes (where `scan_en` holds it out of use, but the port
+  keeps a 300 ps budget), hold -6.9 ps at SS and -4.7 ps at FF, the
+  same paths as sign-off's. Scan shift, reset, BIST and the isolation
+  test pass on top-route-24's netlists.
 - No whole `make signoff` from a clean checkout on the current flow.
 - Every open item is a row of `signoff/pending`.
 
