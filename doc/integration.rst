@@ -428,10 +428,15 @@ Static drop                        0.5%         VDD 0.411%, VSS 0.382%
 Router violations, DRC, LVS        none         0, pass, pass
 ================================== ============ ==================================
 
-The top is not signed off. In top-route-24 its routing, DRC, LVS,
-switched grid, macro supplies and port register skew pass. The table
-gives every row of the project's pending list, together with the own
-checks that fail. Each row names top-route-24 unless it says otherwise.
+The top is not signed off. In top-route-24 after two ECO rounds its
+routing, DRC, LVS, switched grid, macro supplies and port register skew
+pass. The table gives every row of the project's pending list, together
+with the own checks that fail, for that database. A third ECO round on
+it (whole sign-off run, also open) meets hold at every corner and leaves
+setup at -2.5 ps on one endpoint, 8 slew pins and clock slew of 66.7 ps,
+but puts one port register, ``u_cfg_bus/u_stage0/out_data[26]``, 67.0 ps
+from the mean at SS. The project's pending list gives that run's
+figures.
 
 ============= ==================================== ==========================================
 Item          Figure                               Cause

@@ -10,11 +10,16 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
-top-route-24    top      second ECO round (13_eco):     ECO 2,    -4.8     n/a         -5   n/a      0     sign-off --only slack,
-                         193 nets routed again          routed                                             clocks, electrical:
-                                                                                                           setup -7.7 ps (14), hold
+top-route-24    top      third ECO round (14_eco,       ECO 3,    -5.1     n/a         +7   n/a      0     sign-off, whole run:
+                         commit f095314 before its      routed                                             setup -2.5 ps (1), hold
+                         split guard): 7,331 nets                                                          met, 8 slew pins, port
+                         routed again                                                                      skew 67.0 ps, clock slew
+                                                                                                           66.7 ps; DRC, LVS pass
+top-route-24    top      second ECO round (13_eco):     ECO 2,    -4.8     n/a         -5   n/a      0     sign-off, whole run:
+                         193 nets routed again          routed                                             setup -7.7 ps (14), hold
                                                                                                            at FF -4.7 ps (6), 5 slew
-                                                                                                           pins, clock slew 73.9 ps
+                                                                                                           pins, clock slew 73.9 ps;
+                                                                                                           DRC, LVS pass
 top-route-24    top      ECO round of the current flow, ECO,      -9.7     n/a         -14  n/a      0     sign-off --only slack,
                          whole top routed again         routed                                             clocks, electrical:
                                                                                                            setup -13.8 ps (1), hold

@@ -18,7 +18,7 @@ The routed lane partition of run part-route-6 (part-route-5's routed
 database through the ECO stage of commit bc52c3d): the CDF SRAM west of
 centre, the four anchor banks along the north edge in two pairs,
 parameters and bitstream entering on the west, latents leaving on the
-east. The routed top of top-route-24 (after its two ECO rounds) is in
+east. The routed top of top-route-24 (after two ECO rounds) is in
 `doc/images/edec_top_routed.png`: the partitions in one column, M7
 crossing them, the channels between them.
 
@@ -36,14 +36,19 @@ partition" and "A clean rebuild"). The run was stopped there, before
 the top's stages.
 
 The top is not signed off. Its figures below come from top-route-24:
-the flow of commit 33aadb0 from top-route-23's clock tree (commit
-f21c4fa, against part-route-7's routed views and GDS) through global
-routing, routing and two ECO rounds, in a scratch folder. Its whole
-sign-off run (`signoff run signoff/edec_top.toml --record`, signoff
-1.6d; the scratch folder has no lock to compare) ended `SIGNOFF OPEN
-edec_top (not signed off): 24 passed; open: ir, slack, clocks,
-electrical`. DRC and LVS pass on its GDS, and every check that fails is
-an open item, each a row of `signoff/pending` with its figure and cause.
+the flow from top-route-23's clock tree (commit f21c4fa, against
+part-route-7's routed views and GDS) through global routing, routing and
+three ECO rounds (commit f095314 before its one-split guard), in a
+scratch folder. Its whole sign-off run (`signoff run
+signoff/edec_top.toml --record`, signoff 1.6d; the scratch folder has
+no lock to compare) ended `SIGNOFF OPEN edec_top (not signed off): 24
+passed; open: ir, slack, clocks, electrical`. DRC and LVS pass on its
+GDS, hold is met at every corner, and every check that fails is an open
+item, each a row of `signoff/pending` with its figure and cause. The
+same database after two rounds (commit 33aadb0) had its own whole run,
+also `SIGNOFF OPEN` with 24 passed (setup -7.7 ps on 14 endpoints, hold
+-6.9 ps at SS, 5 slew pins, port skew passing), and the own checks ran
+on its netlists.
 
 top-route-24 is the first top routed without overflow at global routing.
 CUGR had left M2 unused because it keeps the lowest layer it is given
@@ -72,52 +77,57 @@ well.
 | Static IR drop, partition | 0.5% | VDD 0.411%, VSS 0.382% | part-route-7 sign-off (part-route-6 alike) |
 | Partition power (workload, non-anchor pass) | | 43.09 mW, of which clock 5.55 mW and SRAMs 20.13 mW | part-route-7 sign-off (part-route-6 alike) |
 | Cells, partition | 81,000 ceiling, buffers aside | 42,776 logic cells, 56,549 placed | part-route-7 sign-off (part-route-6 alike) |
-| Top power (workload, non-anchor pass) | | 358.04 mW with the partitions at 43.09 mW each; 13.35 mW of the top's own cells | top-route-24 sign-off |
+| Top power (workload, non-anchor pass) | | 358.27 mW with the partitions at 43.09 mW each; 13.58 mW of the top's own cells | top-route-24 sign-off |
 | Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
-| Setup at SS, top | met | -7.7 ps, 14 endpoints, 42.6 ps in all (`scan_in[26]` into `u_part6`'s scan port in the functional modes, the core reset synchronizer into `u_bist`'s fail flags); shift meets | top-route-24 sign-off |
-| Hold, top | met | -6.9 ps at SS and -3.2 ps at TT (1 scan endpoint each), -4.7 ps at FF (6 scan endpoints between lane stages) | top-route-24 sign-off |
-| Port skew, top | at most 50 ps | passes at SS, TT and FF | top-route-24 sign-off |
-| Clock slew at TT, top | at most 60 ps | 73.9 ps at 3 register clock pins, the worst `u_clock_enable/enable_near[0]` | top-route-24 sign-off |
-| Slew, top | at most 320 ps | 5 pins at SS, up to 0.664 ns | top-route-24 sign-off |
+| Setup at SS, top | met | -2.5 ps at 1 endpoint (`bs_valid[4]` into the clock gate of `u_lane_in4`'s bitstream port); shift meets | top-route-24 sign-off |
+| Hold, top | met | met: +13.5 ps at SS, +16.2 ps at TT, +6.7 ps at FF | top-route-24 sign-off |
+| Port skew, top | at most 50 ps | 67.0 ps at SS and 53.1 ps at TT on one register (`u_cfg_bus/u_stage0/out_data[26]`), 45.0 ps at FF; 49.95 ps at SS after two rounds | top-route-24 sign-off |
+| Clock slew at TT, top | at most 60 ps | 66.7 ps at 2 register clock pins, the worst `u_clock_enable/enable_near[0]` | top-route-24 sign-off |
+| Slew, top | at most 320 ps | 8 pins at SS, up to 0.661 ns | top-route-24 sign-off |
 | Global routing of the top | no overflow | 45 (CUGR) on top-route-24, against 4,678 on top-route-20 and 5,969 on top-route-23 | top-route-24 |
-| Detailed routing of the top | no violation | 0 after routing and after each ECO round; sign-off's routing check passes | top-route-24 sign-off |
+| Detailed routing of the top | no violation | 0 after routing and after each of the three ECO rounds; sign-off's routing check passes | top-route-24 sign-off |
 | DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-24 sign-off |
-| Static IR drop, top | 1.9% | VSS 3.151%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.113%, VDD_SW 1.879%, VSS 1.423%, all met | top-route-24 sign-off and `make ir-spread` |
+| Static IR drop, top | 1.9% | VSS 3.152%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, still so in signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.113%, VDD_SW 1.879%, VSS 1.423%, all met | top-route-24 sign-off; `make ir-spread` after two rounds |
 | Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-24 sign-off |
-| Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-24: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-24 (top-route-22 alike) |
-| Flat timing, SS and FF | met | fail: setup -61.4 ps at SS (scan input ports into partitions' scan flops in functional mode), hold -6.9 ps at SS and -4.7 ps at FF, across partition boundaries hold -4.3 ps at FF; every register clocked in shift | `make flat-timing` on part-route-7 and top-route-24 (all six sessions wrote their result) |
-| IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.113%, VDD_SW 1.879%, VSS 1.423% from `make ir-spread`'s solution (top-route-24); pictures in `doc/images/` | `make ir-maps` |
+| Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-24 after two rounds: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-24 after two rounds (top-route-22 alike) |
+| Flat timing, SS and FF | met | fail: setup -61.4 ps at SS (scan input ports into partitions' scan flops in functional mode), hold -6.9 ps at SS and -4.7 ps at FF, across partition boundaries hold -4.3 ps at FF; every register clocked in shift | `make flat-timing` on part-route-7 and top-route-24 after two rounds (all six sessions wrote their result) |
+| IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.113%, VDD_SW 1.879%, VSS 1.423% from `make ir-spread`'s solution (top-route-24 after two rounds); pictures in `doc/images/` | `make ir-maps` |
 
 What is open:
 
-- Top timing on top-route-24: setup -7.7 ps at SS on 14 endpoints
-  (`scan_in[26]` into `u_part6`'s scan port in the functional modes,
-  where `scan_en` holds the scan input out of use but the partition's
-  view times it, and the core reset synchronizer into `u_bist`'s fail
-  flags), and hold of -3.2 to -6.9 ps on scan paths between lane
-  stages. Each ECO round repairs hold to its 5 ps margin, and its
-  routing takes 10 to 20 ps of it back.
-- Clock slew at TT (73.9 ps at `u_clock_enable/enable_near[0]`, 74 um
-  from its leaf buffer in channel 0) and signal slew (5 pins at SS up
-  to 0.664 ns). The slew misses are two-pin nets that cross a
+- Top timing on top-route-24: setup -2.5 ps at SS on one endpoint
+  (`bs_valid[4]` into `u_lane_in4`'s bitstream port). Hold is met since
+  the third ECO round repairs it with a 15 ps margin; after two rounds
+  with 5 ps, routing had taken it to -6.9 ps. The scan inputs into the
+  partitions' scan ports in the functional modes were the worst setup
+  paths after two rounds (-7.7 ps).
+- Port register skew (67.0 ps at SS on `u_cfg_bus/u_stage0/out_data[26]`):
+  the third round split the channel-0 clock leaf a second time and put
+  the first copy behind the second. The ECO stage now splits a buffer
+  once (commit f095314), which has not run yet.
+- Clock slew at TT (66.7 ps at `u_clock_enable/enable_near[0]`, 74 um
+  from its leaf buffer in channel 0) and signal slew (8 pins at SS up
+  to 0.661 ns). The slew misses are two-pin nets that cross a
   partition, which CUGR took round it through a column on M2 to M4
   (340 um of wire for 130 um between the pins) rather than across it on
   M7. Three earlier attempts at the slew, made while the channels
   overflowed, are in the runs record "Top clock tree and routing"; the
-  fourth, CUGR on M2, took the misses from 164 to 5.
+  fourth, CUGR on M2, took the misses from 164 to 5 (8 after the third
+  round).
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
-  of every rail (VSS 3.151% on top-route-24), still so in signoff 1.6d
-  (`tool:` row, tried again this time on top-route-22 and top-route-24).
+  of every rail (VSS 3.152% on top-route-24), still so in signoff 1.6d
+  (`tool:` row, tried again on top-route-22 and top-route-24).
   The own check that stands in, `make ir-spread`, passes on top-route-24
-  (VDD 1.113%, VDD_SW 1.879%, VSS 1.423%), and `make ir-maps` draws it.
-- Flat timing on part-route-7 and top-route-24: setup -61.4 ps at SS,
-  every miss a scan input port into a partition's scan flop in the
+  after two rounds (VDD 1.113%, VDD_SW 1.879%, VSS 1.423%), and
+  `make ir-maps` draws it.
+- Flat timing on part-route-7 and top-route-24 after two rounds: setup
+  -61.4 ps at SS, every miss a scan input port into a partition's scan flop in the
   functional modes (where `scan_en` holds it out of use, but the port
   keeps a 300 ps budget), hold -6.9 ps at SS and -4.7 ps at FF, the
   same paths as sign-off's. Scan shift, reset, BIST and the isolation
-  test pass on top-route-24's netlists.
+  test pass on those netlists.
 - No whole `make signoff` from a clean checkout on the current flow.
 - Every open item is a row of `signoff/pending`.
 
