@@ -10,17 +10,8 @@ an east column and the channels between the partitions. Place the block
 with the hyper-decoder on its west side and the latent buffer of the
 synthesis network on its east side. Ports and registers are specified in
 the Linaria-EDEC interface, and the decoding rules in the Linaria-EDEC
-specification.
-
-The partition is signed off. Its whole sign-off run on part-route-6 ended
-with ``SIGNOFF PASS`` and 28 checks passed, and part-route-7 repeated it
-from a clean checkout. The top is not signed off. Its newest complete
-run, top-route-24 (the flow of commit 33aadb0 from the clock tree of
-commit f21c4fa, built against the views of part-route-7 in a scratch
-folder), went through routing, two ECO rounds and a whole sign-off run.
-Each figure below names the run that made it. Where top-route-24 gave no
-figure, the older run that did is named. Every item that is still open
-is listed under Sign-off status.
+specification. The partition is signed off, and the top is not yet signed
+off (see Sign-off status).
 
 Pins and budgets
 ----------------
@@ -32,10 +23,7 @@ registers, not from the clock pin, so you balance your own registers
 against that arrival (see Clocks). Every minimum delay is 0, so data
 from your side must not change before that arrival either.
 ``func`` and ``func_iso`` share the budgets, and in ``shift`` the data
-ports keep them on the 10 ns period. The scan inputs are not timed in
-``func`` and ``func_iso``: ``scan_en`` is held low there, so each scan
-flop takes its functional input, and no path from a scan input carries
-data (a false path in those modes' constraints). The budgets assume that a
+ports keep them on the 10 ns period. The budgets assume that a
 ``BUFx2_ASAP7_75t_R`` drives every input and that every output drives
 5 fF.
 
@@ -78,6 +66,11 @@ of them is bounded to 1 ns inside the block and has no hold check. Lanes
 4 to 7 hold ``prm_ready``, ``bs_ready`` and ``lat_valid`` low while
 partitions 4 to 7 are not on.
 
+The scan inputs are not timed in ``func`` and ``func_iso``. In those modes
+``scan_en`` is held low, so each scan flop takes its functional input and
+no path from a scan input carries data, and the modes' constraints
+declare these paths false.
+
 Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh.
 The abstract LEF blocks every layer that the block occupies over its whole
 area, so your router takes its wires around the block.
@@ -117,6 +110,67 @@ record gives them per slot. There a slot's registers were within -3 to
 +6 ps of their partition's mean at SS and 8 to 17 ps ahead of it at FF.
 ``pclk`` has a small tree of its own at the south end.
 
+Resets
+------
+
+Both reset pins are active low, asynchronous at the pin and synchronized
+by two flops in each domain that they reset. Every flop inside has a
+synchronous reset. Hold each reset for its minimum length with both clocks
+running:
+
+============= ========================================== ==============================
+Reset         Scope                                      Minimum length
+============= ========================================== ==============================
+``rst_n``     all ``clk`` logic of the top, every        32 ``clk`` and 8 ``pclk``
+              partition, the core half of the APB        cycles
+              crossing
+``prst_n``    the APB slave and the ``pclk`` half of the 8 ``pclk`` and 32 ``clk``
+              crossing                                   cycles
+restart reset one partition, driven by the top           16 ``clk`` cycles, after every
+                                                         core reset and in every
+                                                         power-up
+============= ========================================== ==============================
+
+You can reset either domain alone. From the fourth ``clk`` cycle after
+``rst_n`` falls until the core is out of reset, ``prm_ready``,
+``bs_ready`` and ``lat_valid`` are low, and an APB access completes with
+``apb_pslverr`` and no effect. An access that a core reset cuts off also
+ends with ``apb_pslverr``, whether or not the core had performed it, so
+read back the state that it would have changed before you retry it. From
+the fourth ``pclk`` cycle after ``prst_n`` falls, ``apb_pready`` is low.
+The core keeps decoding through a reset of ``prst_n`` alone, but no access
+is accepted until both halves of the crossing are out of reset.
+
+Bringing the block up
+---------------------
+
+After reset, partitions 4 to 7 are off. A typical sequence is:
+
+#. If you need partitions 4 to 7, power them up as described under
+   Supply sequence.
+#. Load the CDF table. Write ``CFG_MASK`` with the partitions to load and
+   ``CFG_ADDR`` with 0, then for each scale class the eight ``CDF_STAGE``
+   words and a ``CDF_WRITE`` with the row. Set ``CFG_ADDR`` back to 0
+   before each row, because it increments after every write. End with a
+   write to ``CDF_DONE`` (local address 0x009), and write the gains at
+   0x010 and 0x011.
+#. For each tile step, write ``TILE_DESC`` of each partition that
+   decodes, then ``SEG_START`` once per segment.
+#. While the anchor pass runs, write the context weights of the tile
+   (local addresses 0x100 and above) and then ``CTX_READY``. If the tile
+   keeps the previous weights, set ``reuse_weights`` in the descriptor
+   instead.
+#. Stream parameter words and bitstream words into each lane, and take
+   latents from its east port. ``PART_STATUS`` shows which partitions are
+   still in a segment.
+
+Each lane decodes one symbol per cycle in either pass, so the block
+decodes 8 symbols per cycle with all partitions on and 4 with partitions 4
+to 7 off. A one-cycle gap in the parameter stream of a lane costs that
+lane four cycles, because its four substreams take fixed turns. A
+parameter word reaches the east edge as a latent within 21 cycles (18 in
+the testbench's workload run and 20 at worst in its ``edges`` run).
+
 Power
 -----
 
@@ -152,9 +206,10 @@ edge of the partitions at x = 24.848 um, so that the north-west corner of
 ``u_part7`` is no longer the far corner of VDD_SW. VSS takes every bump
 whose row and column add up to an odd number. Of the others, those over
 partitions 4 to 7 carry VDD_SW and the rest VDD. Each bump feeds the M9
-straps of its own rail under its footprint. ``flow/top/bumps.tcl``
-writes the plan from the 896.400 um die and the current grid, and the
-drop analyses of top-route-22 and top-route-24 used it:
+straps of its own rail under its footprint. The bump plan is written by
+``flow/top/bumps.tcl`` from the 896.400 um die and the current grid, and
+the drop analyses of top-route-22 and top-route-24 used it. It assigns
+the bumps as follows:
 
 ====== ===== ========================================
 Rail   Bumps Feeds
@@ -226,66 +281,6 @@ running BIST, or the write is refused with ``apb_pslverr``:
    ``sw_ack``.
 
 With ``test_mode`` high, ``sw_en`` is forced high and isolation off.
-
-Resets
-------
-
-Both reset pins are active low, asynchronous at the pin and synchronized
-by two flops in each domain that they reset. Every flop inside has a
-synchronous reset. Hold each reset for its minimum length with both clocks
-running:
-
-============= ========================================== ==============================
-Reset         Scope                                      Minimum length
-============= ========================================== ==============================
-``rst_n``     all ``clk`` logic of the top, every        32 ``clk`` and 8 ``pclk``
-              partition, the core half of the APB        cycles
-              crossing
-``prst_n``    the APB slave and the ``pclk`` half of the 8 ``pclk`` and 32 ``clk``
-              crossing                                   cycles
-restart reset one partition, driven by the top           16 ``clk`` cycles, after every
-                                                         core reset and in every
-                                                         power-up
-============= ========================================== ==============================
-
-You can reset either domain alone. From the fourth ``clk`` cycle after
-``rst_n`` falls until the core is out of reset, ``prm_ready``,
-``bs_ready`` and ``lat_valid`` are low, and an APB access completes with
-``apb_pslverr`` and no effect. An access that a core reset cuts off also
-ends with ``apb_pslverr``, whether or not the core had performed it, so
-read back the state that it would have changed before you retry it. From
-the fourth ``pclk`` cycle after ``prst_n`` falls, ``apb_pready`` is low.
-The core keeps decoding through a reset of ``prst_n`` alone, but no access
-is accepted until both halves of the crossing are out of reset.
-
-Bringing the block up
----------------------
-
-After reset, partitions 4 to 7 are off. A typical sequence is:
-
-#. If you need partitions 4 to 7, power them up as above.
-#. Load the CDF table. Write ``CFG_MASK`` with the partitions to load and
-   ``CFG_ADDR`` with 0, then for each scale class the eight ``CDF_STAGE``
-   words and a ``CDF_WRITE`` with the row. Set ``CFG_ADDR`` back to 0
-   before each row, because it increments after every write. End with a
-   write to ``CDF_DONE`` (local address 0x009), and write the gains at
-   0x010 and 0x011.
-#. For each tile step, write ``TILE_DESC`` of each partition that
-   decodes, then ``SEG_START`` once per segment.
-#. While the anchor pass runs, write the context weights of the tile
-   (local addresses 0x100 and above) and then ``CTX_READY``. If the tile
-   keeps the previous weights, set ``reuse_weights`` in the descriptor
-   instead.
-#. Stream parameter words and bitstream words into each lane, and take
-   latents from its east port. ``PART_STATUS`` shows which partitions are
-   still in a segment.
-
-Each lane decodes one symbol per cycle in either pass, so the block
-decodes 8 symbols per cycle with all partitions on and 4 with partitions 4
-to 7 off. A one-cycle gap in the parameter stream of a lane costs that
-lane four cycles, because its four substreams take fixed turns. A
-parameter word reaches the east edge as a latent within 21 cycles (18 in
-the testbench's workload run and 20 at worst in its ``edges`` run).
 
 Scan
 ----
@@ -415,8 +410,10 @@ with the current grid, so the rule fails on them until they do.
 Sign-off status
 ---------------
 
-The partition's whole sign-off run on part-route-8, its build from a
-clean clone, passed with these figures:
+The partition is signed off. Its whole sign-off run on part-route-6 ended
+with ``SIGNOFF PASS`` and 28 checks passed, and part-route-7 repeated it
+from a clean checkout. The whole sign-off run on part-route-8, the
+partition's build from a clean clone, passed with these figures:
 
 ================================== ============ ==================================
 Check                              Limit        part-route-8
@@ -431,13 +428,20 @@ Static drop                        0.5%         VDD 0.411%, VSS 0.382%
 Router violations, DRC, LVS        none         0, pass, pass
 ================================== ============ ==================================
 
-The top is not signed off. In top-route-26 (the second-round database
-of top-route-24 through a third ECO round) its routing, LVS, switched
-grid, macro supplies, hold at every corner and every clock check (port
-register skew, clock slew) pass. The table gives what failed there.
-A fourth ECO round on that database passes setup (+3.2 ps at SS), hold,
-slew, the clock checks and the routing check in a partial sign-off
-run; the rest of sign-off has not run on it.
+The top is not signed off. Its newest complete run, top-route-24 (the
+flow of commit 33aadb0 from the clock tree of commit f21c4fa, built
+against the views of part-route-7 in a scratch folder), went through
+routing, two ECO rounds and a whole sign-off run. The figures in these
+notes name the run that made them, and where top-route-24 gave no figure,
+the older run that did is named.
+
+In top-route-26 (the second-round database of top-route-24 through a
+third ECO round) the top's routing, LVS, switched grid, macro supplies,
+hold at every corner and every clock check (port register skew, clock
+slew) pass. The table below gives what failed there. A fourth ECO round
+on that database passes setup (+3.2 ps at SS), hold, slew, the clock
+checks and the routing check in a partial sign-off run. The rest of
+sign-off has not run on the fourth round's database.
 
 ============= ==================================== ==========================================
 Item          Figure                               Cause
@@ -457,7 +461,8 @@ static drop   VSS 3.152% (22.1 mV), VDD_SW 2.900%, sign-off draws each partition
                                                    VDD_SW 1.879% and VSS 1.423% on
                                                    top-route-24, and ``make ir-maps`` draws
                                                    it.
-flat timing   setup -0.4 ps at SS; hold +3.4 ps at ``make flat-timing`` on part-route-7 and
-              FF, met                              top-route-26: the setup miss above, seen
-                                                   flat; the other four sessions pass
+flat timing   setup -0.4 ps at SS, hold +3.4 ps at ``make flat-timing`` on part-route-7 and
+              FF (met)                             top-route-26 sees the setup miss above in
+                                                   the flat netlist. The other four sessions
+                                                   pass.
 ============= ==================================== ==========================================

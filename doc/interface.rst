@@ -21,7 +21,7 @@ Top ports
 ---------
 
 Lane ``l`` (0 to 7) uses bit ``l`` of each valid and ready bus and the
-``l``-th slice of each data bus.
+``l``-th slice of each data bus. The top's ports are these:
 
 ================= ===== ======= ======= =====================================================
 Port              Dir   Width   Edge    Use
@@ -31,8 +31,8 @@ Port              Dir   Width   Edge    Use
 ``pclk``          in    1       south   APB clock, 100 MHz, asynchronous to ``clk``
 ``prst_n``        in    1       south   APB reset, active low, asynchronous at the pin
 ``prm_valid``     in    8       west    hyperprior parameter word valid, per lane
-``prm_data``      in    112     west    lane ``l`` in ``[14l+13:14l]``: mean ``[7:0]``,
-                                        scale class ``[13:8]``
+``prm_data``      in    112     west    lane ``l`` in ``[14l+13:14l]``, with the mean in
+                                        its ``[7:0]`` and the scale class in its ``[13:8]``
 ``prm_ready``     out   8       west    parameter word accepted
 ``bs_valid``      in    8       west    bitstream word valid, per lane
 ``bs_data``       in    256     west    lane ``l`` in ``[32l+31:32l]``
@@ -63,6 +63,8 @@ partitions 4 to 7 are not on.
 
 Partition ports
 ---------------
+
+Each partition has these ports, all of which connect to the top:
 
 ===================== === ===== ===== ==============================================
 Port                  Dir Width Edge  Use
@@ -108,9 +110,9 @@ Port                  Dir Width Edge  Use
 ``ctl_stream_err``    out 1     south final state mismatch at a pass end (one cycle)
 ``bist_start``        in  1     south start March C- (one cycle)
 ``bist_done``         out 1     south march finished (one cycle)
-``bist_fail``         out 5     south fail per SRAM: bit 0 ``u_cdf``, bits 1 to 4
-                                      ``u_anchor0`` to ``u_anchor3``, held until the
-                                      next start
+``bist_fail``         out 5     south fail per SRAM, bit 0 for ``u_cdf`` and bits 1
+                                      to 4 for ``u_anchor0`` to ``u_anchor3``, held
+                                      until the next start
 ``scan_en``           in  1     south scan shift enable
 ``test_mode``         in  1     south test mode
 ``scan_in``           in  4     south chain inputs
@@ -142,14 +144,15 @@ Parameter bus
 
 A write is one cycle of ``cfg_valid`` with its address and data, and is
 always accepted. The top decides beforehand whether a write may reach the
-partition (see the register ``CFG_DATA``).
+partition (see the register ``CFG_DATA``). The partition's local
+registers are these:
 
 ============== ================= ===========================================================
 Local address  Name              Contents
 ============== ================= ===========================================================
 0x000 to 0x007 ``CDF_STAGE[n]``  bits ``[32n+31:32n]`` of the row to write
-0x008          ``CDF_WRITE``     ``[5:0]`` row: writes the staged row to the CDF SRAM
-0x009          ``CDF_DONE``      any value: marks the table loaded
+0x008          ``CDF_WRITE``     writes the staged row to the CDF SRAM at the row in ``[5:0]``
+0x009          ``CDF_DONE``      marks the table loaded (the data is ignored)
 0x010          ``GAIN_LO``       gains of channels 0 to 3, channel ``c`` in ``[8c+7:8c]``
 0x011          ``GAIN_HI``       gains of channels 4 to 7
 0x100 + 16c    ``W1[c][0]``      ``w1[0][n]`` for n = 0 to 3 (N, S, W, E), in ``[8n+7:8n]``
@@ -173,31 +176,24 @@ APB registers
 -------------
 
 The APB slave is APB3 with wait states. Every access crosses to ``clk`` and
-back, so it takes five or six ``pclk`` cycles. A read of a write-only
-register returns 0 without error. A write that asks for nothing
+back, so it takes five or six ``pclk`` cycles. A read returns the
+register's value in the cycle of ``apb_pready``. If you read a write-only
+register, you get 0 without an error. A write that asks for nothing
 (``PWR_CTRL`` of 0, ``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask)
-is accepted without effect. A read returns the register's value in the cycle
-of ``apb_pready``. An access to an address that is not in the table, and a
-write to a read-only register, complete with ``apb_pslverr`` and no effect.
-A refused write also sets its bit in ``ERR_STATUS``.
+is accepted without effect. An access to an address that is not in the
+table, and a write to a read-only register, complete with ``apb_pslverr``
+and no effect. A refused write also sets its bit in ``ERR_STATUS``.
 
 ========= ================ ====== ==============================================================
 Address   Name             Access Contents
 ========= ================ ====== ==============================================================
 0x000     ``ID``           RO     0x4544_4301
-0x010     ``PWR_CTRL``     WO     bit 0 up request, bit 1 down request (one bit per write)
-0x014     ``PWR_STATUS``   RO     ``[2:0]`` state (0 OFF, 1 UP_WAIT, 2 UP_RESET, 3 ON,
-                                  4 DOWN_WAIT), bit 4 synchronized ``sw_ack``, bit 5 ``sw_en``,
-                                  bit 6 isolation
-0x018     ``ERR_STATUS``   RW1C   bit 0 segment start refused, bit 1 power request refused,
-                                  bit 2 parameter-bus write refused, bit 3 BIST start
-                                  refused, bit 4 ``sw_ack`` time-out, bit 5 ``CTX_READY``
-                                  refused, ``[15:8]`` stream error of partition 0 to 7
-0x020     ``PART_STATUS``  RO     ``[7:0]`` table loaded, ``[15:8]`` in a segment,
-                                  ``[23:16]`` weights ready, ``[31:24]`` descriptor written
-0x040+4p  ``TILE_DESC[p]`` RW     ``[5:0]`` rows, ``[14:8]`` columns, bit 16 west edge,
-                                  bit 17 east edge, bit 18 ``reuse_weights``, and a write
-                                  marks the descriptor written
+0x010     ``PWR_CTRL``     WO     power request, one bit per write (see the fields below)
+0x014     ``PWR_STATUS``   RO     power state (see the fields below)
+0x018     ``ERR_STATUS``   RW1C   refused requests and errors (see the fields below)
+0x020     ``PART_STATUS``  RO     state of each partition (see the fields below)
+0x040+4p  ``TILE_DESC[p]`` RW     tile descriptor of partition ``p`` (see the fields below),
+                                  and a write marks the descriptor written
 0x060     ``SEG_START``    WO     ``[7:0]`` partition mask of the segment to start
 0x064     ``CTX_READY``    WO     ``[7:0]`` partitions whose weights are ready
 0x080     ``CFG_MASK``     RW     ``[7:0]`` partition mask for parameter-bus writes
@@ -205,7 +201,7 @@ Address   Name             Access Contents
 0x088     ``CFG_DATA``     WO     writes the data to ``CFG_ADDR`` in every partition of
                                   ``CFG_MASK``, then increments ``CFG_ADDR``
 0x0A0     ``BIST_CTRL``    WO     bit 0 starts BIST
-0x0A4     ``BIST_STATUS``  RO     bit 0 running, bit 1 done, ``[15:8]`` partitions that ran
+0x0A4     ``BIST_STATUS``  RO     BIST progress (see the fields below)
 0x0A8     ``BIST_FAIL0``   RO     fail bits of partitions 0 to 3, partition ``p`` in
                                   ``[5p+4:5p]``
 0x0AC     ``BIST_FAIL1``   RO     fail bits of partitions 4 to 7, partition ``p`` in
@@ -214,6 +210,41 @@ Address   Name             Access Contents
 
 All registers reset to zero under ``rst_n``, except that ``PWR_STATUS``
 reads DOWN_WAIT (then OFF) and ``ID`` is constant.
+
+Register fields
+~~~~~~~~~~~~~~~
+
+The registers with more than one field hold these:
+
+================= ============ ==========================================================
+Register          Bits         Field
+================= ============ ==========================================================
+``PWR_CTRL``      0            up request
+``PWR_CTRL``      1            down request
+``PWR_STATUS``    ``[2:0]``    state (0 OFF, 1 UP_WAIT, 2 UP_RESET, 3 ON, 4 DOWN_WAIT)
+``PWR_STATUS``    4            synchronized ``sw_ack``
+``PWR_STATUS``    5            ``sw_en``
+``PWR_STATUS``    6            isolation
+``ERR_STATUS``    0            segment start refused
+``ERR_STATUS``    1            power request refused
+``ERR_STATUS``    2            parameter-bus write refused
+``ERR_STATUS``    3            BIST start refused
+``ERR_STATUS``    4            ``sw_ack`` time-out
+``ERR_STATUS``    5            ``CTX_READY`` refused
+``ERR_STATUS``    ``[15:8]``   stream error of partition 0 to 7
+``PART_STATUS``   ``[7:0]``    table loaded
+``PART_STATUS``   ``[15:8]``   in a segment
+``PART_STATUS``   ``[23:16]``  weights ready
+``PART_STATUS``   ``[31:24]``  descriptor written
+``TILE_DESC[p]``  ``[5:0]``    rows
+``TILE_DESC[p]``  ``[14:8]``   columns
+``TILE_DESC[p]``  16           west edge
+``TILE_DESC[p]``  17           east edge
+``TILE_DESC[p]``  18           ``reuse_weights``
+``BIST_STATUS``   0            running
+``BIST_STATUS``   1            done
+``BIST_STATUS``   ``[15:8]``   partitions that ran
+================= ============ ==========================================================
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -239,6 +270,9 @@ A refused ``CFG_DATA`` write leaves ``CFG_ADDR`` unchanged.
 
 Where requests meet
 -------------------
+
+Where two requests can meet on one address or resource, the outcome is
+fixed as follows:
 
 ================================== =========================================================
 Requests                           Outcome

@@ -37,9 +37,9 @@ Each partition has exactly one lane, and lane ``p`` is served by partition
 ``p``. A lane retires one symbol per cycle in either pass, and every symbol
 needs its own row of the CDF table. The partition's single CDF SRAM
 (``fakeram7_64x256``, one port) gives one row read per cycle, so a second
-lane would halve the rate of both. The requirements accept one to three
-lanes per partition. With one, the block decodes 8 symbols per cycle, half
-of the 16 first planned, which is about twenty 4K60 streams at 192 latent
+lane would halve the rate of both. One to three lanes per partition are
+acceptable. With one, the block decodes 8 symbols per cycle, half of the
+16 first planned, which is about twenty 4K60 streams at 192 latent
 channels. Raising the rate to 16 needs a second CDF read port in every
 partition, which means 48 SRAMs.
 
@@ -65,18 +65,18 @@ Segments
 
 Partitions whose descriptors link them form a segment, which decodes one
 band of one picture. Partitions ``p`` and ``p+1`` are linked when the east
-flag of ``p`` and the west flag of ``p+1`` are both clear. A segment is
-started with one write of its partition mask (``SEG_START``), and the start
-is refused unless all of the following hold:
+flag of ``p`` and the west flag of ``p+1`` are both clear. You start a
+segment with one write of its partition mask (``SEG_START``). The start is
+refused unless all of the following hold:
 
-- the mask is one contiguous run of partitions
-- the lowest member has its west flag set and the highest its east flag set,
-  and every inner link is clear on both sides
-- every member has a descriptor with ``R`` from 1 to 32 and ``C`` from 2 to
-  64, written since its last start, and is powered on, idle, not running
-  BIST, with its CDF table loaded
-- every member that has an east neighbor in the segment has ``C = 64``, and
-  all members have the same ``R``.
+- The mask is one contiguous run of partitions.
+- The lowest member has its west flag set and the highest its east flag
+  set, and every inner link is clear on both sides.
+- Every member has a descriptor with ``R`` from 1 to 32 and ``C`` from 2 to
+  64, written since its last start, and is powered on, idle and not
+  running BIST, with its CDF table loaded.
+- Every member that has an east neighbor in the segment has ``C = 64``,
+  and all members have the same ``R``.
 
 The flags come from the picture's geometry, never from the power state, so
 one stream decodes identically on a four-partition segment in ``func`` and
@@ -91,10 +91,10 @@ Passes of a segment
 Tile control starts the anchor pass in all members of a segment in the same
 cycle. It starts their non-anchor pass in the same cycle once every member
 has finished its anchor pass and every member's context weights are marked
-ready. The weights of a tile are written over the parameter bus while its
-anchor pass runs, and the host then writes ``CTX_READY`` for the
-partitions. A descriptor with the ``reuse_weights`` bit set marks the
-weights ready at the start, for a tile that keeps the previous weights. The
+ready. You write the weights of a tile over the parameter bus while its
+anchor pass runs, and then write ``CTX_READY`` for the partitions. A
+descriptor with the ``reuse_weights`` bit set marks the weights ready at
+the start, for a tile that keeps the previous weights. The
 segment ends, and its members become idle, when every member has finished
 its non-anchor pass. A member that finishes early stays in the segment,
 with its clock running, because its neighbors may still read its anchors.
@@ -198,18 +198,18 @@ states with ``2^16``, and a mismatch sets the partition's stream error
 flag. After a stream error the lane's position in the bitstream is
 undefined until the next core reset.
 
-The state update gets four cycles, one per substream in turn: symbol search,
-the 12 by 20 bit multiply, the first renormalization with the escape tail,
-and the second renormalization. The CDF row is read from SRAM before the
-loop.
+The state update gets four cycles, one per substream in turn. The four
+stages are the symbol search, the 12 by 20 bit multiply, the first
+renormalization with the escape tail, and the second renormalization. The
+CDF row is read from SRAM before the loop.
 
 Hyperprior parameters
 ---------------------
 
-Each symbol has one 14-bit parameter word: a mean ``m`` in bits ``[7:0]``
-(signed, two fraction bits, so its value is ``m / 4``) and a scale class
-``k`` in bits ``[13:8]`` (0 to 63). Parameter words arrive in symbol order,
-pass by pass, one per symbol. In the anchor pass the symbol is decoded with
+Each symbol has one 14-bit parameter word. It holds a mean ``m`` in bits
+``[7:0]`` (signed, two fraction bits, so its value is ``m / 4``) and a
+scale class ``k`` in bits ``[13:8]`` (0 to 63). Parameter words arrive in
+symbol order, pass by pass, one per symbol. In the anchor pass the symbol is decoded with
 mean ``m`` and class ``k``. In the non-anchor pass both are replaced by the
 context network's outputs.
 
@@ -373,12 +373,13 @@ clock tree) at the top. Each partition's registers sit behind its own
 tree, so a partition register is clocked at the arrival at its ``clk``
 pin plus the partition's insertion delay. The top's registers are balanced
 against the partition's mean register arrival, not against the pin and
-not against the latest register: the partition's port budgets count from
-that mean, and its port registers lie within 50 ps of it. The views stage
-writes the mean beside each timing view, one corner a session, and the
-top applies the late derate to it (1.05) as to the partition's arcs. Flat timing at SS and FF checks the interfaces. ``pclk`` clocks
-only the APB slave and its half of the crossing. In ``shift``, both
-clocks run at 100 MHz.
+not against the latest register, because the partition's port budgets
+count from that mean and its port registers lie within 50 ps of it. The
+views stage writes the mean beside each timing view, one corner a
+session, and the top applies the late derate to it (1.05) as to the
+partition's arcs. Flat timing at SS and FF checks the interfaces.
+``pclk`` clocks only the APB slave and its half of the crossing. In
+``shift``, both clocks run at 100 MHz.
 
 The top's ``clk`` distribution is built by the flow's script, not left to
 the tree builder's clustering, which over the 877 um column spread the
@@ -390,10 +391,10 @@ tree runs down and up the column with a repeater in every channel it
 passes. Its four branch buffers each drive the tap of their own channel
 and that of the channel below, and each tap sits beside its partition's
 ``clk`` pin. Every tap is therefore six buffers from the pin, on the same
-wire but for the last slot. The trunk first ran over the
-partitions at the clock pins' axis, but there M7 is the only vertical
-layer, and the global router took its nets through the east column
-anyway, 100 um out of their way and up to 200 ps late.
+wire but for the last slot. The trunk first ran over the partitions at
+the clock pins' axis. There M7 is the only vertical layer, and the global
+router took its nets through the east column anyway, 100 um out of their
+way and up to 200 ps late.
 
 =========== ======================= ============ ===========================
 Stage       Channel                 Cell         Drives
@@ -415,7 +416,8 @@ register and gates that drive its enable (``enable_near`` and its OR with
 slot's line like every other register, as does the register in the
 control block that launches the enable's long path, so that path has a
 full cycle between registers of equal arrival, and the short last path
-into the gate has the gate's lead over the lines in hand.
+into the gate has in hand the time by which the gate is clocked ahead of
+the lines.
 
 Each slot's own registers (channel routers, clamps' registers, lane
 pipeline stages, link and bus stages) hang on delay lines from the tap.
@@ -430,23 +432,23 @@ partition's mean register arrival at SS. Every line thus aims at one
 time, and stands for the partition's clock gate and insertion delay.
 Up to top-route-6 the lines aimed at the view's latest register
 (``max_clock_tree_path``, 385.5 ps at SS against a mean of 278 ps), so the
-slots' registers were late on the partitions' outputs: 300 paths into
-``u_gather`` missed hold by up to 85 ps at SS, and the tree took 1,375
-delay buffers and hold repair 1,791 buffers. Aimed at the mean
-(top-route-7), the tree took 830 delay buffers and hold repair 1,177. LVT buffers
-track the partition's own tree from SS to FF more closely than RVT
-buffers, which left the top's registers 49 ps ahead of the partition's at
-FF on a trial tree, against about 35 ps with LVT (22 to 24 ps on
-top-route-3). Hold repair at FF
-covers that lead. The port budgets count from the mean register arrival
-of the tree, in the flow and in sign-off.
+slots' registers were late on the partitions' outputs. As a result, 300
+paths into ``u_gather`` missed hold by up to 85 ps at SS, and the tree
+took 1,375 delay buffers and hold repair 1,791 buffers. Aimed at the mean
+(top-route-7), the tree took 830 delay buffers and hold repair 1,177.
+LVT buffers track the partition's own tree from SS to FF more closely
+than RVT buffers. RVT buffers left the top's registers 49 ps ahead of the
+partition's at FF on a trial tree, against about 35 ps with LVT (22 to
+24 ps on top-route-3). Hold repair at FF covers that difference. The
+port budgets count from the mean register arrival of the tree, in the
+flow and in sign-off.
 
 The table gives the figures of the placed tree of top-route-7 with
 placement parasitics (830 delay buffers, 106 trunk and line buffers),
 the partition's registers at their mean arrival with the same derate as
 the slot's registers (late at SS, early at FF), which compares them at
-nominal arrival. The routed figures stand under
-Status in the Linaria-EDEC README, each with the run that made them.
+nominal arrival. The routed figures, each with the run that made it,
+are given in the repository overview "Linaria-EDEC", section "Status".
 
 =============================== =============== ===============
 Figure (top-route-7, placed)    SS              FF
@@ -455,7 +457,7 @@ Tap arrival                     455 to 487 ps   273 to 290 ps
 Partition register arrival      819 to 857 ps   471 to 495 ps
 Slot register mean              819 to 857 ps   463 to 483 ps
 Slot register spread            17 to 64 ps     15 to 45 ps
-Slot lead on its partition      -3 to +6 ps     8 to 17 ps
+Slot ahead of its partition     -3 to +6 ps     8 to 17 ps
 Delay buffer                    about 20 ps     about 12 ps
 =============================== =============== ===============
 
@@ -509,7 +511,7 @@ arrive earlier than the ungated registers by more than one buffer's delay
 gets that delay in front of its clock pin. A gate or leaf buffer whose
 registers then miss setup at their inputs, with at least 40 ps to spare at
 their outputs, gets up to six more buffers (useful skew). The top's
-distribution is described under clocking.
+distribution is described under Clocking and scan.
 
 The top's grid has rails on M1 and M2, straps on M5 to M7, and a mesh of
 1.6 um straps on M8 (across, VDD, VSS and VDD in every 8 um) and M9 (up,
@@ -530,9 +532,9 @@ shapes over the switched partitions to VDD_SW.
 Bumps are at a 50 um pitch, 16 um square, in 5 columns and 17 rows. The
 rows are centred on the die and the first column stands over the
 partitions' west edge, since with the columns centred the north-west
-corner of ``u_part7`` lay 50 um from the nearest VDD_SW bump.
-VDD_SW is fed only by the bumps over
-partitions 4 to 7, VDD by those over the rest, and VSS by bumps everywhere.
+corner of ``u_part7`` lay 50 um from the nearest VDD_SW bump. VDD_SW is
+fed only by the bumps over partitions 4 to 7, VDD by those over the rest,
+and VSS by bumps everywhere.
 Each bump feeds the M9 straps under its whole footprint, at several source
 points. Static drop is linear in power, so the 3% budget at 1.25 times the
 non-anchor pass power is 2.4% at the workload's own power, shared as 0.5%
