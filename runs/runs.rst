@@ -10,12 +10,13 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
-top-route-26    top      fourth ECO round (15_eco,      ECO 4,    +4.0     n/a         +4   n/a      79    sign-off --only slack,
-                         commit 179196d): 19 cells, 55  routed                                             clocks, electrical,
-                         nets routed again                                                                 routing: all pass (setup
-                                                                                                           +3.2 ps, hold +3.6 ps, no
-                                                                                                           slew pin, routing check
-                                                                                                           0 violations)
+top-route-26    top      fourth ECO round (15_eco,      ECO 4,    +4.0     n/a         +4   n/a      79    sign-off, whole run:
+                         commit 179196d): 19 cells, 55  routed                                             SIGNOFF OPEN, 27 passed,
+                         nets routed again                                                                 open only ir (tool row);
+                                                                                                           setup +3.2 ps, hold
+                                                                                                           +3.6 ps, DRC, LVS and
+                                                                                                           routing check pass; own
+                                                                                                           checks all pass
 top-route-26    top      top-route-24's second round    ECO 3,    -0.4     n/a         +8   n/a      0     sign-off, whole run:
                          through a third round with     routed                                             setup -0.43 ps (3), hold
                          commits 7c349b5 and 1a92123                                                       met, 1 slew net, every

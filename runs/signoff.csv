@@ -21,16 +21,16 @@ edec_top,bench_latency_cycles,18
 edec_top,bench_nonanchor_end_ns,102106
 edec_top,bench_nonanchor_rate_permille,1000
 edec_top,bench_nonanchor_start_ns,98071
-edec_top,cell_area_um2,4378.62
+edec_top,cell_area_um2,4380.09
 edec_top,core_area_um2,203865
 edec_top,die_area_um2,208725
 edec_top,excepted_endpoints,576
 edec_top,exceptions,17
-edec_top,hold_slack_ns,0.008334
+edec_top,hold_slack_ns,0.00358
 edec_top,max_delays_ns,1
 edec_top,period_ns,1
-edec_top,power_mw,358.272
-edec_top,setup_slack_ns,-0.000433
+edec_top,power_mw,358.293
+edec_top,setup_slack_ns,0.003209
 edec_top,synth_cells,15972
 edec_top,timed_endpoints,37504
-edec_top,wire_length_um,574010
+edec_top,wire_length_um,574077

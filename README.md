@@ -18,7 +18,7 @@ The routed lane partition of run part-route-6 (part-route-5's routed
 database through the ECO stage of commit bc52c3d): the CDF SRAM west of
 centre, the four anchor banks along the north edge in two pairs,
 parameters and bitstream entering on the west, latents leaving on the
-east. The routed top of top-route-26 (after three ECO rounds) is in
+east. The routed top of top-route-26 (after four ECO rounds) is in
 `doc/images/edec_top_routed.png`: the partitions in one column, M7
 crossing them, the channels between them.
 
@@ -33,42 +33,30 @@ signoff/edec_part.toml --record`, signoff 1.6d, lock compared) ended
 rebuilt, levels, faults, record` (runs record "Partition routing",
 section "The release build").
 
-The top is not signed off. Its figures below come from top-route-26:
-top-route-24's database after two ECO rounds (the flow from
-top-route-23's clock tree, CUGR routing on M2, against part-route-7's
-routed views), through the third round of commits 7c349b5 and 1a92123,
-in a scratch folder. Its whole sign-off run (`signoff run
-signoff/edec_top.toml --record`, signoff 1.6d; the scratch folder has no
-lock to compare) ended `SIGNOFF FAIL edec_top (not signed off): 23 passed; failed: crossings, clocks; open: ir, slack, electrical`. DRC, LVS, routing, the switched
-grid and every clock check pass (`clocks` fails only because its
-pending row was left in, and the row is gone now); setup misses by
-0.43 ps on three endpoints, one net is over the slew limit, the static
-drop is sign-off's `tool:` row, and the crossing check wanted the scan
-inputs listed, which they now are (`--only crossings` with the entry
-on the same database: 11 of 11 passed). The setup and slew misses
-pass after the fourth round (below); the drop and flat timing are the
-rows of `signoff/pending`. The causes of these
-fixes are in the runs record "Top clock tree and routing", sections
-"The third round at the causes (top-route-25)", "The third round once
-more (top-route-26)" and "The scan inputs in the functional modes".
+The top is not signed off, and the only item open is sign-off's static
+drop analysis, which stands as a `tool:` row in `signoff/pending`. The
+top's figures below come from top-route-26: top-route-24's database
+after two ECO rounds (the flow from top-route-23's clock tree, CUGR
+routing on M2, against part-route-7's routed views), through the third
+and fourth ECO rounds of commits 7c349b5, 1a92123 and 179196d, in a
+scratch folder. Its whole sign-off run (`signoff run
+signoff/edec_top.toml --record`, signoff 1.6d; the scratch folder has
+no lock to compare) ended `SIGNOFF OPEN edec_top (not signed off): 27
+passed; open: ir`. Setup, hold, slew, every clock check, crossings,
+DRC, LVS, routing and the switched grid pass. The drop analysis draws
+each partition's whole power at one node at its centre, which is the
+worst node of every rail (VSS 3.152%); the own check that stands in,
+`make ir-spread`, spreads that power over the partition's supply vias
+and passes on the same database. Every own check passes on these
+netlists, flat timing included (runs record "Top clock tree and
+routing", section "The fourth round's whole run").
 
-A fourth ECO round (commit 179196d) repairs what the third round's
-routing leaves. On top-route-26 it found the slew net (repair_design
-sized its inverter and added a buffer), 11 setup and 6 hold endpoints,
-and routed 55 nets again; the router's own count ended at 79 violations,
-67 of them on the new buffer's net into `u_part1/ga_wsrv_row[2]`. On
-that database sign-off's `--only slack,clocks,electrical,routing` passes
-every item of all four checks: setup +3.2 ps at SS, hold +3.6 ps at FF,
-no pin over the slew limit, port skew 44.7 ps at SS, clock slew 54.7 ps,
-and routing with 0 violations, 0 shorts and 0 opens (each check failed
-only on its pending row, which is removed now). Its DRC, LVS, power,
-drop, crossings and the rest of sign-off have not run, nor have the own
-checks, so the top is not signed off.
-
-No whole `make signoff` has run from a clean checkout on the current
-flow: the partition's part of it has (part-route-8), and the top's takes
-longer than the rest of a working session (four ECO rounds of 35 to 70
-minutes after about 45 minutes of routing).
+No whole `make signoff` from a clean checkout has finished on the
+current flow, so there is no release. Such a run takes longer than a
+working session: the partition about two and a quarter hours on 8
+threads, the top's layout about six (routing, then four ECO rounds of 35
+to 75 minutes), and the sign-off runs and own checks about two more.
+Its partition part has run and passed (part-route-8).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,50 +73,37 @@ minutes after about 45 minutes of routing).
 | Static IR drop, partition | 0.5% | VDD 0.411%, VSS 0.382% | part-route-8 sign-off |
 | Partition power (workload, non-anchor pass) | | 43.09 mW (43.09 mW, of which clock 5.55 mW and SRAMs 20.13 mW, on part-route-7) | part-route-8 sign-off |
 | Cells, partition | 81,000 ceiling, buffers and ties aside | 42,776 logic cells | part-route-8 sign-off |
-| Top power (workload, non-anchor pass) | | 358.27 mW with the partitions at 43.09 mW each | top-route-26 sign-off |
+| Top power (workload, non-anchor pass) | | 358.29 mW with the partitions at 43.09 mW each | top-route-26 sign-off, fourth round |
 | Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
-| Setup at SS, top | met | +3.2 ps after the fourth round; -0.43 ps at 3 endpoints after the third (the core reset synchronizer's last stage into `u_bist`'s fail flags 10 to 12) | top-route-26: fourth round `--only slack,clocks,electrical,routing`; third round whole run |
-| Hold, top | met | met: +12.9 ps at SS, +3.6 ps at FF after the fourth round; +20.1, +16.8 and +8.3 ps at SS, TT and FF after the third | top-route-26, as above |
-| Port skew, top | at most 50 ps | 44.7 ps at SS, 34.6 ps at TT, 28.3 ps at FF after the fourth round; 39.8, 27.8 and 22.6 ps after the third | top-route-26, as above |
-| Clock slew at TT, top | at most 60 ps | 54.7 ps after the third and the fourth round | top-route-26, as above |
-| Slew, top | at most 320 ps | none after the fourth round (worst 0.305 ns at FF); 2 pins of one net at SS after the third, 0.337 ns (`ga_wsrv_row[7]` into `u_part1`) | top-route-26, as above |
+| Setup at SS, top | met | +3.2 ps (`bs_data[249]` into `u_lane_in7`); -0.43 ps after the third round | top-route-26 sign-off, fourth round |
+| Hold, top | met | +12.9 ps at SS, +9.4 ps at TT, +3.6 ps at FF | top-route-26 sign-off, fourth round |
+| Port skew, top | at most 50 ps | 44.7 ps at SS, 34.6 ps at TT, 28.3 ps at FF | top-route-26 sign-off, fourth round |
+| Clock slew at TT, top | at most 60 ps | 54.7 ps | top-route-26 sign-off, fourth round |
+| Slew, top | at most 320 ps | no pin over (worst 0.305 ns at FF, `u_clock_enable/_262_/A`) | top-route-26 sign-off, fourth round |
 | Global routing of the top | no overflow | 45 (CUGR) on top-route-24, against 4,678 on top-route-20 and 5,969 on top-route-23 | top-route-24 |
-| Detailed routing of the top | no violation | sign-off's routing check passes after the third and the fourth round; the router's own count after the fourth was 79 | top-route-26, as above |
-| DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-26 sign-off |
-| Crossings, top | every crossing listed | 32 scan inputs unlisted once they were untimed in the functional modes; listed as static since, and then 11 of 11 passed (`--only crossings`) | top-route-26 sign-off |
-| Static IR drop, top | 1.9% | VSS 3.152%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, tried again on top-route-26 with signoff 1.6d); the own check with the current spread (`make ir-spread`): VDD 1.113%, VDD_SW 1.879%, VSS 1.423%, all met | top-route-26 sign-off; `make ir-spread` on top-route-24 after two rounds |
-| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-26 sign-off |
-| Scan shift, reset, MBIST | pass | pass on the routed netlists of part-route-7 and top-route-24 after two rounds: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-24 after two rounds (top-route-22 alike) |
-| Flat timing, SS and FF | met | fail, by sign-off's own miss of the third round: setup -0.4 ps at SS in `func` and `func_iso` (`u_bist`'s fail flags, as sign-off); the four other sessions pass; hold met everywhere (+3.4 ps at FF, also across partition boundaries); the scan inputs' false path proven (37 of 37 endpoints); not run on the fourth round | `make flat-timing` on part-route-7 and top-route-26 after its third round |
-| IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.113%, VDD_SW 1.879%, VSS 1.423% from `make ir-spread`'s solution (top-route-24 after two rounds); pictures in `doc/images/` | `make ir-maps` |
+| Detailed routing of the top | no violation | sign-off's routing check: 0 violations, 0 shorts, 0 opens (the router's own count at the end of the fourth round was 79; the difference is not traced) | top-route-26 sign-off, fourth round |
+| DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-26 sign-off, fourth round |
+| Crossings, top | every crossing listed | 11 of 11 (the scan inputs listed as static in `func` and `func_iso`) | top-route-26 sign-off, fourth round |
+| Static IR drop, top | 1.9% | sign-off: VSS 3.152%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, tried again with signoff 1.6d); the own check with the power spread (`make ir-spread`): VDD 1.125%, VDD_SW 1.879%, VSS 1.429%, all met | top-route-26 sign-off, fourth round; `make ir-spread` on the same database |
+| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-26 sign-off, fourth round |
+| Scan shift, reset, MBIST | pass | pass: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` on the netlists of part-route-7 and top-route-26's fourth round |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-26's fourth round |
+| Flat timing, SS and FF | met | pass in all six sessions: setup +3.2 ps at SS, hold +12.9 ps at SS and +2.7 ps at FF, across partition boundaries setup +28.4 ps and hold +2.7 ps at FF; the scan inputs' false path proven (37 of 37 endpoints) | `make flat-timing` on part-route-7 and top-route-26's fourth round |
+| IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.125%, VDD_SW 1.879%, VSS 1.429% from `make ir-spread`'s solution; pictures in `doc/images/` | `make ir-maps` on top-route-26's fourth round |
 
 What is open:
 
-- The fourth round's database of top-route-26 has passed slack, clocks,
-  electrical and routing in a partial run only; the whole sign-off run
-  and the own checks have not run on it. After the third round the
-  whole run left setup at -0.43 ps and one slew net, which the fourth
-  round repairs. The router's own count after the fourth round (79
-  violations, 67 on one net) differs from sign-off's routing check (0);
-  the cause was not looked into.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
   of every rail (VSS 3.152% on top-route-26), still so in signoff 1.6d
   (`tool:` row, tried again on top-route-22, -24 and -26). The own check
-  that stands in, `make ir-spread`, passes on top-route-24 after two
-  rounds (VDD 1.113%, VDD_SW 1.879%, VSS 1.423%), and `make ir-maps`
-  draws it.
-- Flat timing on part-route-7 and top-route-26 after its third round
-  fails by that round's setup miss (-0.4 ps at SS in `func` and
-  `func_iso`); the other four sessions pass, and hold is met flat
-  (+3.4 ps at FF across the partition boundaries). It has not run on
-  the fourth round's database.
-- The own simulations (scan, reset, BIST, isolation) ran on top-route-24
-  after two rounds, not on top-route-26.
-- No whole `make signoff` from a clean checkout on the current flow; no
-  release.
-- Every open item is a row of `signoff/pending`.
+  that stands in, `make ir-spread`, passes on the same database (VDD
+  1.125%, VDD_SW 1.879%, VSS 1.429%), and `make ir-maps` draws it.
+- The router's own count of 79 violations after the top's fourth ECO
+  round, against 0 in sign-off's routing check and LVS; not traced.
+- No whole `make signoff` from a clean checkout on the current flow, and
+  no release.
+- Every open item of sign-off is a row of `signoff/pending`.
 
 ## RTL freeze
 
