@@ -98,10 +98,10 @@ Pin      Figure                                   SS            FF            Li
 ======== ======================================== ============= ============= ===== ==========================
 ``clk``  arrival at the taps                      455 to 487 ps 273 to 290 ps       top-route-7, placed tree
 ``clk``  mean arrival of each slot's registers    819 to 857 ps 463 to 483 ps       top-route-7, placed tree
-``clk``  mean arrival at the port registers       760.6 ps      481.1 ps            top-route-24, sign-off
-``clk``  port register skew                       49.95 ps      34.6 ps       50 ps top-route-24, sign-off
-``pclk`` mean arrival at the port registers       201.2 ps      110.9 ps            top-route-24, sign-off
-``pclk`` port register skew                       6.1 ps        3.0 ps              top-route-24, sign-off
+``clk``  mean arrival at the port registers       791.6 ps      499.7 ps            top-route-26, sign-off
+``clk``  port register skew                       44.7 ps       28.3 ps       50 ps top-route-26, sign-off
+``pclk`` mean arrival at the port registers       202.2 ps      111.4 ps            top-route-26, sign-off
+``pclk`` port register skew                       6.9 ps        3.4 ps              top-route-26, sign-off
 ======== ======================================== ============= ============= ===== ==========================
 
 The arrivals at the taps and of each slot's registers are those of the
@@ -195,10 +195,10 @@ passes an AND2 clamp in ``PD_TOP`` that holds it at 0 while
 power-state register, and ``test_mode`` forces it high. The UPF of the
 hand-off set describes these clamps as its isolation strategy and asks for
 no new cells. ``make iso-sim`` runs the netlists of part-route-7 and
-top-route-24 with partitions 4 to 7 unpowered and passes, with 81,920
+top-route-26 with partitions 4 to 7 unpowered and passes, with 81,920
 latents exact in 37,940 cycles and 379 checks of the 28,165 watched
-flops clean, as it did on top-route-22, top-route-20, part-route-3 and
-top-route-3.
+flops clean, as it did on top-route-24, top-route-22, top-route-20,
+part-route-3 and top-route-3.
 
 Bumps are 16 um square on a 50 um grid of 5 columns and 17 rows. The
 rows are centred on the die, and the first column stands over the west
@@ -208,7 +208,7 @@ whose row and column add up to an odd number. Of the others, those over
 partitions 4 to 7 carry VDD_SW and the rest VDD. Each bump feeds the M9
 straps of its own rail under its footprint. The bump plan is written by
 ``flow/top/bumps.tcl`` from the 896.400 um die and the current grid, and
-the drop analyses of top-route-22 and top-route-24 used it. It assigns
+the drop analyses of top-route-22, top-route-24 and top-route-26 used it. It assigns
 the bumps as follows:
 
 ====== ===== ========================================
@@ -233,9 +233,9 @@ Level             Power                                        Run
 ================= ============================================ ===============================
 one partition     43.09 mW, of which clock 5.55 mW and SRAMs   part-route-6, sign-off
                   20.13 mW
-top, its own      13.35 mW                                     top-route-24, sign-off
+top, its own      13.57 mW                                     top-route-26, sign-off
 cells
-block, every      358.04 mW, each partition counted at         top-route-24, sign-off
+block, every      358.29 mW, each partition counted at         top-route-26, sign-off
 partition on      43.09 mW
 ================= ============================================ ===============================
 
@@ -403,9 +403,11 @@ set of extraction rules, so each level has one SPEF, which serves SS, TT
 and FF alike.
 
 ``make handoff`` fails, and names the file, when any view or result is
-missing or a result is older than a netlist that it checked. The IR maps
-and the isolation test have not yet run on the netlists of a routed top
-with the current grid, so the rule fails on them until they do.
+missing or a result is older than a netlist that it checked. On
+top-route-26 after its fourth ECO round, with part-route-7's partition,
+the set was complete: the views of each level, the partition's mode
+SDCs, the IR maps and node voltages of every rail and the isolation
+log, 394 MB in all.
 
 Sign-off status
 ---------------
@@ -428,41 +430,41 @@ Static drop                        0.5%         VDD 0.411%, VSS 0.382%
 Router violations, DRC, LVS        none         0, pass, pass
 ================================== ============ ==================================
 
-The top is not signed off. Its newest complete run, top-route-24 (the
-flow of commit 33aadb0 from the clock tree of commit f21c4fa, built
-against the views of part-route-7 in a scratch folder), went through
-routing, two ECO rounds and a whole sign-off run. The figures in these
-notes name the run that made them, and where top-route-24 gave no figure,
-the older run that did is named.
+The top is not signed off. Its newest run, top-route-26 (the
+second-round database of top-route-24 through a third and a fourth ECO
+round, built against the views of part-route-7 in a scratch folder),
+went through a whole sign-off run that ended ``SIGNOFF OPEN`` with 27
+checks passed. The one open item is the static drop, where sign-off
+draws each partition's power at one node:
 
-In top-route-26 (the second-round database of top-route-24 through a
-third ECO round) the top's routing, LVS, switched grid, macro supplies,
-hold at every corner and every clock check (port register skew, clock
-slew) pass. The table below gives what failed there. A fourth ECO round
-on that database passes setup (+3.2 ps at SS), hold, slew, the clock
-checks and the routing check in a partial sign-off run. The rest of
-sign-off has not run on the fourth round's database.
+================================== ============ ==================================
+Check                              Limit        top-route-26
+================================== ============ ==================================
+Setup at SS, every mode            met          +3.2 ps
+Hold                               met          +12.9 ps at SS, +3.6 ps at FF
+Slew                               320 ps       no pin over (worst 0.305 ns)
+Clock slew at TT                   60 ps        54.7 ps
+Port register skew                 50 ps        44.7 ps at SS, 28.3 ps at FF
+Routing, DRC, LVS, crossings       pass         pass
+Static drop, sign-off              1.9%         VSS 3.152%, VDD_SW 2.900%,
+                                                VDD 2.066% (open)
+Static drop, ``make ir-spread``    1.9%         VDD 1.125%, VDD_SW 1.879%,
+                                                VSS 1.429%
+Flat timing, six sessions          met          setup +3.2 ps at SS, hold
+                                                +2.7 ps at FF
+================================== ============ ==================================
 
-============= ==================================== ==========================================
-Item          Figure                               Cause
-============= ==================================== ==========================================
-setup at SS   -0.43 ps at 3 endpoints              the core reset synchronizer's last stage
-                                                   into ``u_bist``'s fail flags 10 to 12
-slew          2 pins of one net over 320 ps at SS, ``ga_wsrv_row[7]``, 84 um of channel
-              0.337 ns (none at TT and FF)         wire from an INVx1 into ``u_part1``,
-                                                   rerouted after the round had sized its
-                                                   drivers
-static drop   VSS 3.152% (22.1 mV), VDD_SW 2.900%, sign-off draws each partition's 43.09 mW
-              VDD 2.066%, against 1.9%             at one node at its centre, which is the
-                                                   worst node of every rail. The project's
-                                                   own check with each partition's current
-                                                   spread over its M7-to-M6 vias (``make
-                                                   ir-spread``) passes with VDD 1.113%,
-                                                   VDD_SW 1.879% and VSS 1.423% on
-                                                   top-route-24, and ``make ir-maps`` draws
-                                                   it.
-flat timing   setup -0.4 ps at SS, hold +3.4 ps at ``make flat-timing`` on part-route-7 and
-              FF (met)                             top-route-26 sees the setup miss above in
-                                                   the flat netlist. The other four sessions
-                                                   pass.
-============= ==================================== ==========================================
+Sign-off's drop analysis draws each partition's 43.09 mW at one node at
+its centre, which is the worst node of every rail. The project's own
+check spreads that current over the partition's M7-to-M6 supply vias
+and passes on the same database, and ``make ir-maps`` draws its
+solution. Treat the sign-off drop figure as open until the analysis can
+take a partition's current spread over its pins.
+
+The scan, reset, BIST and isolation simulations pass on the netlists of
+part-route-7 and top-route-26. DRC ran on the 432 of the die's 2,160
+windows that sign-off samples. The router's own count at the end of the
+fourth ECO round was 79 violations, while sign-off's routing check and
+LVS find none; the difference was not traced. No whole ``make signoff``
+from a clean checkout has finished on the current flow, and there is no
+release.
