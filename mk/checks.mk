@@ -121,6 +121,12 @@ IR_TOP_NETS ?= VDD VDD_SW VSS
 IR_PART_LIMIT ?= 0.5
 IR_TOP_LIMIT ?= 1.9
 IR_MAPS = $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(CHECKS)
+# Both levels' drops together at 1.25 times the power, against 3%. The
+# partitions on VDD_SW run on their own VDD.
+IR_SUM_SCALE ?= 1.25
+IR_SUM_BUDGET ?= 3.0
+IR_SUM_NETS ?= VDD VDD_SW=VDD VSS
+IR_SUM = $(CHECK_PYTHON) scripts/ir_sum.py --scale $(IR_SUM_SCALE) --budget $(IR_SUM_BUDGET) --nets $(IR_SUM_NETS)
 
 # The top's maps draw the solution of make ir-spread, which must have run
 # after sign-off. Sign-off draws each partition's whole current at one
@@ -131,12 +137,14 @@ ir-maps:
 	$(IR_MAPS) --level part --limit $(IR_PART_LIMIT) --signoff $(PART_SIGNOFF) --nets $(IR_PART_NETS) || status=1; \
 	$(IR_MAPS) --level top --limit $(IR_TOP_LIMIT) --signoff $(TOP_SIGNOFF) --voltages $(IR_SPREAD_DIR) \
 		--nets $(IR_TOP_NETS) || status=1; \
+	$(IR_SUM) --part $(CHECKS)/ir_part_worst.tsv --top $(CHECKS)/ir_top_worst.tsv || status=1; \
 	if [ $$status = 0 ]; then echo "ir-maps: PASS"; else echo "ir-maps: FAIL"; fi; \
 	exit $$status
 
 # Must fail: a voltage file without its Voltage column, a partition drop
 # over its limit, then a top solution over its limit, one below 0 V on VSS,
-# one missing and one older than the layout
+# one missing and one older than the layout, and a sum of both levels over
+# the budget, with a rail missing or a line unreadable
 IR_MAPS_BAD = $(CHECK_PYTHON) scripts/ir_maps.py --supply $(IR_SUPPLY_V) --ground $(IR_GROUND_NETS) --out $(BAD_DIR)
 ir-maps-bad:
 	@mkdir -p $(BAD_DIR)/ir_signoff/ir $(BAD_DIR)/ir_signoff/layout $(BAD_DIR)/ir_spread_maps
@@ -174,4 +182,17 @@ ir-maps-bad:
 	@! $(IR_MAPS_BAD) --limit $(IR_TOP_LIMIT) --level top --signoff $(BAD_DIR)/ir_signoff \
 		--voltages $(BAD_DIR)/ir_spread_maps --nets VDD | tee $(BAD_DIR)/ir_maps_spread.log
 	@grep -q '^ir top VDD: FAIL .* is older than' $(BAD_DIR)/ir_maps_spread.log
+	@printf 'VDD\t0.5000\nVSS\t0.4000\n' > $(BAD_DIR)/ir_part_worst.tsv
+	@printf 'VDD\t1.9500\nVDD_SW\t1.8000\nVSS\t1.5000\n' > $(BAD_DIR)/ir_top_worst.tsv
+	@echo "ir-maps-bad: VDD at 1.95% and 0.5%, 3.06% at 1.25 times the power, must fail the 3% budget"
+	@! $(IR_SUM) --part $(BAD_DIR)/ir_part_worst.tsv --top $(BAD_DIR)/ir_top_worst.tsv | tee $(BAD_DIR)/ir_sum.log
+	@grep -q '^ir sum VDD: .*: FAIL' $(BAD_DIR)/ir_sum.log
+	@printf 'VDD\t1.0000\nVSS\t1.0000\n' > $(BAD_DIR)/ir_top_worst.tsv
+	@echo "ir-maps-bad: a rail missing at the top must fail"
+	@! $(IR_SUM) --part $(BAD_DIR)/ir_part_worst.tsv --top $(BAD_DIR)/ir_top_worst.tsv | tee $(BAD_DIR)/ir_sum.log
+	@grep -q '^ir sum VDD_SW: FAIL no worst drop' $(BAD_DIR)/ir_sum.log
+	@printf 'VDD 1.0\n' > $(BAD_DIR)/ir_top_worst.tsv
+	@echo "ir-maps-bad: an unreadable line must fail"
+	@! $(IR_SUM) --part $(BAD_DIR)/ir_part_worst.tsv --top $(BAD_DIR)/ir_top_worst.tsv | tee $(BAD_DIR)/ir_sum.log
+	@grep -q '^ir sum: FAIL .*cannot read' $(BAD_DIR)/ir_sum.log
 	@echo "ir-maps-bad: PASS, each failed"

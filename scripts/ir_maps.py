@@ -221,6 +221,7 @@ def main():
             print(f"ir {options.level}: FAIL, no die in {def_path} to draw make ir-spread's solution on")
             return 1
     failed = False
+    worst = {}
     for net in options.nets:
         out_path = options.out / f"ir_{options.level}_{net}.png"
         out_path.unlink(missing_ok=True)
@@ -251,9 +252,17 @@ def main():
             continue
         print(f"ir {options.level} {net}: {len(table)} points of {voltage_file}, worst drop {worst_mv:.3f} mV ({worst_pct:.3f} %) "
               f"at {instance} ({x:.2f}, {y:.2f}), map {out_path}")
+        worst[net] = worst_pct
         if worst_pct > options.limit:
             print(f"ir {options.level} {net}: FAIL {worst_pct:.3f} % over the limit of {options.limit:.2f} %")
             failed = True
+
+    # Write each rail's worst drop for the sum of both levels
+    worst_path = options.out / f"ir_{options.level}_worst.tsv"
+    with open(worst_path, "w") as stream:
+        for net, pct in worst.items():
+            stream.write(f"{net}\t{pct:.4f}\n")
+    print(f"ir {options.level}: worst drop of {len(worst)} rails written to {worst_path}")
     return 1 if failed else 0
 
 

@@ -89,7 +89,7 @@ Its partition part has run and passed (part-route-8).
 | Scan shift, reset, MBIST | pass | pass: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` on the netlists of part-route-7 and top-route-26's fourth round |
 | Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-26's fourth round |
 | Flat timing, SS and FF | met | pass in all six sessions: setup +3.2 ps at SS, hold +12.9 ps at SS and +2.7 ps at FF, across partition boundaries setup +28.4 ps and hold +2.7 ps at FF; the scan inputs' false path proven (37 of 37 endpoints) | `make flat-timing` on part-route-7 and top-route-26's fourth round |
-| IR maps per rail | each limit met | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.125%, VDD_SW 1.879%, VSS 1.429% from `make ir-spread`'s solution; pictures in `doc/images/` | `make ir-maps` on top-route-26's fourth round |
+| IR maps per rail | each limit met; both levels at most 3% at 1.25 times the power | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.125%, VDD_SW 1.879%, VSS 1.429% from `make ir-spread`'s solution; both levels at 1.25 times the power VDD 1.920%, VDD_SW 2.863% (the switched partitions' own VDD added), VSS 2.264%; pictures in `doc/images/` | `make ir-maps` on top-route-26's fourth round |
 
 What is open:
 
@@ -165,7 +165,7 @@ project's own checks, each of which can also be run alone:
 |---|---|
 | `make flat-timing` | both netlists flat with each partition's parasitics, every mode, SS and FF |
 | `make layout-figures` | SLVT share, utilization, clock skew and insertion delay per level |
-| `make ir-maps` | pictures of the static drop of VDD, VDD_SW and VSS |
+| `make ir-maps` | pictures of the static drop of VDD, VDD_SW and VSS, and both levels' drops added at 1.25 times the power against 3% |
 | `make ir-spread` | the top's drop on each rail with each partition's current spread over its M7-to-M6 via points (psm's grid netlist, solved by ngspice) |
 | `make scan-sim` | shift through all 37 chains of the netlists, random register contents |
 | `make reset-sim` | four-state reset of the netlists (Icarus), no control output unknown |
