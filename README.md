@@ -173,7 +173,8 @@ project's own checks, each of which can also be run alone:
 | `make mbist-sim` | BIST of all 40 SRAMs over APB on the netlists |
 
 Each has a `-bad` variant that damages its input and must fail. On 8
-cores the layout takes about three hours and `iso-sim` one.
+cores the layout takes about eight hours (the partition about two and a
+quarter, the top most of the rest in its four ECO rounds) and `iso-sim` one.
 
     make handoff
 
