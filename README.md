@@ -22,41 +22,11 @@ east. The routed top of top-route-26 (after four ECO rounds) is in
 `doc/images/edec_top_routed.png`: the partitions in one column, M7
 crossing them, the channels between them.
 
-## Status
+## Targets and results
 
-The partition is signed off. A clean clone with an empty build folder
-rebuilt it on 8 threads (run part-route-8, standing for commit 1a92123:
-at that commit `make -f flow/Makefile part-gds part-views` had nothing
-left to do), and its whole sign-off run (`signoff run
-signoff/edec_part.toml --record`, signoff 1.6d, lock compared) ended
-`SIGNOFF PASS edec_part: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` (runs record "Partition routing",
-section "The release build").
-
-The top is not signed off, and the only item open is sign-off's static
-drop analysis, which stands as a `tool:` row in `signoff/pending`. The
-top's figures below come from top-route-26: top-route-24's database
-after two ECO rounds (the flow from top-route-23's clock tree, CUGR
-routing on M2, against part-route-7's routed views), through the third
-and fourth ECO rounds of commits 7c349b5, 1a92123 and 179196d, in a
-scratch folder. Its whole sign-off run (`signoff run
-signoff/edec_top.toml --record`, signoff 1.6d; the scratch folder has
-no lock to compare) ended `SIGNOFF OPEN edec_top (not signed off): 27
-passed; open: ir`. Setup, hold, slew, every clock check, crossings,
-DRC, LVS, routing and the switched grid pass. The drop analysis draws
-each partition's whole power at one node at its centre, which is the
-worst node of every rail (VSS 3.152%); the own check that stands in,
-`make ir-spread`, spreads that power over the partition's supply vias
-and passes on the same database. Every own check passes on these
-netlists, flat timing included (runs record "Top clock tree and
-routing", section "The fourth round's whole run").
-
-No whole `make signoff` from a clean checkout has finished on the
-current flow, so there is no release. Such a run takes longer than a
-working session: the partition about two and a quarter hours on 8
-threads, the top's layout about six (routing, then four ECO rounds of 35
-to 75 minutes), and the sign-off runs and own checks about two more.
-Its partition part has run and passed (part-route-8).
+The partition is signed off. The top is not, and its one open item is
+sign-off's static drop analysis (see Status). Each figure names the run
+that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -90,6 +60,42 @@ Its partition part has run and passed (part-route-8).
 | Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-26's fourth round |
 | Flat timing, SS and FF | met | pass in all six sessions: setup +3.2 ps at SS, hold +12.9 ps at SS and +2.7 ps at FF, across partition boundaries setup +28.4 ps and hold +2.7 ps at FF; the scan inputs' false path proven (37 of 37 endpoints) | `make flat-timing` on part-route-7 and top-route-26's fourth round |
 | IR maps per rail | each limit met; both levels at most 3% at 1.25 times the power | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.125%, VDD_SW 1.879%, VSS 1.429% from `make ir-spread`'s solution; both levels at 1.25 times the power VDD 1.920%, VDD_SW 2.863% (the switched partitions' own VDD added), VSS 2.264%; pictures in `doc/images/` | `make ir-maps` on top-route-26's fourth round |
+
+## Status
+
+The partition is signed off. A clean clone with an empty build folder
+rebuilt it on 8 threads (run part-route-8, standing for commit 1a92123:
+at that commit `make -f flow/Makefile part-gds part-views` had nothing
+left to do), and its whole sign-off run (`signoff run
+signoff/edec_part.toml --record`, signoff 1.6d, lock compared) ended
+`SIGNOFF PASS edec_part: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` (runs record "Partition routing",
+section "The release build").
+
+The top is not signed off, and the only item open is sign-off's static
+drop analysis, which stands as a `tool:` row in `signoff/pending`. The
+top's figures above come from top-route-26: top-route-24's database
+after two ECO rounds (the flow from top-route-23's clock tree, CUGR
+routing on M2, against part-route-7's routed views), through the third
+and fourth ECO rounds of commits 7c349b5, 1a92123 and 179196d, in a
+scratch folder. Its whole sign-off run (`signoff run
+signoff/edec_top.toml --record`, signoff 1.6d; the scratch folder has
+no lock to compare) ended `SIGNOFF OPEN edec_top (not signed off): 27
+passed; open: ir`. Setup, hold, slew, every clock check, crossings,
+DRC, LVS, routing and the switched grid pass. The drop analysis draws
+each partition's whole power at one node at its centre, which is the
+worst node of every rail (VSS 3.152%); the own check that stands in,
+`make ir-spread`, spreads that power over the partition's supply vias
+and passes on the same database. Every own check passes on these
+netlists, flat timing included (runs record "Top clock tree and
+routing", section "The fourth round's whole run").
+
+No whole `make signoff` from a clean checkout has finished on the
+current flow, so there is no release. Such a run takes longer than a
+working session: the partition about two and a quarter hours on 8
+threads, the top's layout about six (routing, then four ECO rounds of 35
+to 75 minutes), and the sign-off runs and own checks about two more.
+Its partition part has run and passed (part-route-8).
 
 What is open:
 
