@@ -529,3 +529,14 @@ Power                     43.09 mW     43.09 mW
 ========================= ============ ============
 
 ``runs/signoff.csv`` holds part-route-8's figures.
+
+With the release bars, on the same build in the same clone (pulled to
+commit 8bbbce1, whose later changes touch no stage's input), ``signoff
+run signoff/edec_part.toml --release`` ended ``SIGNOFF PASS edec_part:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+The lock compared equal, and ``record`` passed 19 of 19 figures against
+part-route-8's row of ``runs/signoff.csv``. A first attempt that asked
+for ``--release`` and ``--record`` together stopped at once
+(``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``), so the record is written in a whole
+run of its own and the release run compares with it.

@@ -69,8 +69,11 @@ at that commit `make -f flow/Makefile part-gds part-views` had nothing
 left to do), and its whole sign-off run (`signoff run
 signoff/edec_part.toml --record`, signoff 1.6d, lock compared) ended
 `SIGNOFF PASS edec_part: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` (runs record "Partition routing",
-section "The release build").
+rebuilt, levels, faults, record`. With the release bars on the same
+build (`signoff run signoff/edec_part.toml --release`, at commit
+8bbbce1, whose later changes touch no stage's input), it ended `SIGNOFF
+PASS edec_part: 29 passed`, the record's figures matched (runs record
+"Partition routing", section "The release build").
 
 The top is not signed off, and the only item open is sign-off's static
 drop analysis, which stands as a `tool:` row in `signoff/pending`. The
