@@ -500,12 +500,29 @@ foreach term [$pclk_net getITerms] {
         }
     }
 }
+# Legalize the cells moved beside the gates first. Left on one point, a
+# few of them lost their clock pin's net in the tree builder without a
+# message (enable_near[0], [3] and [4] on top-route-27).
+detailed_placement
+
 clock_tree_synthesis -clk_nets $roots \
     -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Stop on a clock pin that the tree left without a net
+set unclocked {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+        lappend unclocked [$inst getName]
+    }
+}
+if {[llength $unclocked]} {
+    error "clock: [llength $unclocked] clock pins without a net after the tree: [join [lrange $unclocked 0 9] {, }]"
+}
 
 # Delay each line and gate until its registers meet the partition's, in
 # passes that insert the buffers that the lead asks for at once
