@@ -42,5 +42,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 # endpoint in the scan inputs' fanout is an SI pin whose flop's SE reads a
 # constant 0). Timed, they took up to 400 ps of wire and buffers from the
 # port to a partition's first scan flop, and read -32.4 ps flat at SS on
-# top-route-24, without any function.
-set_false_path -from [get_ports scan_in*]
+# top-route-24, without any function. The layout flow keeps their hold
+# timed, because shift mode checks it on the same wires, and the flow
+# repairs this mode only.
+if {[info exists ::flow_scan_hold] && ![info exists ::env(VIEW_MODE)] && ![info exists ::env(VIEW_CORNER)]} {
+    set_false_path -setup -from [get_ports scan_in*]
+} else {
+    set_false_path -from [get_ports scan_in*]
+}

@@ -122,6 +122,23 @@ proc take_out_buffers {net} {
     return $removed
 }
 
+# Buffer each scan input that the chains join straight to a flop, since
+# buffer_ports ran before the chains were stitched
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {![string match scan_in* [$port getName]] || $net eq "NULL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![regexp {DFF|SDF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_[regsub -all {\W} [$port getName] _]
+    [[lindex [[$port getNet] getITerms] 0] getInst] setDoNotTouch 1
+    puts "clock: [$port getName] buffered"
+}
+
 # Place a cell beside a partition's clock gate
 proc move_beside {cell index} {
     global gate_x

@@ -3,6 +3,10 @@ set design edec_top
 set build_dir build/flow/top
 set netlist $build_dir/synth.v
 set sdc_file constraints/edec_top_func.sdc
+# Keep the scan inputs' hold timed in the flow (their setup stays false).
+# Declared false for both, they got no hold repair, and shift mode failed
+# hold at scan_in[35] by 83 ps on top-route-27.
+set ::flow_scan_hold 1
 
 # Hardened partitions, by their placed views
 set macro_lefs [list build/flow/part/edec_part.lef]
