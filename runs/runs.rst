@@ -10,9 +10,13 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
-top-route-27    top      release build: clean clone     ECO 4,    +5.3     n/a         +8   46       0     sign-off not yet run;
-                         (part-route-8), commit         routed                                             four rounds of 59, 55,
-                         77edc84, 8 threads                                                                59 and 29 min
+top-route-27    top      release build: clean clone     ECO 4,    +5.3     n/a         +8   46       0     sign-off, whole run:
+                         (part-route-8), commit         routed                                             SIGNOFF FAIL, 20 passed;
+                         77edc84, 8 threads                                                                3 unclocked registers
+                                                                                                           (tree builder) and
+                                                                                                           scan_in[35] (hold -83 ps
+                                                                                                           in shift, no port
+                                                                                                           buffer); DRC, LVS pass
 top-route-26    top      fourth ECO round (15_eco,      ECO 4,    +4.0     n/a         +4   n/a      79    sign-off, whole run:
                          commit 179196d): 19 cells, 55  routed                                             SIGNOFF OPEN, 27 passed,
                          nets routed again                                                                 open only ir (tool row);
