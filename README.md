@@ -96,9 +96,17 @@ routing", section "The fourth round's whole run").
 No whole `make signoff` from a clean checkout has finished on the
 current flow, so there is no release. Such a run takes longer than a
 working session: the partition about two and a quarter hours on 8
-threads, the top's layout about six (routing, then four ECO rounds of 35
-to 75 minutes), and the sign-off runs and own checks about two more.
-Its partition part has run and passed (part-route-8).
+threads, the top's layout about five (routing, then four ECO rounds of
+30 to 60 minutes), and the sign-off runs and own checks about two more.
+Its partition part has run and passed, also with the release bars
+(part-route-8). Its top, top-route-27, was built from a clean clone of
+commit 77edc84 and failed sign-off (`SIGNOFF FAIL edec_top: 20
+passed`). The tree builder had left three clock-enable registers with no
+clock, and a scan input had neither a port buffer nor hold repair. Both
+are flow faults that top-route-26's older tree and placement did not
+show. They are fixed in commits b9e0198 and 1393ba2, and the top is
+being built again (runs record "Top clock tree and routing", section
+"The release build (top-route-27)").
 
 What is open:
 
@@ -111,7 +119,9 @@ What is open:
 - The router's own count of 79 violations after the top's fourth ECO
   round, against 0 in sign-off's routing check and LVS; not traced.
 - No whole `make signoff` from a clean checkout on the current flow, and
-  no release.
+  no release. The release build's top (top-route-27) failed sign-off on
+  two flow faults, now fixed; its rebuild with the fixes has not
+  finished, so the fixes are proven on its placement's tree stage only.
 - Every open item of sign-off is a row of `signoff/pending`.
 
 ## RTL freeze
