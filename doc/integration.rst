@@ -467,4 +467,5 @@ windows that sign-off samples. The router's own count at the end of the
 fourth ECO round was 79 violations, while sign-off's routing check and
 LVS find none; the difference was not traced. No whole ``make signoff``
 from a clean checkout has finished on the current flow, and there is no
-release.
+release. The release build's top (top-route-27) failed sign-off on two
+faults of the flow, which are fixed, and is being built again.
