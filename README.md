@@ -105,7 +105,8 @@ passed`). The tree builder had left three clock-enable registers with no
 clock, and a scan input had neither a port buffer nor hold repair. Both
 are flow faults that top-route-26's older tree and placement did not
 show. They are fixed in commits b9e0198 and 1393ba2, and the top is
-being built again (runs record "Top clock tree and routing", section
+being built again as top-route-28, which has passed the tree stage and
+global routing (runs record "Top clock tree and routing", section
 "The release build (top-route-27)").
 
 What is open:
