@@ -4,6 +4,7 @@ module edec_lane_in (
     input  wire         clk,
     input  wire         reset_request,
     input  wire         part_clock_on,
+    input  wire         port_open_next,
     // west ports of the lane
     input  wire         prm_valid,
     input  wire [13:0]  prm_data,
@@ -22,7 +23,10 @@ module edec_lane_in (
 );
 
     reg reset;
+    reg port_open;
 
+    wire        prm_port_ready;
+    wire        bs_port_ready;
     wire        prm_valid_1;
     wire [13:0] prm_data_1;
     wire        prm_ready_1;
@@ -41,13 +45,22 @@ module edec_lane_in (
         reset <= reset_request;
     end
 
+    // Close the ports in the cycle in which the partition stops being on,
+    // ahead of its restart reset, so that no word is taken and then lost.
+    always @(posedge clk) begin
+        port_open <= port_open_next;
+    end
+
+    assign prm_ready = prm_port_ready & port_open;
+    assign bs_ready  = bs_port_ready & port_open;
+
     // parameter words: port register and two stages
     edec_pipe_stage #(.WIDTH(14)) u_prm_port (
         .clk       (clk),
         .reset     (reset),
-        .in_valid  (prm_valid),
+        .in_valid  (prm_valid & port_open),
         .in_data   (prm_data),
-        .in_ready  (prm_ready),
+        .in_ready  (prm_port_ready),
         .out_valid (prm_valid_1),
         .out_data  (prm_data_1),
         .out_ready (prm_ready_1)
@@ -79,9 +92,9 @@ module edec_lane_in (
     edec_pipe_stage #(.WIDTH(32)) u_bs_port (
         .clk       (clk),
         .reset     (reset),
-        .in_valid  (bs_valid),
+        .in_valid  (bs_valid & port_open),
         .in_data   (bs_data),
-        .in_ready  (bs_ready),
+        .in_ready  (bs_port_ready),
         .out_valid (bs_valid_1),
         .out_data  (bs_data_1),
         .out_ready (bs_ready_1)

@@ -11,7 +11,8 @@ module edec_lane_out (
     // east ports of the lane
     output wire       lat_valid,
     output wire [7:0] lat_data,
-    input  wire       lat_ready
+    input  wire       lat_ready,
+    output wire       busy
 );
 
     reg reset;
@@ -61,5 +62,8 @@ module edec_lane_out (
         .out_data  (lat_data),
         .out_ready (lat_ready)
     );
+
+    // any latent held here keeps the partition in its segment
+    assign busy = lat_valid_1 | lat_valid_2 | lat_valid;
 
 endmodule

@@ -13,6 +13,7 @@ module edec_power_ctrl (
     output wire       sw_ack_sync,
     output wire       switched_on,
     output wire       clocks_allowed,
+    output wire       ports_open_next,
     output reg        ack_timeout
 );
 
@@ -48,8 +49,13 @@ module edec_power_ctrl (
                     next_state = UP_RESET;
                 end
             end
+            // A down request is judged a few cycles before it acts, so one
+            // accepted in UP_WAIT can arrive after sw_ack has moved the
+            // state on. It still abandons the power-up.
             UP_RESET: begin
-                if (switched_clock_on && count == 15'd15) begin
+                if (down_request) begin
+                    next_state = DOWN_WAIT;
+                end else if (switched_clock_on && count == 15'd15) begin
                     next_state = ON;
                 end
             end
@@ -94,7 +100,8 @@ module edec_power_ctrl (
         end
     end
 
-    assign switched_on    = state == ON;
-    assign clocks_allowed = (state == UP_RESET) | (state == ON);
+    assign switched_on     = state == ON;
+    assign ports_open_next = next_state == ON;
+    assign clocks_allowed  = (state == UP_RESET) | (state == ON);
 
 endmodule

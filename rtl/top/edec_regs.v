@@ -172,10 +172,8 @@ module edec_regs (
     // partition 7.
     always @(posedge clk) begin
         if (reset || apb_reset) begin
-            state     <= IDLE;
-            ack       <= 1'b0;
-            ack_rdata <= 32'd0;
-            ack_error <= 1'b0;
+            state <= IDLE;
+            ack   <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -193,8 +191,6 @@ module edec_regs (
                     state <= COMMIT;
                 end
                 COMMIT: begin
-                    ack_rdata <= (acc_write || access_error) ? 32'd0 : read_value;
-                    ack_error <= access_error;
                     if (acc_write && sel_cfg_data && !cfg_refused) begin
                         state <= CFG_WAIT;
                     end else begin
@@ -218,6 +214,16 @@ module edec_regs (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Answer of the access. No reset clears it, because the APB side
+    // learns of a core reset only through its own synchronizer and can
+    // still take the answer of an acknowledged access meanwhile.
+    always @(posedge clk) begin
+        if (state == COMMIT) begin
+            ack_rdata <= (acc_write || access_error) ? 32'd0 : read_value;
+            ack_error <= access_error;
         end
     end
 

@@ -96,6 +96,9 @@ module edec_top (
     wire [7:0]   part_rst_n_near;
     wire [7:0]   lane_reset;
     wire [7:0]   lane_busy;
+    wire [7:0]   lane_out_busy;
+    wire [7:0]   seg_busy;
+    wire         ports_open_next;
     wire [7:0]   part_clock_on;
     wire [7:0]   part_clocked;
     wire [7:0]   link_done;
@@ -225,7 +228,7 @@ module edec_top (
         .ack_timeout    (ack_timeout),
         .power_up       (power_up),
         .power_down     (power_down),
-        .in_segment     (in_segment),
+        .in_segment     (seg_busy),
         .in_anchor      (in_anchor),
         .in_nonanchor   (in_nonanchor),
         .weights_ready  (weights_ready),
@@ -267,6 +270,7 @@ module edec_top (
         .sw_ack_sync       (sw_ack_sync),
         .switched_on       (switched_on),
         .clocks_allowed    (clocks_allowed),
+        .ports_open_next   (ports_open_next),
         .ack_timeout       (ack_timeout)
     );
 
@@ -331,6 +335,9 @@ module edec_top (
     // lane pipelines follow their partition's reset
     assign lane_reset = {8{core_reset}} | ~part_rst_n_near;
 
+    // a partition stays in its segment until its lane has delivered the last latent
+    assign seg_busy = in_segment | lane_out_busy;
+
     // partition clock enables
     edec_clock_enable u_clock_enable (
         .clk              (clk),
@@ -366,6 +373,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[0]),
         .part_clock_on  (part_clock_on[0]),
+        .port_open_next (1'b1),
         .prm_valid      (prm_valid[0]),
         .prm_data       (prm_data[13:0]),
         .prm_ready      (prm_ready[0]),
@@ -385,6 +393,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[1]),
         .part_clock_on  (part_clock_on[1]),
+        .port_open_next (1'b1),
         .prm_valid      (prm_valid[1]),
         .prm_data       (prm_data[27:14]),
         .prm_ready      (prm_ready[1]),
@@ -404,6 +413,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[2]),
         .part_clock_on  (part_clock_on[2]),
+        .port_open_next (1'b1),
         .prm_valid      (prm_valid[2]),
         .prm_data       (prm_data[41:28]),
         .prm_ready      (prm_ready[2]),
@@ -423,6 +433,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[3]),
         .part_clock_on  (part_clock_on[3]),
+        .port_open_next (1'b1),
         .prm_valid      (prm_valid[3]),
         .prm_data       (prm_data[55:42]),
         .prm_ready      (prm_ready[3]),
@@ -442,6 +453,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[4]),
         .part_clock_on  (part_clock_on[4]),
+        .port_open_next (ports_open_next),
         .prm_valid      (prm_valid[4]),
         .prm_data       (prm_data[69:56]),
         .prm_ready      (prm_ready[4]),
@@ -461,6 +473,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[5]),
         .part_clock_on  (part_clock_on[5]),
+        .port_open_next (ports_open_next),
         .prm_valid      (prm_valid[5]),
         .prm_data       (prm_data[83:70]),
         .prm_ready      (prm_ready[5]),
@@ -480,6 +493,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[6]),
         .part_clock_on  (part_clock_on[6]),
+        .port_open_next (ports_open_next),
         .prm_valid      (prm_valid[6]),
         .prm_data       (prm_data[97:84]),
         .prm_ready      (prm_ready[6]),
@@ -499,6 +513,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[7]),
         .part_clock_on  (part_clock_on[7]),
+        .port_open_next (ports_open_next),
         .prm_valid      (prm_valid[7]),
         .prm_data       (prm_data[111:98]),
         .prm_ready      (prm_ready[7]),
@@ -524,7 +539,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[0]),
         .lat_valid      (lat_valid[0]),
         .lat_data       (lat_data[7:0]),
-        .lat_ready      (lat_ready[0])
+        .lat_ready      (lat_ready[0]),
+        .busy           (lane_out_busy[0])
     );
 
     edec_lane_out u_lane_out1 (
@@ -536,7 +552,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[1]),
         .lat_valid      (lat_valid[1]),
         .lat_data       (lat_data[15:8]),
-        .lat_ready      (lat_ready[1])
+        .lat_ready      (lat_ready[1]),
+        .busy           (lane_out_busy[1])
     );
 
     edec_lane_out u_lane_out2 (
@@ -548,7 +565,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[2]),
         .lat_valid      (lat_valid[2]),
         .lat_data       (lat_data[23:16]),
-        .lat_ready      (lat_ready[2])
+        .lat_ready      (lat_ready[2]),
+        .busy           (lane_out_busy[2])
     );
 
     edec_lane_out u_lane_out3 (
@@ -560,7 +578,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[3]),
         .lat_valid      (lat_valid[3]),
         .lat_data       (lat_data[31:24]),
-        .lat_ready      (lat_ready[3])
+        .lat_ready      (lat_ready[3]),
+        .busy           (lane_out_busy[3])
     );
 
     edec_lane_out u_lane_out4 (
@@ -572,7 +591,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[4]),
         .lat_valid      (lat_valid[4]),
         .lat_data       (lat_data[39:32]),
-        .lat_ready      (lat_ready[4])
+        .lat_ready      (lat_ready[4]),
+        .busy           (lane_out_busy[4])
     );
 
     edec_lane_out u_lane_out5 (
@@ -584,7 +604,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[5]),
         .lat_valid      (lat_valid[5]),
         .lat_data       (lat_data[47:40]),
-        .lat_ready      (lat_ready[5])
+        .lat_ready      (lat_ready[5]),
+        .busy           (lane_out_busy[5])
     );
 
     edec_lane_out u_lane_out6 (
@@ -596,7 +617,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[6]),
         .lat_valid      (lat_valid[6]),
         .lat_data       (lat_data[55:48]),
-        .lat_ready      (lat_ready[6])
+        .lat_ready      (lat_ready[6]),
+        .busy           (lane_out_busy[6])
     );
 
     edec_lane_out u_lane_out7 (
@@ -608,7 +630,8 @@ module edec_top (
         .part_lat_ready (part_lat_ready[7]),
         .lat_valid      (lat_valid[7]),
         .lat_data       (lat_data[63:56]),
-        .lat_ready      (lat_ready[7])
+        .lat_ready      (lat_ready[7]),
+        .busy           (lane_out_busy[7])
     );
 
     // gather routers, one in each channel
