@@ -34,7 +34,8 @@ set group [odb::dbGroup_create $region control]
 set members 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_clock_enable|u_sync_)} $name] && ![string match u_sync_rst_core/* $name]} {
+    if {[regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_clock_enable|u_sync_)} $name]
+        && ![string match u_sync_rst_core/* $name] && ![string match u_power/ports_open* $name]} {
         $group addInst $inst
         incr members
     }
@@ -46,11 +47,13 @@ puts "macros: $members control cells in the south end of the west column"
 # to 3 and one for slots 4 to 7, and from the control block they crossed
 # 800 um in one cycle to slots 5 to 7 (-235 ps on top-route-3). The core
 # reset's synchronizer goes to the middle, between the two, and the
-# restart logic that feeds them is left to the placer.
+# restart logic that feeds them is left to the placer. The power state's
+# port flag for lanes 4 to 7 goes with the high ones, so that it reaches
+# the four lanes' port flops in one cycle.
 set reset_places [dict create \
     reset_low {{^u_part_reset/(held_n|part_rst_n_near)\W+3\W} 2} \
     reset_sync {{^u_sync_rst_core/} 4} \
-    reset_high {{^u_part_reset/(held_n|part_rst_n_near)\W+4\W} 6}]
+    reset_high {{^(u_part_reset/(held_n|part_rst_n_near)\W+4\W|u_power/ports_open\W)} 6}]
 dict for {place entry} $reset_places {
     lassign $entry pattern boundary
     set middle [expr {$core_bottom + $boundary * $slot}]

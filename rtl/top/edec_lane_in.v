@@ -4,7 +4,7 @@ module edec_lane_in (
     input  wire         clk,
     input  wire         reset_request,
     input  wire         part_clock_on,
-    input  wire         port_open_next,
+    input  wire         open_request,
     // west ports of the lane
     input  wire         prm_valid,
     input  wire [13:0]  prm_data,
@@ -45,10 +45,10 @@ module edec_lane_in (
         reset <= reset_request;
     end
 
-    // Close the ports in the cycle in which the partition stops being on,
-    // ahead of its restart reset, so that no word is taken and then lost.
+    // Close the ports as the partition stops being on, ahead of its
+    // restart reset, so that no word is taken and then discarded.
     always @(posedge clk) begin
-        port_open <= port_open_next;
+        port_open <= open_request;
     end
 
     assign prm_ready = prm_port_ready & port_open;

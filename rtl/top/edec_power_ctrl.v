@@ -13,7 +13,7 @@ module edec_power_ctrl (
     output wire       sw_ack_sync,
     output wire       switched_on,
     output wire       clocks_allowed,
-    output wire       ports_open_next,
+    output reg        ports_open,
     output reg        ack_timeout
 );
 
@@ -25,6 +25,7 @@ module edec_power_ctrl (
 
     reg  [2:0]  next_state;
     reg  [14:0] count;
+    reg         down_seen;
     wire        count_step;
 
     edec_sync2 u_sync_ack (
@@ -60,7 +61,7 @@ module edec_power_ctrl (
                 end
             end
             ON: begin
-                if (down_request) begin
+                if (down_seen) begin
                     next_state = DOWN_WAIT;
                 end
             end
@@ -79,6 +80,20 @@ module edec_power_ctrl (
     // Hold sw_en for the first cycles of a power-down, so that lanes 4 to 7
     // have closed their ports before the supply starts to fall
     wire hold_sw_en = (next_state == DOWN_WAIT) & sw_en & ((state != DOWN_WAIT) | (count < 15'd3));
+
+    // Close the ports of lanes 4 to 7 in the cycle in which the state
+    // leaves ON. A down request in ON clears ports_open first and moves the
+    // state a cycle later, which lets the lanes take their copy of
+    // ports_open by then.
+    always @(posedge clk) begin
+        if (reset) begin
+            down_seen  <= 1'b0;
+            ports_open <= 1'b0;
+        end else begin
+            down_seen  <= down_request & (state == ON);
+            ports_open <= (next_state == ON) & ~down_request;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -100,8 +115,7 @@ module edec_power_ctrl (
         end
     end
 
-    assign switched_on     = state == ON;
-    assign ports_open_next = next_state == ON;
-    assign clocks_allowed  = (state == UP_RESET) | (state == ON);
+    assign switched_on    = state == ON;
+    assign clocks_allowed = (state == UP_RESET) | (state == ON);
 
 endmodule

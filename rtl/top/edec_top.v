@@ -98,7 +98,7 @@ module edec_top (
     wire [7:0]   lane_busy;
     wire [7:0]   lane_out_busy;
     wire [7:0]   seg_busy;
-    wire         ports_open_next;
+    wire         ports_open;
     wire [7:0]   part_clock_on;
     wire [7:0]   part_clocked;
     wire [7:0]   link_done;
@@ -270,7 +270,7 @@ module edec_top (
         .sw_ack_sync       (sw_ack_sync),
         .switched_on       (switched_on),
         .clocks_allowed    (clocks_allowed),
-        .ports_open_next   (ports_open_next),
+        .ports_open        (ports_open),
         .ack_timeout       (ack_timeout)
     );
 
@@ -373,7 +373,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[0]),
         .part_clock_on  (part_clock_on[0]),
-        .port_open_next (1'b1),
+        .open_request   (1'b1),
         .prm_valid      (prm_valid[0]),
         .prm_data       (prm_data[13:0]),
         .prm_ready      (prm_ready[0]),
@@ -393,7 +393,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[1]),
         .part_clock_on  (part_clock_on[1]),
-        .port_open_next (1'b1),
+        .open_request   (1'b1),
         .prm_valid      (prm_valid[1]),
         .prm_data       (prm_data[27:14]),
         .prm_ready      (prm_ready[1]),
@@ -413,7 +413,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[2]),
         .part_clock_on  (part_clock_on[2]),
-        .port_open_next (1'b1),
+        .open_request   (1'b1),
         .prm_valid      (prm_valid[2]),
         .prm_data       (prm_data[41:28]),
         .prm_ready      (prm_ready[2]),
@@ -433,7 +433,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[3]),
         .part_clock_on  (part_clock_on[3]),
-        .port_open_next (1'b1),
+        .open_request   (1'b1),
         .prm_valid      (prm_valid[3]),
         .prm_data       (prm_data[55:42]),
         .prm_ready      (prm_ready[3]),
@@ -453,7 +453,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[4]),
         .part_clock_on  (part_clock_on[4]),
-        .port_open_next (ports_open_next),
+        .open_request   (ports_open),
         .prm_valid      (prm_valid[4]),
         .prm_data       (prm_data[69:56]),
         .prm_ready      (prm_ready[4]),
@@ -473,7 +473,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[5]),
         .part_clock_on  (part_clock_on[5]),
-        .port_open_next (ports_open_next),
+        .open_request   (ports_open),
         .prm_valid      (prm_valid[5]),
         .prm_data       (prm_data[83:70]),
         .prm_ready      (prm_ready[5]),
@@ -493,7 +493,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[6]),
         .part_clock_on  (part_clock_on[6]),
-        .port_open_next (ports_open_next),
+        .open_request   (ports_open),
         .prm_valid      (prm_valid[6]),
         .prm_data       (prm_data[97:84]),
         .prm_ready      (prm_ready[6]),
@@ -513,7 +513,7 @@ module edec_top (
         .clk            (clk),
         .reset_request  (lane_reset[7]),
         .part_clock_on  (part_clock_on[7]),
-        .port_open_next (ports_open_next),
+        .open_request   (ports_open),
         .prm_valid      (prm_valid[7]),
         .prm_data       (prm_data[111:98]),
         .prm_ready      (prm_ready[7]),
