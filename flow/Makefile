@@ -6,8 +6,11 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
+# Thread counts are pinned, since the router's result depends on them. The
+# top's routing and ECO rounds take most of a build, so it runs on more.
 THREADS := 8
-OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+TOP_THREADS := 12
+OPENROAD = openroad -exit -no_splash -threads $(if $(findstring /top/,$@),$(TOP_THREADS),$(THREADS))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
