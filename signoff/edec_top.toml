@@ -134,7 +134,7 @@ reason = "held by the APB side from the request until the acknowledge returns"
 scheme = "qualified"
 from = ["u_regs.ack_error", "u_regs.ack_rdata"]
 to = ["u_apb.pslverr", "u_apb.prdata"]
-reason = "held by the core side from the acknowledge until the request falls"
+reason = "held by the core side from the acknowledge until the request falls. No reset clears them, and the core writes them only in an access that a new request starts"
 
 # The scan inputs carry no data in the functional modes, where they are
 # false paths (constraints/edec_top_func.sdc): scan_en is held low, so each
