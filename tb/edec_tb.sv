@@ -136,7 +136,11 @@ module edec_tb;
   bit   junk [8];
   bit   prm_junk_on [8];
   bit   bs_junk_on [8];
+  bit   junk_allowed = 1'b0;
+  int   junk_period = 0;
+  int   junk_taken = 0;
   int   stall_left [8];
+  int   lat_hold_at [8];
   int   prm_time [8][DEPTH];
   int   lat_time [8][DEPTH];
   int   prm_gap_pct = 0;
@@ -177,7 +181,8 @@ module edec_tb;
     // Parameter words
     pv = prm_valid[l];
     if (pv && prm_ready[l]) begin
-      if (prm_junk_on[l]) sequences::fail($sformatf("lane %0d accepted a parameter word while partition %0d is off", l, l));
+      if (prm_junk_on[l] && junk_allowed) junk_taken++;
+      else if (prm_junk_on[l]) sequences::fail($sformatf("lane %0d accepted a parameter word while partition %0d is off", l, l));
       else begin
         prm_time[l][prm_idx[l]] = cycle;
         prm_idx[l]++;
@@ -188,9 +193,11 @@ module edec_tb;
     if (!pv) begin
       prm_junk_on[l] = 1'b0;
       if (junk[l]) begin
-        pv = 1'b1;
-        prm_junk_on[l] = 1'b1;
-        prm_data[14 * l +: 14] <= 14'h3FFF;
+        if (junk_period == 0 || cycle % junk_period == 0) begin
+          pv = 1'b1;
+          prm_junk_on[l] = 1'b1;
+          prm_data[14 * l +: 14] <= 14'h3FFF;
+        end
       end else if (prm_idx[l] < prm_limit[l] && !gap(prm_gap_pct)) begin
         pv = 1'b1;
         prm_data[14 * l +: 14] <= prm_mem[l][prm_idx[l]];
@@ -201,7 +208,8 @@ module edec_tb;
     // Bitstream words
     bv = bs_valid[l];
     if (bv && bs_ready[l]) begin
-      if (bs_junk_on[l]) sequences::fail($sformatf("lane %0d accepted a bitstream word while partition %0d is off", l, l));
+      if (bs_junk_on[l] && junk_allowed) junk_taken++;
+      else if (bs_junk_on[l]) sequences::fail($sformatf("lane %0d accepted a bitstream word while partition %0d is off", l, l));
       else bs_idx[l]++;
       bv = 1'b0;
     end
@@ -209,9 +217,11 @@ module edec_tb;
     if (!bv) begin
       bs_junk_on[l] = 1'b0;
       if (junk[l]) begin
-        bv = 1'b1;
-        bs_junk_on[l] = 1'b1;
-        bs_data[32 * l +: 32] <= 32'hDEAD_BEEF;
+        if (junk_period == 0 || cycle % junk_period == 0) begin
+          bv = 1'b1;
+          bs_junk_on[l] = 1'b1;
+          bs_data[32 * l +: 32] <= 32'hDEAD_BEEF;
+        end
       end else if (bs_idx[l] < bs_limit[l] && !gap(bs_gap_pct)) begin
         bv = 1'b1;
         bs_data[32 * l +: 32] <= bs_mem[l][bs_idx[l]];
@@ -259,7 +269,9 @@ module edec_tb;
     end
 
     // Back-pressure
-    if (stall_left[l] > 0) begin
+    if (lat_hold_at[l] >= 0 && lat_idx[l] >= lat_hold_at[l]) begin
+      lr = 1'b0;
+    end else if (stall_left[l] > 0) begin
       lr = 1'b0;
       stall_left[l]--;
     end else if (lat_ready_pct >= 100) begin
@@ -339,6 +351,12 @@ module edec_tb;
   int   reset_lag_max = 0;
   int   iso_lag_allowed = 0;
   int   iso_lag_max = 0;
+  int   upper_open_cycle = -100;
+  logic [7:0] upper_open_ports = '0;
+  logic [4:0] upper_open_history = '0;
+  int   upper_held_cycle [8] = '{default: -100};
+  int   port_close_lead = -1;
+  int   port_close_last = -1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -367,6 +385,26 @@ module edec_tb;
             !(sw_en !== 1'b1 && cycle - sw_en_fall_cycle < iso_lag_allowed))
           sequences::fail($sformatf("lanes 4 to 7 active (prm_ready %02h bs_ready %02h lat_valid %02h) while partitions 4 to 7 are not on (sw_en %0b, sw_ack high %0d cycles, %0d cycles after sw_en fell)",
                          prm_ready, bs_ready, lat_valid, sw_en, ack_high_run, cycle - sw_en_fall_cycle));
+      end
+
+      // Check each power-down: no latent held in lanes 4 to 7, and their ports closed in
+      // the four cycles of DOWN_WAIT before sw_en falls
+      upper_open_history = {upper_open_history[3:0], ((prm_ready | bs_ready | lat_valid) & 8'hF0) != 8'h00};
+      if (upper_open_history[0]) begin
+        upper_open_cycle = cycle;
+        upper_open_ports = {prm_ready[7:4] | bs_ready[7:4] | lat_valid[7:4], 4'h0};
+      end
+      for (int l = 4; l < 8; l++) if (lat_valid[l] === 1'b1 && lat_ready[l] !== 1'b1) upper_held_cycle[l] = cycle;
+      if (sw_en !== 1'b1 && sw_en_prev === 1'b1 && rst_low_run == 0 && !test_mode) begin
+        for (int l = 4; l < 8; l++)
+          if (cycle - upper_held_cycle[l] <= 5)
+            sequences::fail($sformatf("power-down began while lane %0d held a latent at its port (%0d cycles before sw_en fell), latent %0d of %0d lost",
+                           l, cycle - upper_held_cycle[l], lat_idx[l], lat_count[l]));
+        if (cycle - upper_open_cycle <= 4)
+          sequences::fail($sformatf("lanes 4 to 7 open in %0d of the 4 cycles before sw_en fell, after the state had left ON (lanes %02h open %0d cycles before, %0d spare words taken)",
+                         $countones(upper_open_history[4:1]), upper_open_ports, cycle - upper_open_cycle, junk_taken));
+        port_close_last = cycle - upper_open_cycle;
+        if (port_close_lead < 0 || port_close_last < port_close_lead) port_close_lead = port_close_last;
       end
 
       // Four-phase switch handshake
@@ -1165,6 +1203,24 @@ module edec_tb;
       keep_power = 1'b1;
       run_case();
       keep_power = 1'b0;
+
+      // Offer a word every 32 cycles, so that the lanes still have room when the down request lands
+      say("power down with words offered on lanes 4 to 7");
+      junk_taken = 0;
+      junk_period = 32;
+      junk_allowed = 1'b1;
+      for (int l = 4; l < 8; l++) junk[l] = 1'b1;
+      port_close_last = -1;
+      reg_write(REG_PWR_CTRL, 32'h2);
+      for (int i = 0; i < 100 && sw_en === 1'b1; i++) @(posedge clk);
+      repeat (2) @(posedge clk);
+      if (port_close_last < 0) fail("sw_en did not fall after the down request");
+      junk_allowed = 1'b0;
+      say($sformatf("%0d words taken on lanes 4 to 7 while on, lanes closed %0d cycles before sw_en fell",
+                    junk_taken, port_close_last));
+      wait_pwr(PWR_OFF, sw_fall_cycles + 2 * MIN_OFF_CYCLES + 2000);
+      for (int l = 4; l < 8; l++) junk[l] = 1'b0;
+      junk_period = 0;
     endtask
 
     static task automatic test_backpressure();
@@ -1182,13 +1238,48 @@ module edec_tb;
       lat_burst_permille = 10;
       run_case();
 
-      // Starve the lanes of bitstream so that they stop between two symbols
-      say("sparse bitstream words");
+      // Starve the lanes of bitstream so that they stop between two symbols, and hold
+      // the last three latents of lane 7 in the top's output stages
+      say("sparse bitstream words, lat_ready of lane 7 held over the end of the tile");
       prm_gap_pct = 0;
       bs_gap_pct = 97;
       lat_ready_pct = 100;
       lat_burst_permille = 0;
-      run_case();
+      fork
+        run_case();
+        begin
+          logic [31:0] rdata, status;
+          bit err, cut;
+          int owed;
+          @(posedge clk);
+          wait (seg_active[0] || failed);
+          lat_hold_at[7] = lat_count[7] - 3;
+          for (int l = 0; l < 7; l++) wait (lat_idx[l] >= lat_count[l] || failed);
+          wait ((lat_idx[7] >= lat_hold_at[7] && prm_idx[7] >= prm_count[7] && bs_idx[7] >= bs_count[7]) || failed);
+          repeat (100) @(posedge clk);
+          owed = lat_count[7] - lat_idx[7];
+          if (owed != 3) fail($sformatf("lane 7 owes %0d latents while held, expected 3", owed));
+
+          // Poll as the host would before a power-down, then ask for it anyway
+          for (int i = 0; i < 8; i++) begin
+            reg_read(REG_PART_STATUS, status);
+            if (!status[15]) break;
+          end
+          say($sformatf("lane 7 holds %0d latents, PART_STATUS 0x%08h", owed, status));
+          apb_access(1'b1, REG_PWR_CTRL, 32'h2, rdata, err, cut);
+          if (cut) fail("down request cut off");
+          if (!err)
+            fail($sformatf("down request accepted while lane 7 still held %0d latents (PART_STATUS 0x%08h)", owed, status));
+          reg_expect(REG_ERR_STATUS, 32'h1 << ERR_PWR, 32'hFFFF_FFFF, "ERR_STATUS after the refused down request");
+          reg_write(REG_ERR_STATUS, 32'h1 << ERR_PWR);
+          reg_expect(REG_PWR_STATUS, 32'h33, 32'h77, "still on after the refused down request");
+          say("down request refused while lane 7 held latents, releasing lat_ready");
+          lat_hold_at[7] = -1;
+        end
+      join
+      reg_write(REG_PWR_CTRL, 32'h2);
+      wait_pwr(PWR_OFF, sw_fall_cycles + 2 * MIN_OFF_CYCLES + 2000);
+      say("every latent delivered, then powered down");
     endtask
 
     static task automatic check_rates_and_latency();
@@ -1251,6 +1342,53 @@ module edec_tb;
     static task automatic test_power();
       int state, start;
       logic [31:0] raw, status;
+
+      // Race a down request in UP_WAIT against sw_ack, from late to early
+      say("down request in UP_WAIT with sw_ack rising 24 to 4 cycles after its setup");
+      wait_pwr(PWR_OFF, 4 * MIN_OFF_CYCLES);
+      sw_fall_cycles = 10;
+      begin
+        logic [31:0] rdata;
+        bit err, cut;
+        int accepted, refused;
+        accepted = 0;
+        refused = 0;
+        for (int delay = 24; delay >= 4; delay--) begin
+          sw_stuck = 1'b1;
+          sw_rise_cycles = 1;
+          reg_write(REG_PWR_CTRL, 32'h1);
+          fork
+            apb_access(1'b1, REG_PWR_CTRL, 32'h2, rdata, err, cut);
+            begin
+              // Let sw_ack rise 0.3 ns after the delay-th clk edge that follows the setup edge
+              @(posedge pclk);
+              repeat (delay - 1) @(posedge clk);
+              #(0.1 * period_ns);
+              sw_stuck = 1'b0;
+            end
+          join
+          if (cut) fail("down request cut off");
+          if (!err) begin
+            accepted++;
+            for (int i = 0; i < 100 && sw_en === 1'b1; i++) @(posedge clk);
+            read_pwr(state, raw);
+            if (sw_en === 1'b1 || (state != PWR_DOWN_WAIT && state != PWR_OFF))
+              fail($sformatf("down request accepted with sw_ack rising %0d cycles after its setup, but sw_en %0b and PWR_STATUS 0x%02h",
+                             delay, sw_en, raw[7:0]));
+          end else begin
+            refused++;
+            reg_read(REG_ERR_STATUS, status);
+            if (status != 32'h1 << ERR_PWR)
+              fail($sformatf("down request refused with sw_ack rising %0d cycles after its setup, but ERR_STATUS 0x%08h", delay, status));
+            reg_write(REG_ERR_STATUS, 32'h1 << ERR_PWR);
+            wait_pwr(PWR_ON, 2000);
+            reg_write(REG_PWR_CTRL, 32'h2);
+          end
+          wait_pwr(PWR_OFF, sw_fall_cycles + 2 * MIN_OFF_CYCLES + 2000);
+        end
+        say($sformatf("%0d down requests accepted in UP_WAIT, %0d refused after sw_ack", accepted, refused));
+      end
+      sw_rise_cycles = 20;
 
       // Slow switch: UP_WAIT until sw_ack, then ON
       say("power up with a slow sw_ack");
@@ -1521,6 +1659,38 @@ module edec_tb;
       say("decode after the cut writes");
       case_abort = 1'b0;
       run_case();
+
+      // Move the fall of a minimum core reset across an ID read in steps of 0.5 ns
+      say("core reset falling at 160 points of an ID read");
+      begin
+        int done_ok, done_err;
+        done_ok = 0;
+        done_err = 0;
+        for (int k = 0; k < 160; k++) begin
+          fork
+            apb_access(1'b0, REG_ID, '0, rdata, err, cut);
+            begin
+              // Wake on the read's setup edge
+              @(posedge pclk);
+              #(0.5 * real'(k));
+              rst_n = 1'b0;
+              rst_fall_ns = $realtime;
+              #(reset_min_ns);
+              rst_n = 1'b1;
+              last_release_ns = $realtime;
+            end
+          join
+          if (cut) fail("ID read cut by prst_n");
+          if (!err && rdata !== ID_VALUE)
+            fail($sformatf("ID read completed without pslverr and returned 0x%08h, core reset falling %0.1f ns after its setup",
+                           rdata, 0.5 * real'(k)));
+          if (err) done_err++;
+          else done_ok++;
+          repeat (12) @(posedge pclk);
+        end
+        for (int p = 0; p < 8; p++) table_case[p] = "";
+        say($sformatf("ID read: %0d completed with the value, %0d ended with pslverr", done_ok, done_err));
+      end
     endtask
 
     // Write, then reset at a given delay into the transfer
@@ -1851,6 +2021,7 @@ module edec_tb;
       prm_junk_on[l] = 1'b0;
       bs_junk_on[l] = 1'b0;
       stall_left[l] = 0;
+      lat_hold_at[l] = -1;
       ctx_issued[l] = 1'b0;
       ctx_written[l] = 1'b0;
       seg_active[l] = 1'b0;
@@ -1907,6 +2078,8 @@ module edec_tb;
                     apb_longest_ns, cycle));
       if (reset_lag_max > 0 || iso_lag_max > 0)
         sequences::say($sformatf("ports quiet %0d cycles into a core reset, %0d cycles after sw_en fell", reset_lag_max, iso_lag_max));
+      if (port_close_lead >= 0)
+        sequences::say($sformatf("lanes 4 to 7 closed at least %0d cycles before sw_en fell at every power-down", port_close_lead));
       $display("BENCH PASS");
     end
     $finish;
