@@ -133,6 +133,10 @@ a report, a review or a failing test. Since the freeze:
 | Commit | Change | Reason |
 |---|---|---|
 | d201e64 | the APB slave ends an access only in its access phase, reading `apb_penable` | sign-off structure report of top-route-1: `apb_penable` unread |
+| 208a07e | a partition counts as in its segment (`PART_STATUS` bits [15:8] and every check that reads them) until its lane's three output stages are empty | a power-down that `PART_STATUS` allowed discarded up to three latents that a stalled east edge held in those stages; bench run `backpressure` |
+| 208a07e, 34a08a1 | the ports of lanes 4 to 7 close in the cycle in which the power state leaves ON, from a port flag that a down request clears a cycle ahead of the state | the ports stayed open until the restart reset reached the lanes and took words that the reset discarded; bench run `iso` |
+| 208a07e | the power state acts on a down request in UP_RESET too | a down request accepted in UP_WAIT was dropped when the synchronized `sw_ack` moved the state on before it acted; bench run `power` |
+| 208a07e | no reset clears the core's APB answer (`ack_rdata`, `ack_error`) | a read that completed without `apb_pslverr` just after `rst_n` fell returned 0, or a mix of 0 and the value; bench run `resets` |
 
 The outlines that the 54% starting utilization gives are derived in the
 Linaria-EDEC specification, section "Sizes". The top's height includes a
