@@ -148,10 +148,14 @@ module edec_tb;
   int   latents_checked = 0;
 
   // Latency
-  bit   latency_measure = 1'b0;
-  int   latency_max = 0;
-  int   latency_lane = 0;
-  int   latency_index = 0;
+  int    latency_max = 0;
+  int    latency_lane = 0;
+  string latency_where = "no case measured";
+  int    latency_cases = 0;
+  int    resets_applied = 0;
+  int    apb_done_cycle = 0;
+  int    seg_start_cycle [8][MAX_STEPS];
+  int    ctx_ready_cycle [8][MAX_STEPS];
 
   // Segment progress
   int   cur_step [8];
@@ -172,7 +176,7 @@ module edec_tb;
 
   task automatic lane_edge(input int l);
     bit pv, bv, lr;
-    int idx, latency;
+    int idx;
 
     // Parameter words
     pv = prm_valid[l];
@@ -229,12 +233,6 @@ module edec_tb;
           sequences::fail($sformatf("lane %0d: latent %0d (0x%02h) appeared before its parameter word was accepted (%0d accepted, %0d offered)",
                                     l, idx, lat_data[8 * l +: 8], prm_idx[l], prm_limit[l]));
         end else begin
-          latency = cycle - prm_time[l][idx];
-          if (latency_measure && lat_ready_pct >= 100 && latency > latency_max) begin
-            latency_max = latency;
-            latency_lane = l;
-            latency_index = idx;
-          end
           if (idx >= anchor_hi[l][cur_step[l]] && !ctx_issued[l])
             sequences::fail($sformatf("lane %0d: non-anchor latent before CTX_READY, %s", l, sequences::describe_symbol(l, idx)));
         end
@@ -439,6 +437,7 @@ module edec_tb;
           break;
         end
         if (apb_pready === 1'b1) begin
+          apb_done_cycle = cycle;
           apb_rsp_rdata = apb_prdata;
           apb_rsp_err = (apb_pslverr === 1'b1);
           break;
@@ -959,6 +958,12 @@ module edec_tb;
         seg_released[g] = 1'b0;
         host_write(REG_SEG_START, {24'h0, mask});
         if (case_abort) return;
+        for (int l = 0; l < 8; l++) begin
+          if (mask[l]) begin
+            seg_start_cycle[l][s] = apb_done_cycle;
+            ctx_ready_cycle[l][s] = -1;
+          end
+        end
         seg_active[g] = 1'b1;
         for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = prm_ahead ? step_hi[l][s] : anchor_hi[l][s];
       end
@@ -975,16 +980,22 @@ module edec_tb;
         if (ctx_mask != 0) begin
           for (int l = 0; l < 8; l++) if (ctx_mask[l]) ctx_issued[l] = 1'b1;
           host_write(REG_CTX_READY, {24'h0, ctx_mask});
-          for (int l = 0; l < 8; l++) if (ctx_mask[l]) ctx_written[l] = 1'b1;
+          for (int l = 0; l < 8; l++) begin
+            if (ctx_mask[l]) begin
+              ctx_written[l] = 1'b1;
+              ctx_ready_cycle[l][s] = apb_done_cycle;
+            end
+          end
         end
       end
     endtask
 
     static task automatic run_case();
       logic [31:0] status;
-      int start;
+      int start, resets_before;
       case_abort = 1'b0;
       start = cycle;
+      resets_before = resets_applied;
       if (!streams_fresh) begin
         stream_restart();
         bitstreams_on();
@@ -1010,6 +1021,59 @@ module edec_tb;
       host_read(REG_ERR_STATUS, status);
       if (status != 0) fail($sformatf("ERR_STATUS 0x%08h after case %s", status, case_name));
       say($sformatf("%s decoded exactly in %0d cycles", case_name, cycle - start));
+      if (resets_applied == resets_before) measure_latency();
+    endtask
+
+    // Count each symbol from the later of its transfer and the start of its pass,
+    // both cycles included. A SEG_START or CTX_READY write takes effect before it
+    // completes, so its completion bounds the start from above.
+    static task automatic measure_latency();
+      int worst, worst_lane, worst_index;
+      if (lat_ready_pct < 100 || prm_gap_pct > 0 || bs_gap_pct > 0) return;
+      worst = 0;
+      worst_lane = 0;
+      worst_index = 0;
+      for (int s = 0; s < step_count; s++) begin
+        for (int g = 0; g < seg_count_of[s]; g++) begin
+          logic [7:0] mask;
+          int nonanchor_start;
+          mask = seg_mask_of[s][g];
+          nonanchor_start = 0;
+          for (int l = 0; l < 8; l++) begin
+            if (mask[l]) begin
+              if (lat_time[l][anchor_hi[l][s] - 1] > nonanchor_start) nonanchor_start = lat_time[l][anchor_hi[l][s] - 1];
+              if (ctx_ready_cycle[l][s] > nonanchor_start) nonanchor_start = ctx_ready_cycle[l][s];
+            end
+          end
+          nonanchor_start += NONANCHOR_START_CYCLES;
+          for (int l = 0; l < 8; l++) begin
+            if (mask[l]) begin
+              for (int i = anchor_lo[l][s]; i < step_hi[l][s]; i++) begin
+                int from, latency;
+                from = (i < anchor_hi[l][s]) ? seg_start_cycle[l][s] : nonanchor_start;
+                if (prm_time[l][i] > from) from = prm_time[l][i];
+                latency = lat_time[l][i] - from + 1;
+                if (latency > worst) begin
+                  worst = latency;
+                  worst_lane = l;
+                  worst_index = i;
+                end
+              end
+            end
+          end
+        end
+      end
+      latency_cases++;
+      say($sformatf("%s: largest latency %0d cycles, lane %0d, %s", case_name, worst, worst_lane,
+                    describe_symbol(worst_lane, worst_index)));
+      if (worst > latency_max) begin
+        latency_max = worst;
+        latency_lane = worst_lane;
+        latency_where = $sformatf("case %s, %s", case_name, describe_symbol(worst_lane, worst_index));
+      end
+      if (worst > LATENCY_BOUND)
+        fail($sformatf("latency %0d cycles, over %0d, at lane %0d, case %s, %s", worst, LATENCY_BOUND, worst_lane, case_name,
+                       describe_symbol(worst_lane, worst_index)));
     endtask
 
     static task automatic measure_rates();
@@ -1055,6 +1119,7 @@ module edec_tb;
     // Assert a reset off the clock edges and hold it for len_ns
     static task automatic pulse_reset(input bit core, input bit apb, input real len_ns);
       #(real'($urandom_range(997, 1)) * 0.001 * period_ns);
+      resets_applied++;
       if (core) begin
         rst_n = 1'b0;
         rst_fall_ns = $realtime;
@@ -1103,7 +1168,6 @@ module edec_tb;
     static task automatic test_workload();
       ensure_on();
       load_case("workload");
-      latency_measure = 1'b1;
       run_case();
       measure_rates();
       begin
@@ -1123,8 +1187,6 @@ module edec_tb;
         end
         if (end_ns <= start_ns) fail("workload non-anchor passes do not overlap");
         if (rate_passes == 0) fail("workload passes are too short to measure a rate");
-        say($sformatf("largest latency %0d cycles, lane %0d, %s", latency_max, latency_lane,
-                      describe_symbol(latency_lane, latency_index)));
         $display("FIGURE latency_cycles %0d", latency_max);
         $display("FIGURE anchor_rate_permille %0d", anchor_rate);
         $display("FIGURE nonanchor_rate_permille %0d", nonanchor_rate);
@@ -1191,13 +1253,9 @@ module edec_tb;
       run_case();
     endtask
 
-    static task automatic check_rates_and_latency();
+    static task automatic check_rates();
       measure_rates();
-      say($sformatf("largest latency %0d cycles (%s), rate %0d / %0d per mille over %0d passes", latency_max,
-                    describe_symbol(latency_lane, latency_index), anchor_rate, nonanchor_rate, rate_passes));
-      if (latency_max > LATENCY_BOUND)
-        fail($sformatf("latency %0d cycles, over %0d, at lane %0d, %s", latency_max, LATENCY_BOUND, latency_lane,
-                       describe_symbol(latency_lane, latency_index)));
+      say($sformatf("rate %0d / %0d per mille over %0d passes", anchor_rate, nonanchor_rate, rate_passes));
     endtask
 
     // With parameter words waiting and lat_ready high, a non-anchor pass leaves one latent a cycle
@@ -1219,9 +1277,8 @@ module edec_tb;
 
     static task automatic test_escapes();
       load_case("escapes");
-      latency_measure = 1'b1;
       run_case();
-      check_rates_and_latency();
+      check_rates();
       if (rate_passes == 0) fail("escapes case has no pass long enough for a rate");
       if (anchor_rate < 1000 || nonanchor_rate < 1000)
         fail($sformatf("escapes: rate %0d / %0d per mille, expected 1000", anchor_rate, nonanchor_rate));
@@ -1229,12 +1286,10 @@ module edec_tb;
 
     static task automatic test_edges();
       load_case("edges");
-      latency_measure = 1'b1;
       run_case();
-      check_rates_and_latency();
+      check_rates();
 
       // Segments of one partition beside idle neighbors
-      latency_measure = 1'b0;
       load_case("singles");
       run_case();
 
@@ -1905,6 +1960,9 @@ module edec_tb;
     if (!failed) begin
       sequences::say($sformatf("%0d latents checked, %0d APB accesses, longest %0.1f ns, %0d cycles", latents_checked, apb_accesses,
                     apb_longest_ns, cycle));
+      if (latency_cases > 0)
+        sequences::say($sformatf("largest latency %0d cycles over %0d decodes, lane %0d, %s", latency_max, latency_cases,
+                      latency_lane, latency_where));
       if (reset_lag_max > 0 || iso_lag_max > 0)
         sequences::say($sformatf("ports quiet %0d cycles into a core reset, %0d cycles after sw_en fell", reset_lag_max, iso_lag_max));
       $display("BENCH PASS");

@@ -50,8 +50,10 @@ package edec_tb_pkg;
   // Bits that a TILE_DESC write keeps
   localparam logic [31:0] TILE_DESC_MASK = 32'h0007_7F3F;
 
-  // Latency bound, west edge to east edge
+  // Latency bound, west edge to east edge, and the start of the non-anchor pass
+  // at the west ports after the later of its two port events
   localparam int LATENCY_BOUND = 21;
+  localparam int NONANCHOR_START_CYCLES = 3;
 
   // March C- makes ten accesses to each of the 256 words of an anchor bank, once
   // for each background, and a single-port SRAM takes one access a cycle
