@@ -164,12 +164,19 @@ After reset, partitions 4 to 7 are off. A typical sequence is:
    latents from its east port. ``PART_STATUS`` shows which partitions are
    still in a segment.
 
-Each lane decodes one symbol per cycle in either pass, so the block
-decodes 8 symbols per cycle with all partitions on and 4 with partitions 4
-to 7 off. A one-cycle gap in the parameter stream of a lane costs that
-lane four cycles, because its four substreams take fixed turns. A
-parameter word reaches the east edge as a latent within 21 cycles (18 in
-the testbench's workload run and 20 at worst in its ``edges`` run).
+Each lane decodes one symbol per cycle in either pass, so the block decodes
+8 symbols per cycle with all partitions on and 4 with partitions 4 to 7
+off. A one-cycle gap in the parameter stream of a lane costs that lane four
+cycles, because its four substreams take fixed turns. A stream offered
+without gaps once its pass has started reaches the east edge as latents
+within 20 cycles of each word's transfer, counting both the cycle of the
+transfer and the cycle in which the latent is first valid (19 at most in
+the sign-off bench's workload run at commit 85101b9). The lane takes up to
+six words of a pass before the pass has started. They wait for the start,
+which the Linaria-EDEC specification gives under Latency in terms of the
+ports, and then leave one per cycle. If you set ``reuse_weights`` or write
+``CTX_READY`` before the anchor pass ends, the third and later of them take
+more than 21 cycles from the start.
 
 Power
 -----

@@ -245,19 +245,30 @@ anchor.
 Latency
 -------
 
-The bound is 21 cycles from a parameter word accepted at the west edge to
-its latent valid at the east edge, without back-pressure, escapes included.
-The context row is counted as if it were not fetched ahead, so the bound
-holds for the first symbol of a pass too. In the partition the neighbor
-read and the context features run while the parameter word travels
-through the top, so only part of the context path adds to the latency.
+The bound is 21 cycles from a parameter word transferred at the west edge
+to its latent valid at the east edge, without back-pressure, escapes
+included. Both the cycle of the transfer and the cycle in which the latent
+is first valid are counted.
 
-The partition's stages are the input register, the neighbor bank read and
-its register, two feature stages, the feature queue head, two fusion
-stages, the CDF SRAM read and the row register, the four loop stages, the
-dequantization register and the output register. The neighbor read and the
-features depend only on the position, so they run ahead of the parameter
-stream except at the start of a non-anchor pass.
+A word transferred before its pass has started waits for the start, and its
+latency counts from the start. The anchor pass has started by the cycle in
+which the ``SEG_START`` write completes. The non-anchor pass starts 3
+cycles after the later of two cycles, the one in which the last anchor
+latent of every member of the segment is transferred at its east port and
+the one in which the ``CTX_READY`` write for the members completes. When
+every member has ``reuse_weights`` set, only the first applies. A write
+completes in the ``clk`` cycle that holds the ``pclk`` edge at which
+``apb_pready`` is high. It takes effect in the core before it completes, so
+the start is exact only when the anchor latents come later.
+
+In the partition the neighbor read and the context features run while the
+parameter word travels through the top, so only part of the context path
+adds to the latency. The partition's stages are the input register, the
+neighbor bank read and its register, two feature stages, the feature queue
+head, two fusion stages, the CDF SRAM read and the row register, the four
+loop stages, the dequantization register and the output register. The
+neighbor read and the features depend only on the position, so they run
+ahead of the parameter stream except at the start of a non-anchor pass.
 
 ============================================================ ======
 Path                                                         Cycles
@@ -265,12 +276,30 @@ Path                                                         Cycles
 West port register and two top stages                        3
 Partition, input register to output register                 12
 Two top stages and the east port register                    3
-Total for an anchor symbol                                   18
+Anchor symbol                                                18
 Added for the first non-anchor symbol after a pass change    2
-Worst case                                                   20
+First non-anchor symbol after a pass change                  20
 ============================================================ ======
 
-The figures are those of the testbench (runs ``workload`` and ``edges``).
+The loop takes a symbol only in the turn of its substream. Depending on
+when the first word of a pass arrives, its symbol meets that turn up to 2
+cycles late or 1 cycle early, and the symbols behind it keep the offset
+until the lane pauses ``prm_ready``. The first symbols of a pass therefore
+take 17 to 20 cycles.
+
+Up to six words can wait for the start in the lane's west stages. From the
+start they leave one per cycle, the first taking 20 cycles from the start,
+so the ``k``-th of them (counted from 0) takes ``20 + k`` cycles. When the
+anchor latents set the start, the third and later of them exceed the bound.
+
+The figures are those of the sign-off bench at commit 85101b9. Its
+``workload`` run shows at most 19 cycles (the first 14 anchor symbols of
+the pass) and its ``edges`` run at most 21 (a lane with ``reuse_weights``
+set, whose second non-anchor word was transferred at the start behind one
+that waited for it). The range of 17 to 20 and the figures of waiting
+words come from the same testbench with the first word of a pass offered
+up to 7 cycles later and with every word offered ahead of its pass, in runs
+that the bench does not include.
 
 Resets
 ------
