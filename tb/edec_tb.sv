@@ -153,7 +153,6 @@ module edec_tb;
   string latency_where = "no case measured";
   int    latency_cases = 0;
   int    resets_applied = 0;
-  int    apb_done_cycle = 0;
   int    seg_start_cycle [8][MAX_STEPS];
   int    ctx_ready_cycle [8][MAX_STEPS];
 
@@ -169,6 +168,8 @@ module edec_tb;
   int   nonanchor_delay [8];
   bit   early_nonanchor = 1'b0;
   bit   prm_ahead = 1'b0;
+  bit   prm_before_start = 1'b0;
+  bit   ctx_after_anchors = 1'b0;
 
   function automatic bit gap(input int pct);
     return (pct > 0) && ($urandom_range(99) < pct);
@@ -402,6 +403,7 @@ module edec_tb;
   bit          apb_rsp_cut = 1'b0;
   int          apb_req_count = 0;
   int          apb_done_count = 0;
+  int          apb_setup_cycle = 0;
 
   always begin
     real t_start;
@@ -423,8 +425,9 @@ module edec_tb;
     t_start = $realtime;
     rst_low_at_start = !rst_n;
 
-    // Access phase
+    // Access phase, noting the clk cycle that holds the end of the setup phase
     @(posedge pclk);
+    apb_setup_cycle = cycle;
     if (!prst_n) begin
       apb_rsp_cut = 1'b1;
     end else begin
@@ -437,7 +440,6 @@ module edec_tb;
           break;
         end
         if (apb_pready === 1'b1) begin
-          apb_done_cycle = cycle;
           apb_rsp_rdata = apb_prdata;
           apb_rsp_err = (apb_pslverr === 1'b1);
           break;
@@ -475,6 +477,7 @@ module edec_tb;
   string      table_case [8];
   bit         hold_ctx = 1'b0;
   bit         streams_fresh = 1'b0;
+  int         write_setup_cycle = 0;
   bit         keep_power = 1'b0;
   int         anchor_rate = 1000;
   int         nonanchor_rate = 1000;
@@ -737,10 +740,13 @@ module edec_tb;
     static task automatic host_write(input logic [11:0] addr, input logic [31:0] data);
       logic [31:0] rdata;
       bit err, cut, landed, retried;
+      int setup, cut_setup;
       retried = 1'b0;
+      cut_setup = 0;
       forever begin
         if (case_abort) return;
         apb_access(1'b1, addr, data, rdata, err, cut);
+        setup = apb_setup_cycle;
         if (case_abort) return;
         if (cut) begin
           host_write_landed(addr, data, landed);
@@ -749,12 +755,14 @@ module edec_tb;
           else say($sformatf("write 0x%03h cut by the APB reset, not performed, repeated", addr));
           if (landed) break;
           retried = 1'b1;
+          cut_setup = setup;
           continue;
         end
         if (err) begin
           if (just_released()) continue;
           // A repeated CTX_READY is refused once the non-anchor pass has begun
           if (retried && addr == REG_CTX_READY) begin
+            setup = cut_setup;
             host_write(REG_ERR_STATUS, 32'h1 << ERR_CTX);
             break;
           end
@@ -762,6 +770,7 @@ module edec_tb;
         end
         break;
       end
+      write_setup_cycle = setup;
       if (addr == REG_CFG_ADDR) cfg_addr_shadow = data[9:0];
       if (addr == REG_CFG_DATA) cfg_addr_shadow = cfg_addr_shadow + 10'd1;
     endtask
@@ -956,16 +965,20 @@ module edec_tb;
         end
         seg_mask[g] = mask;
         seg_released[g] = 1'b0;
+
+        // Offer the step's words before the start, or the pass's words after it
+        if (prm_before_start) for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = step_hi[l][s];
         host_write(REG_SEG_START, {24'h0, mask});
         if (case_abort) return;
         for (int l = 0; l < 8; l++) begin
           if (mask[l]) begin
-            seg_start_cycle[l][s] = apb_done_cycle;
+            seg_start_cycle[l][s] = write_setup_cycle;
             ctx_ready_cycle[l][s] = -1;
           end
         end
         seg_active[g] = 1'b1;
-        for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = prm_ahead ? step_hi[l][s] : anchor_hi[l][s];
+        if (!prm_before_start)
+          for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = prm_ahead ? step_hi[l][s] : anchor_hi[l][s];
       end
 
       // Context weights of every segment during the anchor pass, then CTX_READY, so
@@ -978,12 +991,16 @@ module edec_tb;
         ctx_mask = '0;
         for (int l = 0; l < 8; l++) if (seg_mask_of[s][g][l] && !desc_of[s][l][18]) ctx_mask[l] = 1'b1;
         if (ctx_mask != 0) begin
+          // Hold the write until the segment's anchor latents have left
+          if (ctx_after_anchors)
+            for (int l = 0; l < 8; l++)
+              if (seg_mask_of[s][g][l]) while (lat_idx[l] < anchor_hi[l][s] && !case_abort && !failed) @(posedge clk);
           for (int l = 0; l < 8; l++) if (ctx_mask[l]) ctx_issued[l] = 1'b1;
           host_write(REG_CTX_READY, {24'h0, ctx_mask});
           for (int l = 0; l < 8; l++) begin
             if (ctx_mask[l]) begin
               ctx_written[l] = 1'b1;
-              ctx_ready_cycle[l][s] = apb_done_cycle;
+              ctx_ready_cycle[l][s] = write_setup_cycle;
             end
           end
         end
@@ -1024,12 +1041,13 @@ module edec_tb;
       if (resets_applied == resets_before) measure_latency();
     endtask
 
-    // Count each symbol from the later of its transfer and the start of its pass,
-    // both cycles included. A SEG_START or CTX_READY write takes effect before it
-    // completes, so its completion bounds the start from above.
+    // Count each symbol from its transfer, or from the start of its pass plus one
+    // cycle for each word of the pass before it if that is later, both end cycles
+    // included. Each start is the earliest that the ports allow.
     static task automatic measure_latency();
-      int worst, worst_lane, worst_index;
+      int worst, worst_lane, worst_index, waited;
       if (lat_ready_pct < 100 || prm_gap_pct > 0 || bs_gap_pct > 0) return;
+      waited = 0;
       worst = 0;
       worst_lane = 0;
       worst_index = 0;
@@ -1041,18 +1059,30 @@ module edec_tb;
           nonanchor_start = 0;
           for (int l = 0; l < 8; l++) begin
             if (mask[l]) begin
-              if (lat_time[l][anchor_hi[l][s] - 1] > nonanchor_start) nonanchor_start = lat_time[l][anchor_hi[l][s] - 1];
-              if (ctx_ready_cycle[l][s] > nonanchor_start) nonanchor_start = ctx_ready_cycle[l][s];
+              if (lat_time[l][anchor_hi[l][s] - 1] + NONANCHOR_START_CYCLES > nonanchor_start)
+                nonanchor_start = lat_time[l][anchor_hi[l][s] - 1] + NONANCHOR_START_CYCLES;
+              if (ctx_ready_cycle[l][s] >= 0 && ctx_ready_cycle[l][s] + CTX_READY_CYCLES > nonanchor_start)
+                nonanchor_start = ctx_ready_cycle[l][s] + CTX_READY_CYCLES;
             end
           end
-          nonanchor_start += NONANCHOR_START_CYCLES;
           for (int l = 0; l < 8; l++) begin
             if (mask[l]) begin
               for (int i = anchor_lo[l][s]; i < step_hi[l][s]; i++) begin
+                bit nonanchor;
                 int from, latency;
-                from = (i < anchor_hi[l][s]) ? seg_start_cycle[l][s] : nonanchor_start;
-                if (prm_time[l][i] > from) from = prm_time[l][i];
+                nonanchor = (i >= anchor_hi[l][s]);
+                from = nonanchor ? nonanchor_start + i - anchor_hi[l][s] : seg_start_cycle[l][s] + SEG_START_CYCLES + i - anchor_lo[l][s];
+                if (prm_time[l][i] >= from) from = prm_time[l][i];
                 latency = lat_time[l][i] - from + 1;
+
+                // Fail a word that waited but left too soon, since its pass then began before the stated start
+                if (prm_time[l][i] < from) begin
+                  waited++;
+                  if (latency < (nonanchor ? WAITED_NONANCHOR_CYCLES : WAITED_ANCHOR_CYCLES))
+                    fail($sformatf("lane %0d, case %s, %s: %0d cycles from the start of its pass, fewer than the %0d of a word that waited",
+                                   l, case_name, describe_symbol(l, i), latency, nonanchor ? WAITED_NONANCHOR_CYCLES : WAITED_ANCHOR_CYCLES));
+                end
+
                 if (latency > worst) begin
                   worst = latency;
                   worst_lane = l;
@@ -1064,8 +1094,8 @@ module edec_tb;
         end
       end
       latency_cases++;
-      say($sformatf("%s: largest latency %0d cycles, lane %0d, %s", case_name, worst, worst_lane,
-                    describe_symbol(worst_lane, worst_index)));
+      say($sformatf("%s: largest latency %0d cycles, lane %0d, %s, %0d words counted from the start of their pass", case_name, worst,
+                    worst_lane, describe_symbol(worst_lane, worst_index), waited));
       if (worst > latency_max) begin
         latency_max = worst;
         latency_lane = worst_lane;
@@ -1288,6 +1318,16 @@ module edec_tb;
       load_case("edges");
       run_case();
       check_rates();
+
+      // The same steps with every word offered before its segment starts, so that
+      // a reuse_weights lane streams across the pass change, and CTX_READY after
+      // the anchor latents have left
+      say("edges with every word offered ahead, CTX_READY after the anchor latents");
+      prm_before_start = 1'b1;
+      ctx_after_anchors = 1'b1;
+      run_case();
+      prm_before_start = 1'b0;
+      ctx_after_anchors = 1'b0;
 
       // Segments of one partition beside idle neighbors
       load_case("singles");

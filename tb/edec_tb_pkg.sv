@@ -50,10 +50,19 @@ package edec_tb_pkg;
   // Bits that a TILE_DESC write keeps
   localparam logic [31:0] TILE_DESC_MASK = 32'h0007_7F3F;
 
-  // Latency bound, west edge to east edge, and the start of the non-anchor pass
-  // at the west ports after the later of its two port events
+  // Latency bound, west edge to east edge
   localparam int LATENCY_BOUND = 21;
+
+  // Earliest start of a pass, in cycles after the clk cycle that holds the end of
+  // the SEG_START or CTX_READY write's setup phase, or after the cycle of the
+  // segment's last anchor latent
+  localparam int SEG_START_CYCLES       = 7;
+  localparam int CTX_READY_CYCLES       = 8;
   localparam int NONANCHOR_START_CYCLES = 3;
+
+  // Latency of a word that waited for the start of its pass
+  localparam int WAITED_ANCHOR_CYCLES    = 17;
+  localparam int WAITED_NONANCHOR_CYCLES = 20;
 
   // March C- makes ten accesses to each of the 256 words of an anchor bank, once
   // for each background, and a single-port SRAM takes one access a cycle
