@@ -167,16 +167,12 @@ After reset, partitions 4 to 7 are off. A typical sequence is:
 Each lane decodes one symbol per cycle in either pass, so the block decodes
 8 symbols per cycle with all partitions on and 4 with partitions 4 to 7
 off. A one-cycle gap in the parameter stream of a lane costs that lane four
-cycles, because its four substreams take fixed turns. A stream offered
-without gaps once its pass has started reaches the east edge as latents
-within 20 cycles of each word's transfer, counting both the cycle of the
-transfer and the cycle in which the latent is first valid (19 at most in
-the sign-off bench's workload run at commit 85101b9). The lane takes up to
-six words of a pass before the pass has started. They wait for the start,
-which the Linaria-EDEC specification gives under Latency in terms of the
-ports, and then leave one per cycle. If you set ``reuse_weights`` or write
-``CTX_READY`` before the anchor pass ends, the third and later of them take
-more than 21 cycles from the start.
+cycles, because its four substreams take fixed turns. Without back-pressure
+or gaps, a parameter word reaches the east edge as a latent within 21
+cycles, both end cycles counted (20 at most in the sign-off bench at commit
+b498c65). A word that you send before its pass has started counts from
+the start, which the Linaria-EDEC specification gives under Latency, plus
+one cycle for each word of the pass ahead of it.
 
 Power
 -----

@@ -246,20 +246,36 @@ Latency
 -------
 
 The bound is 21 cycles from a parameter word transferred at the west edge
-to its latent valid at the east edge, without back-pressure, escapes
-included. Both the cycle of the transfer and the cycle in which the latent
-is first valid are counted.
+to its latent valid at the east edge, escapes included. Both the cycle of
+the transfer and the cycle in which the latent is first valid are counted.
+The bound holds for a lane without back-pressure that is not short of
+bitstream words and whose parameter stream has no gap once its pass has
+started. A gap delays the words behind it by up to 3 cycles, because each
+symbol waits for the turn of its substream in the loop.
 
-A word transferred before its pass has started waits for the start, and its
-latency counts from the start. The anchor pass has started by the cycle in
-which the ``SEG_START`` write completes. The non-anchor pass starts 3
-cycles after the later of two cycles, the one in which the last anchor
-latent of every member of the segment is transferred at its east port and
-the one in which the ``CTX_READY`` write for the members completes. When
-every member has ``reuse_weights`` set, only the first applies. A write
-completes in the ``clk`` cycle that holds the ``pclk`` edge at which
-``apb_pready`` is high. It takes effect in the core before it completes, so
-the start is exact only when the anchor latents come later.
+A word counts from its transfer or, if that is later, from the start of its
+pass plus one cycle for each word of the pass that the lane took before it.
+The lane takes one word a cycle, so a word queued behind words of its own
+pass waits for the lane, which is contention.
+
+The start of a pass is the first cycle in which a transferred word does not
+wait for it. Cycles are ``clk`` cycles, each ending at a rising ``clk``
+edge, and a ``pclk`` edge belongs to the cycle in which it falls. The start
+is given at its earliest:
+
+- The anchor pass starts 7 cycles after the cycle that holds the end of the
+  setup phase of the ``SEG_START`` write (the first ``pclk`` edge at which
+  ``apb_psel`` is high).
+- The non-anchor pass starts 3 cycles after the cycle in which the last
+  anchor latent of every member of the segment is transferred at its east
+  port. If any member lacks ``reuse_weights``, it starts no earlier than 8
+  cycles after the cycle that holds the end of the setup phase of the last
+  ``CTX_READY`` write for the members.
+
+The synchronizer of the APB crossing can delay the effect of either write
+by a cycle, and with it the start that the write sets. Counted from the
+start, a word that waited for it takes 17 cycles in the anchor pass and 20
+in the non-anchor pass.
 
 In the partition the neighbor read and the context features run while the
 parameter word travels through the top, so only part of the context path
@@ -270,36 +286,25 @@ loop stages, the dequantization register and the output register. The
 neighbor read and the features depend only on the position, so they run
 ahead of the parameter stream except at the start of a non-anchor pass.
 
-============================================================ ======
+============================================================ ========
 Path                                                         Cycles
-============================================================ ======
+============================================================ ========
 West port register and two top stages                        3
 Partition, input register to output register                 12
 Two top stages and the east port register                    3
 Anchor symbol                                                18
 Added for the first non-anchor symbol after a pass change    2
 First non-anchor symbol after a pass change                  20
-============================================================ ======
+First symbols of a pass, by the arrival of the first word    17 to 20
+============================================================ ========
 
-The loop takes a symbol only in the turn of its substream. Depending on
-when the first word of a pass arrives, its symbol meets that turn up to 2
-cycles late or 1 cycle early, and the symbols behind it keep the offset
-until the lane pauses ``prm_ready``. The first symbols of a pass therefore
-take 17 to 20 cycles.
-
-Up to six words can wait for the start in the lane's west stages. From the
-start they leave one per cycle, the first taking 20 cycles from the start,
-so the ``k``-th of them (counted from 0) takes ``20 + k`` cycles. When the
-anchor latents set the start, the third and later of them exceed the bound.
-
-The figures are those of the sign-off bench at commit 85101b9. Its
-``workload`` run shows at most 19 cycles (the first 14 anchor symbols of
-the pass) and its ``edges`` run at most 21 (a lane with ``reuse_weights``
-set, whose second non-anchor word was transferred at the start behind one
-that waited for it). The range of 17 to 20 and the figures of waiting
-words come from the same testbench with the first word of a pass offered
-up to 7 cycles later and with every word offered ahead of its pass, in runs
-that the bench does not include.
+The first symbol of a pass meets the turn of its substream up to 1 cycle
+early or 2 cycles late, depending on the cycle in which its word arrives.
+The symbols behind it keep that offset until the lane pauses
+``prm_ready``, and later symbols take 17 or 18 cycles. In the sign-off
+bench at commit b498c65, the ``workload`` run shows 19 cycles at most (the
+first 14 anchor symbols of a pass) and the ``edges`` run 20 (the first
+non-anchor symbols after a pass change).
 
 Resets
 ------

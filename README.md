@@ -32,7 +32,7 @@ that made it.
 |---|---|---|---|
 | Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-8 run |
 | Non-anchor rate per lane | 1000 per mille | 1000 | same |
-| West-to-east latency | at most 21 cycles | 19 (workload), 21 (worst, `edges`) | sign-off bench at commit 85101b9 |
+| West-to-east latency | at most 21 cycles | 19 (`workload`), 20 (worst, `edges`) | sign-off bench at commit b498c65 |
 | Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-8 sign-off |
 | Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-8 sign-off |
 | Setup at SS, partition | met | +6.2 ps (func and shift) | part-route-8 sign-off |
