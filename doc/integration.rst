@@ -164,12 +164,15 @@ After reset, partitions 4 to 7 are off. A typical sequence is:
    latents from its east port. ``PART_STATUS`` shows which partitions are
    still in a segment.
 
-Each lane decodes one symbol per cycle in either pass, so the block
-decodes 8 symbols per cycle with all partitions on and 4 with partitions 4
-to 7 off. A one-cycle gap in the parameter stream of a lane costs that
-lane four cycles, because its four substreams take fixed turns. A
-parameter word reaches the east edge as a latent within 21 cycles (18 in
-the testbench's workload run and 20 at worst in its ``edges`` run).
+Each lane decodes one symbol per cycle in either pass, so the block decodes
+8 symbols per cycle with all partitions on and 4 with partitions 4 to 7
+off. A one-cycle gap in the parameter stream of a lane costs that lane four
+cycles, because its four substreams take fixed turns. Without back-pressure
+or gaps, a parameter word reaches the east edge as a latent within 21
+cycles, both end cycles counted (20 at most in the sign-off bench at commit
+b498c65). A word that you send before its pass has started counts from
+the start, which the Linaria-EDEC specification gives under Latency, plus
+one cycle for each word of the pass ahead of it.
 
 Power
 -----

@@ -245,32 +245,66 @@ anchor.
 Latency
 -------
 
-The bound is 21 cycles from a parameter word accepted at the west edge to
-its latent valid at the east edge, without back-pressure, escapes included.
-The context row is counted as if it were not fetched ahead, so the bound
-holds for the first symbol of a pass too. In the partition the neighbor
-read and the context features run while the parameter word travels
-through the top, so only part of the context path adds to the latency.
+The bound is 21 cycles from a parameter word transferred at the west edge
+to its latent valid at the east edge, escapes included. Both the cycle of
+the transfer and the cycle in which the latent is first valid are counted.
+The bound holds for a lane without back-pressure that is not short of
+bitstream words and whose parameter stream has no gap once its pass has
+started. A gap delays the words behind it by up to 3 cycles, because each
+symbol waits for the turn of its substream in the loop.
 
-The partition's stages are the input register, the neighbor bank read and
-its register, two feature stages, the feature queue head, two fusion
-stages, the CDF SRAM read and the row register, the four loop stages, the
-dequantization register and the output register. The neighbor read and the
-features depend only on the position, so they run ahead of the parameter
-stream except at the start of a non-anchor pass.
+A word counts from its transfer or, if that is later, from the start of its
+pass plus one cycle for each word of the pass that the lane took before it.
+The lane takes one word a cycle, so a word queued behind words of its own
+pass waits for the lane, which is contention.
 
-============================================================ ======
+The start of a pass is the first cycle in which a transferred word does not
+wait for it. Cycles are ``clk`` cycles, each ending at a rising ``clk``
+edge, and a ``pclk`` edge belongs to the cycle in which it falls. The start
+is given at its earliest:
+
+- The anchor pass starts 7 cycles after the cycle that holds the end of the
+  setup phase of the ``SEG_START`` write (the first ``pclk`` edge at which
+  ``apb_psel`` is high).
+- The non-anchor pass starts 3 cycles after the cycle in which the last
+  anchor latent of every member of the segment is transferred at its east
+  port. If any member lacks ``reuse_weights``, it starts no earlier than 8
+  cycles after the cycle that holds the end of the setup phase of the last
+  ``CTX_READY`` write for the members.
+
+The synchronizer of the APB crossing can delay the effect of either write
+by a cycle, and with it the start that the write sets. Counted from the
+start, a word that waited for it takes 17 cycles in the anchor pass and 20
+in the non-anchor pass.
+
+In the partition the neighbor read and the context features run while the
+parameter word travels through the top, so only part of the context path
+adds to the latency. The partition's stages are the input register, the
+neighbor bank read and its register, two feature stages, the feature queue
+head, two fusion stages, the CDF SRAM read and the row register, the four
+loop stages, the dequantization register and the output register. The
+neighbor read and the features depend only on the position, so they run
+ahead of the parameter stream except at the start of a non-anchor pass.
+
+============================================================ ========
 Path                                                         Cycles
-============================================================ ======
+============================================================ ========
 West port register and two top stages                        3
 Partition, input register to output register                 12
 Two top stages and the east port register                    3
-Total for an anchor symbol                                   18
+Anchor symbol                                                18
 Added for the first non-anchor symbol after a pass change    2
-Worst case                                                   20
-============================================================ ======
+First non-anchor symbol after a pass change                  20
+First symbols of a pass, by the arrival of the first word    17 to 20
+============================================================ ========
 
-The figures are those of the testbench (runs ``workload`` and ``edges``).
+The first symbol of a pass meets the turn of its substream up to 1 cycle
+early or 2 cycles late, depending on the cycle in which its word arrives.
+The symbols behind it keep that offset until the lane pauses
+``prm_ready``, and later symbols take 17 or 18 cycles. In the sign-off
+bench at commit b498c65, the ``workload`` run shows 19 cycles at most (the
+first 14 anchor symbols of a pass) and the ``edges`` run 20 (the first
+non-anchor symbols after a pass change).
 
 Resets
 ------

@@ -152,10 +152,13 @@ module edec_tb;
   int   latents_checked = 0;
 
   // Latency
-  bit   latency_measure = 1'b0;
-  int   latency_max = 0;
-  int   latency_lane = 0;
-  int   latency_index = 0;
+  int    latency_max = 0;
+  int    latency_lane = 0;
+  string latency_where = "no case measured";
+  int    latency_cases = 0;
+  int    resets_applied = 0;
+  int    seg_start_cycle [8][MAX_STEPS];
+  int    ctx_ready_cycle [8][MAX_STEPS];
 
   // Segment progress
   int   cur_step [8];
@@ -169,6 +172,8 @@ module edec_tb;
   int   nonanchor_delay [8];
   bit   early_nonanchor = 1'b0;
   bit   prm_ahead = 1'b0;
+  bit   prm_before_start = 1'b0;
+  bit   ctx_after_anchors = 1'b0;
 
   function automatic bit gap(input int pct);
     return (pct > 0) && ($urandom_range(99) < pct);
@@ -176,7 +181,7 @@ module edec_tb;
 
   task automatic lane_edge(input int l);
     bit pv, bv, lr;
-    int idx, latency;
+    int idx;
 
     // Parameter words
     pv = prm_valid[l];
@@ -239,12 +244,6 @@ module edec_tb;
           sequences::fail($sformatf("lane %0d: latent %0d (0x%02h) appeared before its parameter word was accepted (%0d accepted, %0d offered)",
                                     l, idx, lat_data[8 * l +: 8], prm_idx[l], prm_limit[l]));
         end else begin
-          latency = cycle - prm_time[l][idx];
-          if (latency_measure && lat_ready_pct >= 100 && latency > latency_max) begin
-            latency_max = latency;
-            latency_lane = l;
-            latency_index = idx;
-          end
           if (idx >= anchor_hi[l][cur_step[l]] && !ctx_issued[l])
             sequences::fail($sformatf("lane %0d: non-anchor latent before CTX_READY, %s", l, sequences::describe_symbol(l, idx)));
         end
@@ -442,6 +441,7 @@ module edec_tb;
   bit          apb_rsp_cut = 1'b0;
   int          apb_req_count = 0;
   int          apb_done_count = 0;
+  int          apb_setup_cycle = 0;
 
   always begin
     real t_start;
@@ -463,8 +463,9 @@ module edec_tb;
     t_start = $realtime;
     rst_low_at_start = !rst_n;
 
-    // Access phase
+    // Access phase, noting the clk cycle that holds the end of the setup phase
     @(posedge pclk);
+    apb_setup_cycle = cycle;
     if (!prst_n) begin
       apb_rsp_cut = 1'b1;
     end else begin
@@ -514,6 +515,7 @@ module edec_tb;
   string      table_case [8];
   bit         hold_ctx = 1'b0;
   bit         streams_fresh = 1'b0;
+  int         write_setup_cycle = 0;
   bit         keep_power = 1'b0;
   int         anchor_rate = 1000;
   int         nonanchor_rate = 1000;
@@ -776,10 +778,13 @@ module edec_tb;
     static task automatic host_write(input logic [11:0] addr, input logic [31:0] data);
       logic [31:0] rdata;
       bit err, cut, landed, retried;
+      int setup, cut_setup;
       retried = 1'b0;
+      cut_setup = 0;
       forever begin
         if (case_abort) return;
         apb_access(1'b1, addr, data, rdata, err, cut);
+        setup = apb_setup_cycle;
         if (case_abort) return;
         if (cut) begin
           host_write_landed(addr, data, landed);
@@ -788,12 +793,14 @@ module edec_tb;
           else say($sformatf("write 0x%03h cut by the APB reset, not performed, repeated", addr));
           if (landed) break;
           retried = 1'b1;
+          cut_setup = setup;
           continue;
         end
         if (err) begin
           if (just_released()) continue;
           // A repeated CTX_READY is refused once the non-anchor pass has begun
           if (retried && addr == REG_CTX_READY) begin
+            setup = cut_setup;
             host_write(REG_ERR_STATUS, 32'h1 << ERR_CTX);
             break;
           end
@@ -801,6 +808,7 @@ module edec_tb;
         end
         break;
       end
+      write_setup_cycle = setup;
       if (addr == REG_CFG_ADDR) cfg_addr_shadow = data[9:0];
       if (addr == REG_CFG_DATA) cfg_addr_shadow = cfg_addr_shadow + 10'd1;
     endtask
@@ -995,10 +1003,20 @@ module edec_tb;
         end
         seg_mask[g] = mask;
         seg_released[g] = 1'b0;
+
+        // Offer the step's words before the start, or the pass's words after it
+        if (prm_before_start) for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = step_hi[l][s];
         host_write(REG_SEG_START, {24'h0, mask});
         if (case_abort) return;
+        for (int l = 0; l < 8; l++) begin
+          if (mask[l]) begin
+            seg_start_cycle[l][s] = write_setup_cycle;
+            ctx_ready_cycle[l][s] = -1;
+          end
+        end
         seg_active[g] = 1'b1;
-        for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = prm_ahead ? step_hi[l][s] : anchor_hi[l][s];
+        if (!prm_before_start)
+          for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = prm_ahead ? step_hi[l][s] : anchor_hi[l][s];
       end
 
       // Context weights of every segment during the anchor pass, then CTX_READY, so
@@ -1011,18 +1029,28 @@ module edec_tb;
         ctx_mask = '0;
         for (int l = 0; l < 8; l++) if (seg_mask_of[s][g][l] && !desc_of[s][l][18]) ctx_mask[l] = 1'b1;
         if (ctx_mask != 0) begin
+          // Hold the write until the segment's anchor latents have left
+          if (ctx_after_anchors)
+            for (int l = 0; l < 8; l++)
+              if (seg_mask_of[s][g][l]) while (lat_idx[l] < anchor_hi[l][s] && !case_abort && !failed) @(posedge clk);
           for (int l = 0; l < 8; l++) if (ctx_mask[l]) ctx_issued[l] = 1'b1;
           host_write(REG_CTX_READY, {24'h0, ctx_mask});
-          for (int l = 0; l < 8; l++) if (ctx_mask[l]) ctx_written[l] = 1'b1;
+          for (int l = 0; l < 8; l++) begin
+            if (ctx_mask[l]) begin
+              ctx_written[l] = 1'b1;
+              ctx_ready_cycle[l][s] = write_setup_cycle;
+            end
+          end
         end
       end
     endtask
 
     static task automatic run_case();
       logic [31:0] status;
-      int start;
+      int start, resets_before;
       case_abort = 1'b0;
       start = cycle;
+      resets_before = resets_applied;
       if (!streams_fresh) begin
         stream_restart();
         bitstreams_on();
@@ -1048,6 +1076,72 @@ module edec_tb;
       host_read(REG_ERR_STATUS, status);
       if (status != 0) fail($sformatf("ERR_STATUS 0x%08h after case %s", status, case_name));
       say($sformatf("%s decoded exactly in %0d cycles", case_name, cycle - start));
+      if (resets_applied == resets_before) measure_latency();
+    endtask
+
+    // Count each symbol from its transfer, or from the start of its pass plus one
+    // cycle for each word of the pass before it if that is later, both end cycles
+    // included. Each start is the earliest that the ports allow.
+    static task automatic measure_latency();
+      int worst, worst_lane, worst_index, waited;
+      if (lat_ready_pct < 100 || prm_gap_pct > 0 || bs_gap_pct > 0) return;
+      waited = 0;
+      worst = 0;
+      worst_lane = 0;
+      worst_index = 0;
+      for (int s = 0; s < step_count; s++) begin
+        for (int g = 0; g < seg_count_of[s]; g++) begin
+          logic [7:0] mask;
+          int nonanchor_start;
+          mask = seg_mask_of[s][g];
+          nonanchor_start = 0;
+          for (int l = 0; l < 8; l++) begin
+            if (mask[l]) begin
+              if (lat_time[l][anchor_hi[l][s] - 1] + NONANCHOR_START_CYCLES > nonanchor_start)
+                nonanchor_start = lat_time[l][anchor_hi[l][s] - 1] + NONANCHOR_START_CYCLES;
+              if (ctx_ready_cycle[l][s] >= 0 && ctx_ready_cycle[l][s] + CTX_READY_CYCLES > nonanchor_start)
+                nonanchor_start = ctx_ready_cycle[l][s] + CTX_READY_CYCLES;
+            end
+          end
+          for (int l = 0; l < 8; l++) begin
+            if (mask[l]) begin
+              for (int i = anchor_lo[l][s]; i < step_hi[l][s]; i++) begin
+                bit nonanchor;
+                int from, latency;
+                nonanchor = (i >= anchor_hi[l][s]);
+                from = nonanchor ? nonanchor_start + i - anchor_hi[l][s] : seg_start_cycle[l][s] + SEG_START_CYCLES + i - anchor_lo[l][s];
+                if (prm_time[l][i] >= from) from = prm_time[l][i];
+                latency = lat_time[l][i] - from + 1;
+
+                // Fail a word that waited but left too soon, since its pass then began before the stated start
+                if (prm_time[l][i] < from) begin
+                  waited++;
+                  if (latency < (nonanchor ? WAITED_NONANCHOR_CYCLES : WAITED_ANCHOR_CYCLES))
+                    fail($sformatf("lane %0d, case %s, %s: %0d cycles from the start of its pass, fewer than the %0d of a word that waited",
+                                   l, case_name, describe_symbol(l, i), latency, nonanchor ? WAITED_NONANCHOR_CYCLES : WAITED_ANCHOR_CYCLES));
+                end
+
+                if (latency > worst) begin
+                  worst = latency;
+                  worst_lane = l;
+                  worst_index = i;
+                end
+              end
+            end
+          end
+        end
+      end
+      latency_cases++;
+      say($sformatf("%s: largest latency %0d cycles, lane %0d, %s, %0d words counted from the start of their pass", case_name, worst,
+                    worst_lane, describe_symbol(worst_lane, worst_index), waited));
+      if (worst > latency_max) begin
+        latency_max = worst;
+        latency_lane = worst_lane;
+        latency_where = $sformatf("case %s, %s", case_name, describe_symbol(worst_lane, worst_index));
+      end
+      if (worst > LATENCY_BOUND)
+        fail($sformatf("latency %0d cycles, over %0d, at lane %0d, case %s, %s", worst, LATENCY_BOUND, worst_lane, case_name,
+                       describe_symbol(worst_lane, worst_index)));
     endtask
 
     static task automatic measure_rates();
@@ -1093,6 +1187,7 @@ module edec_tb;
     // Assert a reset off the clock edges and hold it for len_ns
     static task automatic pulse_reset(input bit core, input bit apb, input real len_ns);
       #(real'($urandom_range(997, 1)) * 0.001 * period_ns);
+      resets_applied++;
       if (core) begin
         rst_n = 1'b0;
         rst_fall_ns = $realtime;
@@ -1141,7 +1236,6 @@ module edec_tb;
     static task automatic test_workload();
       ensure_on();
       load_case("workload");
-      latency_measure = 1'b1;
       run_case();
       measure_rates();
       begin
@@ -1161,8 +1255,6 @@ module edec_tb;
         end
         if (end_ns <= start_ns) fail("workload non-anchor passes do not overlap");
         if (rate_passes == 0) fail("workload passes are too short to measure a rate");
-        say($sformatf("largest latency %0d cycles, lane %0d, %s", latency_max, latency_lane,
-                      describe_symbol(latency_lane, latency_index)));
         $display("FIGURE latency_cycles %0d", latency_max);
         $display("FIGURE anchor_rate_permille %0d", anchor_rate);
         $display("FIGURE nonanchor_rate_permille %0d", nonanchor_rate);
@@ -1282,13 +1374,9 @@ module edec_tb;
       say("every latent delivered, then powered down");
     endtask
 
-    static task automatic check_rates_and_latency();
+    static task automatic check_rates();
       measure_rates();
-      say($sformatf("largest latency %0d cycles (%s), rate %0d / %0d per mille over %0d passes", latency_max,
-                    describe_symbol(latency_lane, latency_index), anchor_rate, nonanchor_rate, rate_passes));
-      if (latency_max > LATENCY_BOUND)
-        fail($sformatf("latency %0d cycles, over %0d, at lane %0d, %s", latency_max, LATENCY_BOUND, latency_lane,
-                       describe_symbol(latency_lane, latency_index)));
+      say($sformatf("rate %0d / %0d per mille over %0d passes", anchor_rate, nonanchor_rate, rate_passes));
     endtask
 
     // With parameter words waiting and lat_ready high, a non-anchor pass leaves one latent a cycle
@@ -1310,9 +1398,8 @@ module edec_tb;
 
     static task automatic test_escapes();
       load_case("escapes");
-      latency_measure = 1'b1;
       run_case();
-      check_rates_and_latency();
+      check_rates();
       if (rate_passes == 0) fail("escapes case has no pass long enough for a rate");
       if (anchor_rate < 1000 || nonanchor_rate < 1000)
         fail($sformatf("escapes: rate %0d / %0d per mille, expected 1000", anchor_rate, nonanchor_rate));
@@ -1320,12 +1407,20 @@ module edec_tb;
 
     static task automatic test_edges();
       load_case("edges");
-      latency_measure = 1'b1;
       run_case();
-      check_rates_and_latency();
+      check_rates();
+
+      // The same steps with every word offered before its segment starts, so that
+      // a reuse_weights lane streams across the pass change, and CTX_READY after
+      // the anchor latents have left
+      say("edges with every word offered ahead, CTX_READY after the anchor latents");
+      prm_before_start = 1'b1;
+      ctx_after_anchors = 1'b1;
+      run_case();
+      prm_before_start = 1'b0;
+      ctx_after_anchors = 1'b0;
 
       // Segments of one partition beside idle neighbors
-      latency_measure = 1'b0;
       load_case("singles");
       run_case();
 
@@ -2076,6 +2171,9 @@ module edec_tb;
     if (!failed) begin
       sequences::say($sformatf("%0d latents checked, %0d APB accesses, longest %0.1f ns, %0d cycles", latents_checked, apb_accesses,
                     apb_longest_ns, cycle));
+      if (latency_cases > 0)
+        sequences::say($sformatf("largest latency %0d cycles over %0d decodes, lane %0d, %s", latency_max, latency_cases,
+                      latency_lane, latency_where));
       if (reset_lag_max > 0 || iso_lag_max > 0)
         sequences::say($sformatf("ports quiet %0d cycles into a core reset, %0d cycles after sw_en fell", reset_lag_max, iso_lag_max));
       if (port_close_lead >= 0)
