@@ -162,7 +162,8 @@ After reset, partitions 4 to 7 are off. A typical sequence is:
    instead.
 #. Stream parameter words and bitstream words into each lane, and take
    latents from its east port. ``PART_STATUS`` shows which partitions are
-   still in a segment.
+   still in a segment. A partition stays in its segment until you have
+   taken its last latent at the east port.
 
 Each lane decodes one symbol per cycle in either pass, so the block decodes
 8 symbols per cycle with all partitions on and 4 with partitions 4 to 7
@@ -264,7 +265,8 @@ up. To power them up:
 #. The state moves to UP_RESET when the synchronized ``sw_ack`` is high.
    If it stays low for 16,384 cycles, the sticky time-out bit
    (``ERR_STATUS`` bit 4) is set and the block keeps waiting. A down
-   request in UP_WAIT abandons the power-up.
+   request accepted in UP_WAIT abandons the power-up, also when ``sw_ack``
+   rises while the request is carried out.
 #. In UP_RESET the clocks of partitions 4 to 7 run for 16 cycles with the
    restart reset held. The block then releases isolation and the resets,
    and ``PWR_STATUS`` reads 0x33 (ON, ``sw_en`` and ``sw_ack`` high,
@@ -273,7 +275,8 @@ up. To power them up:
    a segment uses those partitions.
 
 To power them down, partitions 4 to 7 must be in no segment and not
-running BIST, or the write is refused with ``apb_pslverr``:
+running BIST, or the write is refused with ``apb_pslverr``. Take their
+last latents first, because a partition stays in its segment until then:
 
 #. Write ``PWR_CTRL`` bit 1. The block closes the ports of lanes 4 to 7,
    applies isolation and the restart resets and stops their clocks.

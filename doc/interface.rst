@@ -233,7 +233,7 @@ Register          Bits         Field
 ``ERR_STATUS``    5            ``CTX_READY`` refused
 ``ERR_STATUS``    ``[15:8]``   stream error of partition 0 to 7
 ``PART_STATUS``   ``[7:0]``    table loaded
-``PART_STATUS``   ``[15:8]``   in a segment
+``PART_STATUS``   ``[15:8]``   in a segment, until its last latent has left the east port
 ``PART_STATUS``   ``[23:16]``  weights ready
 ``PART_STATUS``   ``[31:24]``  descriptor written
 ``TILE_DESC[p]``  ``[5:0]``    rows
@@ -295,6 +295,9 @@ APB access and a core reset        The access ends with ``apb_pslverr`` and is n
 Segment start and power state      The start is judged on the power state of the cycle in
                                    which the core performs it. A power-down request is
                                    judged on the segments of that cycle.
+Down request and ``sw_ack``        A down request accepted in UP_WAIT takes the state to
+                                   DOWN_WAIT, also when the synchronized ``sw_ack`` has
+                                   moved the state to UP_RESET before the request acts.
 BIST start and tile control        BIST starts only while every partition is idle, and
                                    ``SEG_START`` is refused while BIST runs.
 Parameter-bus write and its        A write completes on APB only after it has reached every

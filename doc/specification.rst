@@ -95,8 +95,9 @@ ready. You write the weights of a tile over the parameter bus while its
 anchor pass runs, and then write ``CTX_READY`` for the partitions. A
 descriptor with the ``reuse_weights`` bit set marks the weights ready at
 the start, for a tile that keeps the previous weights. The
-segment ends, and its members become idle, when every member has finished
-its non-anchor pass. A member that finishes early stays in the segment,
+segment ends when every member has finished its non-anchor pass, and a
+member becomes idle once its lane has delivered the segment's last latent
+at the east port. A member that finishes early stays in the segment,
 with its clock running, because its neighbors may still read its anchors.
 
 A partition has finished its anchor pass when its last anchor word has
@@ -371,14 +372,17 @@ State      ``sw_en`` Isolation Resets    Leaves when
 OFF        0         on        held      an up request
 UP_WAIT    1         on        held      synchronized ``sw_ack`` is high (to UP_RESET),
                                          or a down request (to DOWN_WAIT)
-UP_RESET   1         on        held      16 cycles with the clocks running (to ON)
+UP_RESET   1         on        held      16 cycles with the clocks running (to ON),
+                                         or a down request accepted in UP_WAIT
+                                         (to DOWN_WAIT)
 ON         1         off       released  a down request while 4 to 7 are idle
 DOWN_WAIT  0         on        held      synchronized ``sw_ack`` is low and 1024 cycles
                                          have passed since ``sw_en`` fell (to OFF)
 ========== ========= ========= ========= ===============================================
 
-A power-down closes the ports of lanes 4 to 7 first, so ``sw_en`` falls
-four cycles after the state enters DOWN_WAIT. Core reset enters DOWN_WAIT
+A power-down closes the ports of lanes 4 to 7 in the cycle in which the
+state leaves ON, and ``sw_en`` falls four cycles after the state enters
+DOWN_WAIT. Core reset enters DOWN_WAIT
 with ``sw_en`` low at once. In UP_WAIT, a counter sets the sticky
 ``ack_timeout`` flag after 16384 cycles without ``sw_ack`` and the state
 keeps waiting. An up request is accepted only in OFF, and a down request
