@@ -133,8 +133,11 @@ restart reset one partition, driven by the top           16 ``clk`` cycles, afte
 
 You can reset either domain alone. From the fourth ``clk`` cycle after
 ``rst_n`` falls until the core is out of reset, ``prm_ready``,
-``bs_ready`` and ``lat_valid`` are low, and an APB access completes with
-``apb_pslverr`` and no effect. An access that a core reset cuts off also
+``bs_ready`` and ``lat_valid`` are low. From the fourth ``pclk`` cycle
+after ``rst_n`` falls until the third after it rises, an APB access
+completes with ``apb_pslverr`` and no effect. An access that the core had
+already acknowledged can still complete normally up to the third ``pclk``
+cycle after ``rst_n`` falls. One that a core reset cuts off
 ends with ``apb_pslverr``, whether or not the core had performed it, so
 read back the state that it would have changed before you retry it. From
 the fourth ``pclk`` cycle after ``prst_n`` falls, ``apb_pready`` is low.
@@ -164,8 +167,13 @@ After reset, partitions 4 to 7 are off. A typical sequence is:
    latents from its east port. ``PART_STATUS`` shows which partitions are
    still in a segment.
 
-Each lane decodes one symbol per cycle in either pass, so the block
-decodes 8 symbols per cycle with all partitions on and 4 with partitions 4
+Each lane decodes one symbol per cycle in either pass. One set of context
+weights, 80 ``CFG_DATA`` writes and a ``CFG_ADDR`` write for each channel,
+takes at least 608 ``pclk`` cycles (6,080 ``clk`` cycles), against 8,192
+cycles for the anchor pass of a full tile. The non-anchor pass waits for
+the weights, so only while the weights of each tile step fit within its
+anchor pass does the block
+decode 8 symbols per cycle with all partitions on and 4 with partitions 4
 to 7 off. A one-cycle gap in the parameter stream of a lane costs that
 lane four cycles, because its four substreams take fixed turns. A
 parameter word reaches the east edge as a latent within 21 cycles (18 in
@@ -252,7 +260,8 @@ the top holds that reset until isolation is released.
 
 After a core reset, power-state control waits in DOWN_WAIT with ``sw_en``
 low and reads OFF (``PWR_STATUS`` 0x40) once the synchronized ``sw_ack``
-is low and 1,024 ``clk`` cycles have passed. A switch that never drops
+is low and 1,028 ``clk`` cycles have passed since the synchronized release
+of the reset. A switch that never drops
 ``sw_ack`` therefore keeps the block from ever powering partitions 4 to 7
 up. To power them up:
 
@@ -279,6 +288,10 @@ running BIST, or the write is refused with ``apb_pslverr``:
    the synchronized ``sw_ack`` is low and 1,024 cycles have passed since
    ``sw_en`` fell, so that a power-up never starts on a stale
    ``sw_ack``.
+
+A power-down discards the words that lanes 4 to 7 hold for a tile not yet
+started. After the power-up, offer their streams again from the first word
+of that tile.
 
 With ``test_mode`` high, ``sw_en`` is forced high and isolation off.
 
@@ -336,8 +349,9 @@ Within a partition's five fail bits, bit 0 is ``u_cdf`` and bits 1 to 4
 are ``u_anchor0`` to ``u_anchor3``. A start is refused while any partition
 is in a segment, while BIST runs, and in the power states UP_WAIT,
 UP_RESET and DOWN_WAIT. To test all 40 SRAMs, power partitions 4 to 7 up
-first. BIST overwrites the CDF tables and anchors and marks every table
-not loaded, so load the tables again before you decode. In the run of
+first. BIST overwrites the CDF tables and anchors and marks the tables
+of the partitions that ran not loaded, so load them again before you
+decode. In the run of
 ``make mbist-sim`` on the netlists of part-route-2 and top-route-2, the
 march of all 40 SRAMs took about 5,330 ``clk`` cycles and left every fail
 bit clear. The same check passes on the netlists of part-route-3 and

@@ -176,7 +176,8 @@ APB registers
 -------------
 
 The APB slave is APB3 with wait states. Every access crosses to ``clk`` and
-back, so it takes five or six ``pclk`` cycles. A read returns the
+back, so it takes five or six ``pclk`` cycles, and a ``CFG_DATA`` write six
+or seven. A read returns the
 register's value in the cycle of ``apb_pready``. If you read a write-only
 register, you get 0 without an error. A write that asks for nothing
 (``PWR_CTRL`` of 0, ``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask)
@@ -234,7 +235,7 @@ Register          Bits         Field
 ``ERR_STATUS``    ``[15:8]``   stream error of partition 0 to 7
 ``PART_STATUS``   ``[7:0]``    table loaded
 ``PART_STATUS``   ``[15:8]``   in a segment
-``PART_STATUS``   ``[23:16]``  weights ready
+``PART_STATUS``   ``[23:16]``  weights ready, cleared when the segment ends
 ``PART_STATUS``   ``[31:24]``  descriptor written
 ``TILE_DESC[p]``  ``[5:0]``    rows
 ``TILE_DESC[p]``  ``[14:8]``   columns
@@ -245,6 +246,9 @@ Register          Bits         Field
 ``BIST_STATUS``   1            done
 ``BIST_STATUS``   ``[15:8]``   partitions that ran
 ================= ============ ==========================================================
+
+Bits outside the fields of a writable register read as zero and are
+ignored when written.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -290,8 +294,11 @@ Weights write and context use      They never meet, because a weights write is r
                                    begun.
 APB access and the crossing        The slave takes one access at a time, and ``apb_pready``
                                    stays low until the core has performed or refused it.
-APB access and a core reset        The access ends with ``apb_pslverr`` and is not repeated.
-                                   It may or may not have been performed.
+APB access and a core reset        An access that the core had already acknowledged can
+                                   still complete normally up to the third ``pclk`` cycle
+                                   after ``rst_n`` falls. Otherwise the access ends with
+                                   ``apb_pslverr`` and is not repeated. It may or may not
+                                   have been performed.
 Segment start and power state      The start is judged on the power state of the cycle in
                                    which the core performs it. A power-down request is
                                    judged on the segments of that cycle.

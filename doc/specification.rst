@@ -69,7 +69,7 @@ flag of ``p`` and the west flag of ``p+1`` are both clear. You start a
 segment with one write of its partition mask (``SEG_START``). The start is
 refused unless all of the following hold:
 
-- The mask is one contiguous run of partitions.
+- The mask is one contiguous run of partitions. An empty mask is refused.
 - The lowest member has its west flag set and the highest its east flag
   set, and every inner link is clear on both sides.
 - Every member has a descriptor with ``R`` from 1 to 32 and ``C`` from 2 to
@@ -165,7 +165,9 @@ rANS decoding
 ~~~~~~~~~~~~~
 
 The probability precision is 12 bits (``M = 4096``). States are 32 bits with
-a lower bound of ``L = 2^16``. Symbol ``i`` of a pass is decoded with the
+a lower bound of ``L = 2^16``. In every formula of this specification,
+shifts are arithmetic (toward minus infinity). Symbol ``i`` of a pass is
+decoded with the
 state of substream ``i mod 4`` and with the CDF row of its scale class.
 
 A CDF row holds the cumulative frequencies ``F[0]`` to ``F[15]`` of 16 bits
@@ -219,7 +221,7 @@ Context network
 For a non-anchor symbol of channel ``c``, let ``a0`` to ``a3`` be the
 stored values (signed 8-bit) of its N, S, W and E neighbors in channel
 ``c``. All weights are signed 8-bit and all biases signed 16-bit, per
-channel. Shifts are arithmetic (toward minus infinity)::
+channel::
 
     acc_j  = b1[j] + sum over n of w1[j][n] * a_n          j = 0..3
     h_j    = min(max(acc_j, 0) >> 6, 255)                  unsigned 8-bit
@@ -302,10 +304,15 @@ the core reset is released and through every power-up.
 
 A reset acts through its synchronizer, so the ports follow it a few
 cycles late. From the fourth ``clk`` cycle after ``rst_n`` falls until the
-core is out of reset, ``prm_ready`` and ``bs_ready`` are low,
-``lat_valid`` is low, and an APB access completes with ``apb_pslverr``
-without effect. A pending APB access that the core reset cuts off ends
-with ``apb_pslverr``, whether or not the core had performed it. The access
+core is out of reset, ``prm_ready`` and ``bs_ready`` are low and
+``lat_valid`` is low. From the fourth ``pclk`` cycle after ``rst_n`` falls
+until the third after it rises, an APB access completes with
+``apb_pslverr`` without effect. An access that completes later is
+performed, even if it began during the reset. A pending APB access that
+the core had already acknowledged can still complete normally, without
+``apb_pslverr``, up to the third ``pclk`` cycle after ``rst_n`` falls. One
+that the core reset cuts off ends with ``apb_pslverr``, whether or not the
+core had performed it. The access
 is never repeated. From the fourth ``pclk`` cycle after ``prst_n`` falls
 until it is released, ``apb_pready`` is low, and the core abandons a
 transfer that it had not yet acknowledged. The core logic
@@ -340,14 +347,16 @@ UP_WAIT    1         on        held      synchronized ``sw_ack`` is high (to UP_
 UP_RESET   1         on        held      16 cycles with the clocks running (to ON)
 ON         1         off       released  a down request while 4 to 7 are idle
 DOWN_WAIT  0         on        held      synchronized ``sw_ack`` is low and 1024 cycles
-                                         have passed since ``sw_en`` fell (to OFF)
+                                         have passed since ``sw_en`` fell, or after a
+                                         core reset 1028 cycles since its synchronized
+                                         release (to OFF)
 ========== ========= ========= ========= ===============================================
 
 A power-down closes the ports of lanes 4 to 7 first, so ``sw_en`` falls
 four cycles after the state enters DOWN_WAIT. Core reset enters DOWN_WAIT
 with ``sw_en`` low at once. In UP_WAIT, a counter sets the sticky
-``ack_timeout`` flag after 16384 cycles without ``sw_ack`` and the state
-keeps waiting. An up request is accepted only in OFF, and a down request
+``ack_timeout`` flag once, after 16384 cycles without ``sw_ack``, and the
+state keeps waiting. An up request is accepted only in OFF, and a down request
 only in UP_WAIT or in ON with partitions 4 to 7 idle. Any other request is
 refused with ``apb_pslverr``. After power-up the CDF tables of partitions 4
 to 7 are marked not loaded. While partitions 4 to 7 are not on, lanes 4 to
@@ -479,8 +488,8 @@ SRAM wrappers, with all-zero and all-one backgrounds::
 
 BIST control at the top starts the march in every partition that is on,
 only while all partitions are idle, and collects a fail bit per SRAM. BIST
-overwrites the CDF tables and the anchors, and marks every table not
-loaded.
+overwrites the CDF tables and the anchors, and marks the tables of the
+partitions that ran not loaded.
 
 Floorplan
 ---------
