@@ -1358,6 +1358,8 @@ module edec_tb;
             if (!status[15]) break;
           end
           say($sformatf("lane 7 holds %0d latents, PART_STATUS 0x%08h", owed, status));
+          if (!status[15])
+            fail($sformatf("PART_STATUS 0x%08h: partition 7 left its segment while lane 7 owed %0d latents", status, owed));
           apb_access(1'b1, REG_PWR_CTRL, 32'h2, rdata, err, cut);
           if (cut) fail("down request cut off");
           if (!err)
@@ -1365,8 +1367,34 @@ module edec_tb;
           reg_expect(REG_ERR_STATUS, 32'h1 << ERR_PWR, 32'hFFFF_FFFF, "ERR_STATUS after the refused down request");
           reg_write(REG_ERR_STATUS, 32'h1 << ERR_PWR);
           reg_expect(REG_PWR_STATUS, 32'h33, 32'h77, "still on after the refused down request");
-          say("down request refused while lane 7 held latents, releasing lat_ready");
+          say("down request refused while lane 7 held latents");
+
+          // Let the held latents go one at a time, down to the last one at the east port
+          for (int left = 2; left >= 1; left--) begin
+            lat_hold_at[7] = lat_count[7] - left;
+            wait (lat_idx[7] >= lat_hold_at[7] || failed);
+            repeat (20) @(posedge clk);
+            owed = lat_count[7] - lat_idx[7];
+            if (owed != left || lat_valid[7] !== 1'b1)
+              fail($sformatf("lane 7 owes %0d latents with lat_valid %0b, expected %0d held at the port", owed, lat_valid[7], left));
+            reg_read(REG_PART_STATUS, status);
+            if (!status[15])
+              fail($sformatf("PART_STATUS 0x%08h: partition 7 left its segment while lane 7 owed %0d latents", status, owed));
+          end
+          reg_refused(REG_PWR_CTRL, 32'h2, ERR_PWR, "down request with the last latent of lane 7 at its port");
+          say($sformatf("lane 7 holds its last latent, PART_STATUS 0x%08h, releasing lat_ready", status));
+
+          // Release the last latent, then poll until partition 7 leaves its segment
           lat_hold_at[7] = -1;
+          for (int i = 0; i < 20; i++) begin
+            reg_read(REG_PART_STATUS, status);
+            if (!status[15]) break;
+          end
+          if (lat_idx[7] != lat_count[7])
+            fail($sformatf("lane 7 delivered %0d of %0d latents after lat_ready was released", lat_idx[7], lat_count[7]));
+          if (status[15])
+            fail($sformatf("PART_STATUS 0x%08h: partition 7 still in its segment after lane 7 delivered its last latent", status));
+          say($sformatf("lane 7 delivered every latent, PART_STATUS 0x%08h", status));
         end
       join
       reg_write(REG_PWR_CTRL, 32'h2);
@@ -1509,6 +1537,32 @@ module edec_tb;
       load_case("small8");
       run_case();
 
+      // Offer the tile again on lanes 4 to 7 before its start, until they stop taking words
+      say("words of the tile offered on lanes 4 to 7 ahead of its start");
+      stream_restart();
+      for (int l = 4; l < 8; l++) begin
+        prm_limit[l] = step_hi[l][0];
+        bs_limit[l] = bs_count[l];
+      end
+      begin
+        int last_sum, sum, still;
+        last_sum = -1;
+        still = 0;
+        while (still < 100) begin
+          @(posedge clk);
+          sum = 0;
+          for (int l = 4; l < 8; l++) sum += prm_idx[l] + bs_idx[l];
+          still = (sum == last_sum) ? still + 1 : 0;
+          last_sum = sum;
+        end
+      end
+      for (int l = 4; l < 8; l++)
+        if (prm_idx[l] == 0 || bs_idx[l] == 0)
+          fail($sformatf("lane %0d took %0d parameter and %0d bitstream words ahead of the start, expected some of each", l,
+                         prm_idx[l], bs_idx[l]));
+      say($sformatf("lanes 4 to 7 took %0d/%0d/%0d/%0d parameter and %0d/%0d/%0d/%0d bitstream words", prm_idx[4], prm_idx[5],
+                    prm_idx[6], prm_idx[7], bs_idx[4], bs_idx[5], bs_idx[6], bs_idx[7]));
+
       // Slow fall: DOWN_WAIT until sw_ack falls
       say("power down with a slow sw_ack");
       sw_fall_cycles = 1800;
@@ -1516,6 +1570,9 @@ module edec_tb;
       reg_write(REG_PWR_CTRL, 32'h2);
       read_pwr(state, raw);
       if (state != PWR_DOWN_WAIT || raw[5] || !raw[6]) fail($sformatf("PWR_STATUS 0x%02h after a down request", raw[7:0]));
+
+      // Withdraw the words still offered, since the power-down discards what the lanes hold
+      stream_restart();
       reg_refused(REG_PWR_CTRL, 32'h1, ERR_PWR, "up request during power-down");
       for (int l = 4; l < 8; l++) junk[l] = 1'b1;
       reg_refused(REG_PWR_CTRL, 32'h2, ERR_PWR, "down request during power-down");
@@ -1527,7 +1584,7 @@ module edec_tb;
       // Fast fall: the minimum off time rules
       for (int l = 4; l < 8; l++) junk[l] = 1'b0;
       repeat (4) @(posedge clk);
-      say("power up, reload and decode");
+      say("power up, reload and decode the tile from its first word");
       sw_rise_cycles = 30;
       sw_fall_cycles = 10;
       power_up();
