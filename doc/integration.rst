@@ -296,8 +296,9 @@ last latents first, because a partition stays in its segment until then:
    ``sw_ack``.
 
 A power-down discards the words that lanes 4 to 7 hold for a tile not yet
-started. After the power-up, offer their streams again from the first word
-of that tile.
+started, and their ports take no word once the state has left ON, so
+withdraw the words that you still offer there. After the power-up, offer
+their streams again from the first word of that tile.
 
 With ``test_mode`` high, ``sw_en`` is forced high and isolation off.
 
