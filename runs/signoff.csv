@@ -1,6 +1,6 @@
 name,figure,value
 edec_part,bench_anchor_rate_permille,1000
-edec_part,bench_latency_cycles,18
+edec_part,bench_latency_cycles,19
 edec_part,bench_nonanchor_end_ns,102106
 edec_part,bench_nonanchor_rate_permille,1000
 edec_part,bench_nonanchor_start_ns,98071
