@@ -540,3 +540,29 @@ for ``--release`` and ``--record`` together stopped at once
 (``SIGNOFF ERROR: CI and releases compare figures with the record;
 write it in a run of your own``), so the record is written in a whole
 run of its own and the release run compares with it.
+
+The rebuild after the top's power-down mends (part-route-9)
+-----------------------------------------------------------
+
+The machine was replaced, so the partition was built again from
+synthesis in an empty build folder, at commit a787499 on 8 threads, while
+the RTL of the top changed (commits 208a07e and 34a08a1 touch no
+partition file). No input of a partition stage has changed since
+part-route-8, and every stage repeated it: the router's passes left
+16,460, 2,849, 1,958, 73, 16, 16 and 0 violations, and the three ECO
+rounds added 319, 17 and 34 cells and routed 700, 331 and 64 nets again,
+ending at setup +8.1 ps at SS and hold +8.0 ps at FF in their own view.
+The build took 2 h 50 min, beside the top's synthesis, the bench's
+mutant runs and a CI run.
+
+The whole sign-off run (``signoff run signoff/edec_part.toml
+--record``, signoff 1.6d, lock compared, 3 jobs beside the top's
+placement and routing, 65 min) ended ``SIGNOFF PASS edec_part: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. Its figures equal part-route-8's but one: the bench's
+``bench_latency_cycles`` reads 19 against 18, because the bench now
+counts both end cycles and counts a word from the start of its pass
+(Linaria-EDEC specification, section "Latency"). Setup is +6.2 ps at SS,
+hold +8.0 ps at FF, the cell area 7,082.9 um2 and the power 43.09 mW.
+The mutants survive as before (23 and 90), and ``runs/signoff.csv``
+holds this run's figures.
