@@ -10,6 +10,9 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+part-route-9    part     new machine, empty build       routed    +8.1     0           +8.0 0        0     sign-off PASS (lock
+                         folder, commit a787499, 8                                                         compared): setup +6.2
+                         threads; repeats part-route-8                                                     ps, hold +8.0 ps at FF
 top-route-27    top      release build: clean clone     ECO 4,    +5.3     n/a         +8   46       0     sign-off, whole run:
                          (part-route-8), commit         routed                                             SIGNOFF FAIL, 20 passed;
                          77edc84, 8 threads                                                                3 unclocked registers
