@@ -10,7 +10,11 @@ Linaria-EDEC specification gives it, by a reviewer who worked only from the
 requirements and that section. Rows M1 to M6 come from a review of two later changes, the
 top's lines aimed at the partitions' mean register arrival and the 10.8 um
 channels (sections "Clocking and scan" and "Sizes"), by a reviewer who
-worked only from the requirements and the changed specification.
+worked only from the requirements and the changed specification. Rows N1
+to N10 come from a review of the specification's sections that changed
+with the top's power-down mends and the latency count (Latency, Resets,
+Power and isolation, Passes of a segment), by a reviewer who worked only
+from the requirements, the specification and its changes.
 Testbench runs are named by their ``+test`` argument.
 
 ======= ======== ================================================ ================================================ ==========================================
@@ -130,4 +134,48 @@ M5      major    A VDD bump of the middle row reaches 2.6 um over The bumps are 
 M6      minor    Channel 8 lies above the last bump row, so it    Open until a routed top on the new grid gives    Sign-off static IR of the top
                  cannot feed VDD to the always-on cells of        the drop at those cells.
                  channels 5 to 7.
+N1      critical The table adds stages, but the count takes both  Kept. The rows count cycles under the count of   every run with ``lat_ready`` high (bound
+                 end cycles, so a word through 18 registers would both end cycles, the transfer cycle in the first of 21 checked in each decode)
+                 read 19, the first non-anchor symbol 21 with no  row, and agree with the bench: 18 for a steady
+                 margin, and a waiting word behind the            anchor, 20 for the first non-anchor symbol. A
+                 synchronizer's extra cycle 22.                   waiting non-anchor word counted from the
+                                                                  earliest start takes 20, and 21 when the
+                                                                  synchronizer adds its cycle.
+N2      major    Counting from the start of a pass leaves out the Kept for the wait: a word that waits for its     ``edges`` (every word offered ahead); the
+                 wait for the pass, and the bound excludes gaps,  pass or behind words of its pass waits for the   gap case in no run
+                 where a word behind a gap takes up to 3 cycles   lane, which is contention. The gap case is a
+                 more.                                            miss, listed in ``signoff/pending``
+                                                                  (``latency_gap``, 23 cycles).
+N3      major    Passes of a segment starts the non-anchor pass   Latency now gives its start without back-        ``edges`` (start checked in each decode)
+                 from the last anchor bank write, and Latency     pressure, where the bound applies. The bank
+                 from the last anchor latent at the east port,    write is the event in the design.
+                 which back-pressure can hold back by any number
+                 of cycles.
+N4      major    A member whose lane has drained could be read as A member becomes idle once the segment has ended ``backpressure`` (bit 15 held while
+                 idle while its segment still runs, and a new     and its own lane has delivered its last latent.  latents are owed)
+                 SEG_START could overwrite anchors that a         ``PART_STATUS`` bits [15:8] show it.
+                 neighbor still gathers.
+N5      major    An idle lane of 4 to 7 holds words taken ahead,  The restart reset clears the top stages of lanes ``power`` (words taken ahead, power-down,
+                 which a power-down could lose or feed to the re- 4 to 7, and the specification now says so. The   power-up, decode exact)
+                 powered partition.                               integration notes tell you to offer the streams
+                                                                  again from the tile's first word.
+N6      major    A down request in UP_WAIT drops ``sw_en`` before Open. The switch's contract for a withdrawn      none
+                 ``sw_ack`` has risen, and a late ``sw_ack`` of   request is not stated. DOWN_WAIT waits for the
+                 the abandoned ramp could reach the next UP_WAIT. synchronized ``sw_ack`` to be low, but not for a
+                                                                  late rise.
+N7      major    Where a down request is judged is not stated,    The core judges every request and returns the    ``power`` (``sw_ack`` swept across the
+                 and a testbench cannot tell the outcome of a     outcome through the crossing. A down request     down write)
+                 down write that meets the ``sw_ack`` rise.       accepted in UP_WAIT acts in UP_RESET too. The
+                                                                  cycle in which the ports close is given from the
+                                                                  state, not from the write.
+N8      major    A power-down during BIST would cut partitions 4  A down request is refused while any of           ``bist``
+                 to 7 in the march.                               partitions 4 to 7 runs BIST, as the interface's
+                                                                  refused writes give, and now the specification
+                                                                  too.
+N9      minor    The window of a core reset at the APB side is    Open. The rising side needs a boundary cycle in  none
+                 exact on the rising side, which a synchronizer   which either outcome is allowed.
+                 cannot give.
+N10     minor    Arithmetic shifts on a 32-bit state whose        States and bitstream units are now stated        model self-tests, every run
+                 signedness is not given would decode wrong above unsigned.
+                 2^31.
 ======= ======== ================================================ ================================================ ==========================================

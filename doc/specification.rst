@@ -95,9 +95,9 @@ ready. You write the weights of a tile over the parameter bus while its
 anchor pass runs, and then write ``CTX_READY`` for the partitions. A
 descriptor with the ``reuse_weights`` bit set marks the weights ready at
 the start, for a tile that keeps the previous weights. The
-segment ends when every member has finished its non-anchor pass, and a
-member becomes idle once its lane has delivered the segment's last latent
-at the east port. A member that finishes early stays in the segment,
+segment ends when every member has finished its non-anchor pass, and each
+member becomes idle once the segment has ended and its own lane has
+delivered its last latent at the east port. A member that finishes early stays in the segment,
 with its clock running, because its neighbors may still read its anchors.
 
 A partition has finished its anchor pass when its last anchor word has
@@ -167,7 +167,8 @@ rANS decoding
 
 The probability precision is 12 bits (``M = 4096``). States are 32 bits with
 a lower bound of ``L = 2^16``. In every formula of this specification,
-shifts are arithmetic (toward minus infinity). Symbol ``i`` of a pass is
+shifts are arithmetic (toward minus infinity). States and bitstream units
+are unsigned. Symbol ``i`` of a pass is
 decoded with the
 state of substream ``i mod 4`` and with the CDF row of its scale class.
 
@@ -269,9 +270,9 @@ is given at its earliest:
 - The anchor pass starts 7 cycles after the cycle that holds the end of the
   setup phase of the ``SEG_START`` write (the first ``pclk`` edge at which
   ``apb_psel`` is high).
-- The non-anchor pass starts 3 cycles after the cycle in which the last
-  anchor latent of every member of the segment is transferred at its east
-  port. If any member lacks ``reuse_weights``, it starts no earlier than 8
+- Without back-pressure, the non-anchor pass starts 3 cycles after the
+  cycle in which the last anchor latent of every member of the segment is
+  transferred at its east port. If any member lacks ``reuse_weights``, it starts no earlier than 8
   cycles after the cycle that holds the end of the setup phase of the last
   ``CTX_READY`` write for the members.
 
@@ -398,7 +399,9 @@ state keeps waiting. An up request is accepted only in OFF, and a down request
 only in UP_WAIT or in ON with partitions 4 to 7 idle. Any other request is
 refused with ``apb_pslverr``. After power-up the CDF tables of partitions 4
 to 7 are marked not loaded. While partitions 4 to 7 are not on, lanes 4 to
-7 hold ``prm_ready`` and ``bs_ready`` low and ``lat_valid`` low.
+7 hold ``prm_ready`` and ``bs_ready`` low and ``lat_valid`` low, and the
+restart reset clears the words that their top stages hold. A down request
+is also refused while any of partitions 4 to 7 runs BIST.
 
 A partition is idle when it belongs to no segment. Tile control refuses a
 power-down that would cut a running segment, and opens a partition's clock
