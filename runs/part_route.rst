@@ -566,3 +566,9 @@ counts both end cycles and counts a word from the start of its pass
 hold +8.0 ps at FF, the cell area 7,082.9 um2 and the power 43.09 mW.
 The mutants survive as before (23 and 90), and ``runs/signoff.csv``
 holds this run's figures.
+
+With the release bars on the same build, at commit 531cadf that holds
+its record, ``signoff run signoff/edec_part.toml --release`` (3 jobs, 74
+min) ended ``SIGNOFF PASS edec_part: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, and ``record`` passed 19 of 19
+figures.

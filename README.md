@@ -24,15 +24,16 @@ crossing them, the channels between them.
 
 ## Targets and results
 
-The partition is signed off. The top is not, and its one open item is
-sign-off's static drop analysis (see Status). Each figure names the run
-that made it.
+The partition is signed off. The top is not. Its figures below come from
+top-route-26, whose RTL predates the top's four mends of commits 208a07e
+and 34a08a1 (section "RTL freeze"), and its layout with them has not
+finished (see Status). Each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-8 run |
 | Non-anchor rate per lane | 1000 per mille | 1000 | same |
-| West-to-east latency | at most 21 cycles | 19 (`workload`), 20 (worst, `edges`) | sign-off bench at commit b498c65 |
+| West-to-east latency | at most 21 cycles | 19 (`workload`), 20 (worst, `edges`); a word behind a gap in its parameter stream up to 23 (scratch runs, listed miss `latency_gap`) | sign-off bench at commit b498c65 |
 | Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-8 sign-off |
 | Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-8 sign-off |
 | Setup at SS, partition | met | +6.2 ps (func and shift) | part-route-8 sign-off |
@@ -63,54 +64,47 @@ that made it.
 
 ## Status
 
-The partition is signed off. A clean clone with an empty build folder
-rebuilt it on 8 threads (run part-route-8, standing for commit 1a92123:
-at that commit `make -f flow/Makefile part-gds part-views` had nothing
-left to do), and its whole sign-off run (`signoff run
-signoff/edec_part.toml --record`, signoff 1.6d, lock compared) ended
-`SIGNOFF PASS edec_part: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`. With the release bars on the same
-build (`signoff run signoff/edec_part.toml --release`, at commit
-8bbbce1, whose later changes touch no stage's input), it ended `SIGNOFF
-PASS edec_part: 29 passed`, the record's figures matched (runs record
-"Partition routing", section "The release build").
+The partition is signed off. On a new machine it was rebuilt from
+synthesis in an empty build folder, at commit a787499 on 8 threads (run
+part-route-9), and repeated part-route-8 in every stage. Its whole
+sign-off run (`signoff run signoff/edec_part.toml --record`, signoff
+1.6d, lock compared) ended `SIGNOFF PASS edec_part: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with
+part-route-8's figures but the bench's latency, which the bench now
+counts by the rule of the Linaria-EDEC specification, section "Latency"
+(runs record "Partition routing", section "The rebuild after the top's
+power-down mends"). With the release bars
+on the same build (`signoff run signoff/edec_part.toml --release`, at
+commit 531cadf, whose record it compares), it ended `SIGNOFF PASS
+edec_part: 29 passed`, with the record's 19 figures matched.
 
-The top is not signed off, and the only item open is sign-off's static
-drop analysis, which stands as a `tool:` row in `signoff/pending`. The
-top's figures above come from top-route-26: top-route-24's database
-after two ECO rounds (the flow from top-route-23's clock tree, CUGR
-routing on M2, against part-route-7's routed views), through the third
-and fourth ECO rounds of commits 7c349b5, 1a92123 and 179196d, in a
-scratch folder. Its whole sign-off run (`signoff run
-signoff/edec_top.toml --record`, signoff 1.6d; the scratch folder has
-no lock to compare) ended `SIGNOFF OPEN edec_top (not signed off): 27
-passed; open: ir`. Setup, hold, slew, every clock check, crossings,
-DRC, LVS, routing and the switched grid pass. The drop analysis draws
-each partition's whole power at one node at its centre, which is the
-worst node of every rail (VSS 3.152%); the own check that stands in,
-`make ir-spread`, spreads that power over the partition's supply vias
-and passes on the same database. Every own check passes on these
-netlists, flat timing included (runs record "Top clock tree and
+The top is not signed off. Commits 208a07e and 34a08a1 mend four faults
+of its RTL at a power-down, a power request and a core reset, each shown
+by a bench run that fails without the mend (section "RTL freeze"), and
+the top was laid out with them from synthesis as top-route-29, on 12
+threads against part-route-9's views. It ended global routing with an
+overflow of 47 and detailed routing with no violation (setup -78.8 ps at
+SS before the ECO rounds, in the isolation enable's paths as on earlier
+runs), and it was in its first ECO round when the run was stopped (runs
+record "Top clock tree and routing", section
+"The top with the power-down mends"). The top's figures
+in the table above come from top-route-26, whose RTL is the one before
+the mends. Its whole sign-off run (`signoff run signoff/edec_top.toml
+--record`, signoff 1.6d, in a scratch folder without the lock) ended
+`SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`, and every
+own check passed on its netlists (runs record "Top clock tree and
 routing", section "The fourth round's whole run").
 
-No whole `make signoff` from a clean checkout has finished on the
-current flow, so there is no release. Such a run takes longer than a
-working session: the partition about two and a quarter hours on 8
-threads, the top's layout about five (routing, then four ECO rounds of
-30 to 60 minutes), and the sign-off runs and own checks about two more.
-Its partition part has run and passed, also with the release bars
-(part-route-8). Its top, top-route-27, was built from a clean clone of
-commit 77edc84 and failed sign-off (`SIGNOFF FAIL edec_top: 20
-passed`). The tree builder had left three clock-enable registers with no
-clock, and a scan input had neither a port buffer nor hold repair. Both
-are flow faults that top-route-26's older tree and placement did not
-show. They are fixed in commits b9e0198 and 1393ba2, and the top is
-being built again as top-route-28, which has passed the tree stage and
-global routing (runs record "Top clock tree and routing", section
-"The release build (top-route-27)").
+There is no release. A whole `make signoff` from a clean checkout takes
+longer than a working session: the partition about two and three
+quarter hours, the top's layout about four on 12 threads, and the
+sign-off runs and own checks about two more.
 
 What is open:
 
+- The top's layout with the mends (top-route-29), its whole sign-off
+  run, the own checks on its netlists (flat timing, scan, reset, MBIST,
+  isolation, IR maps and spread, layout figures) and the hand-off set.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
   of every rail (VSS 3.152% on top-route-26), still so in signoff 1.6d
@@ -118,11 +112,20 @@ What is open:
   that stands in, `make ir-spread`, passes on the same database (VDD
   1.125%, VDD_SW 1.879%, VSS 1.429%), and `make ir-maps` draws it.
 - The router's own count of 79 violations after the top's fourth ECO
-  round, against 0 in sign-off's routing check and LVS; not traced.
-- No whole `make signoff` from a clean checkout on the current flow, and
-  no release. The release build's top (top-route-27) failed sign-off on
-  two flow faults, now fixed; its rebuild with the fixes has not
-  finished, so the fixes are proven on its placement's tree stage only.
+  round on top-route-26, against 0 in sign-off's routing check and LVS;
+  not traced.
+- The latency of a word behind a gap in its lane's parameter stream: up
+  to 23 cycles against the bound of 21, in bench runs with random
+  parameter gaps that the bench does not include, because each symbol
+  waits for its substream's turn (`latency_gap` in `signoff/pending`).
+- Design review rows N6 (the switch's contract after a withdrawn power-up
+  request) and N9 (the rising side of the core reset's window at the APB
+  side), in `doc/design_review.rst`.
+- Weaknesses of the bench: it checks the ports of lanes 4 to 7 closed
+  only around a power-down, and lets them open once `sw_en` and `sw_ack`
+  have been high for 16 cycles, so ports opening a few cycles early near
+  the end of UP_RESET would pass; and the top's mutant draw is caught 26
+  of 30, exactly at its bar.
 - Every open item of sign-off is a row of `signoff/pending`.
 
 ## RTL freeze
@@ -196,9 +199,12 @@ project's own checks, each of which can also be run alone:
 | `make iso-sim` | netlists with partitions 4 to 7 unpowered, 20,480 symbols per lane bit-exact, no unknown in always-on logic |
 | `make mbist-sim` | BIST of all 40 SRAMs over APB on the netlists |
 
-Each has a `-bad` variant that damages its input and must fail. On 8
-cores the layout takes about eight hours (the partition about two and a
-quarter, the top most of the rest in its four ECO rounds) and `iso-sim` one.
+Each has a `-bad` variant that damages its input and must fail. The
+partition's stages run on 8 threads and the top's on 12 (`flow/Makefile`
+pins both, because the router's result depends on them). The partition
+took 2 h 50 min (part-route-9), the top's stages up to routing 1 h 26
+min (top-route-29), and its four ECO rounds took 30 to 60 minutes each
+on 8 threads (top-route-27). `iso-sim` takes about an hour.
 
     make handoff
 
