@@ -10,6 +10,9 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-29    top      from synthesis with commits    routed    -78.8    n/a         -14  47       0     stopped in its first ECO
+                         208a07e and 34a08a1, against                                                      round; no sign-off run
+                         part-route-9, 12 threads
 part-route-9    part     new machine, empty build       routed    +8.1     0           +8.0 0        0     sign-off PASS (lock
                          folder, commit a787499, 8                                                         compared): setup +6.2
                          threads; repeats part-route-8                                                     ps, hold +8.0 ps at FF
