@@ -356,6 +356,8 @@ module edec_tb;
   int   upper_held_cycle [8] = '{default: -100};
   int   port_close_lead = -1;
   int   port_close_last = -1;
+  int   up_cycle = 0;
+  int   first_open_cycle [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -376,14 +378,26 @@ module edec_tb;
       end
       if (rst_low_run > reset_lag_allowed && sw_en !== 1'b0) sequences::fail("core in reset: sw_en is high");
 
+      // Count each power-up from the clk edge that first samples sw_ack high
+      if (sw_en === 1'b1 && ack_high_run == 1) first_open_cycle.push_back(-1);
+      up_cycle = ack_high_run - 2;
+
       // Lanes 4 to 7 stay quiet unless the partitions are on
       if (((prm_ready | bs_ready | lat_valid) & 8'hF0) != 8'h00) begin
         if (sw_en !== 1'b1 && cycle - sw_en_fall_cycle + 1 > iso_lag_max) iso_lag_max = cycle - sw_en_fall_cycle + 1;
-        if (!(sw_en === 1'b1 && ack_high_run >= UP_RESET_CYCLES) &&
-            !(!rst_n && rst_low_run <= reset_lag_allowed) &&
-            !(sw_en !== 1'b1 && cycle - sw_en_fall_cycle < iso_lag_allowed))
-          sequences::fail($sformatf("lanes 4 to 7 active (prm_ready %02h bs_ready %02h lat_valid %02h) while partitions 4 to 7 are not on (sw_en %0b, sw_ack high %0d cycles, %0d cycles after sw_en fell)",
-                         prm_ready, bs_ready, lat_valid, sw_en, ack_high_run, cycle - sw_en_fall_cycle));
+        if (sw_en === 1'b1 && ack_high_run > 0 && first_open_cycle.size() > 0 && first_open_cycle[$] < 0)
+          first_open_cycle[$] = up_cycle;
+        if (rst_n || rst_low_run > reset_lag_allowed) begin
+          if (sw_en === 1'b1 && ack_high_run > 0) begin
+            // Allow no spare cycle, because the switch moves sw_ack 0.3 ns after a clk edge and the synchronizer first sees it at this monitor's edge
+            if (up_cycle < UP_OPEN_CYCLE)
+              sequences::fail($sformatf("lanes 4 to 7 active (prm_ready %02h bs_ready %02h lat_valid %02h) in cycle %0d after the clk edge that first sampled sw_ack high, before the state can be ON in cycle %0d",
+                             prm_ready, bs_ready, lat_valid, up_cycle, UP_OPEN_CYCLE));
+          end else if (sw_en === 1'b1 || cycle - sw_en_fall_cycle >= iso_lag_allowed) begin
+            sequences::fail($sformatf("lanes 4 to 7 active (prm_ready %02h bs_ready %02h lat_valid %02h) while partitions 4 to 7 are not on (sw_en %0b, sw_ack high %0d cycles, %0d cycles after sw_en fell)",
+                           prm_ready, bs_ready, lat_valid, sw_en, ack_high_run, cycle - sw_en_fall_cycle));
+          end
+        end
       end
 
       // Check each power-down: no latent held in lanes 4 to 7, and their ports closed in
@@ -2235,6 +2249,14 @@ module edec_tb;
         sequences::say($sformatf("ports quiet %0d cycles into a core reset, %0d cycles after sw_en fell", reset_lag_max, iso_lag_max));
       if (port_close_lead >= 0)
         sequences::say($sformatf("lanes 4 to 7 closed at least %0d cycles before sw_en fell at every power-down", port_close_lead));
+      if (first_open_cycle.size() > 0) begin
+        string list;
+        list = "";
+        foreach (first_open_cycle[i])
+          list = {list, (i > 0) ? " " : "", (first_open_cycle[i] < 0) ? "-" : $sformatf("%0d", first_open_cycle[i])};
+        sequences::say($sformatf("lanes 4 to 7 first active after each power-up, in cycles from the edge that first sampled sw_ack high (%0d at the earliest, - if never): %s",
+                      UP_OPEN_CYCLE, list));
+      end
       $display("BENCH PASS");
     end
     $finish;

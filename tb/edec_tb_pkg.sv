@@ -47,6 +47,11 @@ package edec_tb_pkg;
   localparam int UP_RESET_CYCLES  = 16;
   localparam int ACK_TIMEOUT      = 16384;
 
+  // First cycle in which lanes 4 to 7 may be active after a power-up, counted from
+  // the clk edge that first samples sw_ack high. The second synchronizer flop and
+  // the state register take one edge each, then UP_RESET runs its cycles.
+  localparam int UP_OPEN_CYCLE    = 2 + UP_RESET_CYCLES;
+
   // Bits that a TILE_DESC write keeps
   localparam logic [31:0] TILE_DESC_MASK = 32'h0007_7F3F;
 
