@@ -159,10 +159,20 @@ N5      major    An idle lane of 4 to 7 holds words taken ahead,  The restart re
                  which a power-down could lose or feed to the re- 4 to 7, and the specification now says so. The   power-up, decode exact)
                  powered partition.                               integration notes tell you to offer the streams
                                                                   again from the tile's first word.
-N6      major    A down request in UP_WAIT drops ``sw_en`` before Open. The switch's contract for a withdrawn      none
-                 ``sw_ack`` has risen, and a late ``sw_ack`` of   request is not stated. DOWN_WAIT waits for the
-                 the abandoned ramp could reach the next UP_WAIT. synchronized ``sw_ack`` to be low, but not for a
-                                                                  late rise.
+N6      major    A down request in UP_WAIT drops ``sw_en`` before The interface (Power switch handshake) now       none
+                 ``sw_ack`` has risen, and a late ``sw_ack`` of   states the contract. After ``sw_en`` falls,
+                 the abandoned ramp could reach the next UP_WAIT. ``sw_ack`` may still rise within 1,000 ``clk``
+                                                                  cycles, and from then until ``sw_en`` rises
+                                                                  again it never rises. Its fall has no deadline,
+                                                                  because DOWN_WAIT waits for it. The RTL takes
+                                                                  the first sample that can end DOWN_WAIT at the
+                                                                  1,022nd edge after ``sw_en`` falls and keeps
+                                                                  ``sw_en`` low for at least 1,028 cycles, so no
+                                                                  rise within the limit reaches UP_WAIT. The
+                                                                  integration notes point to the contract under
+                                                                  Supply sequence. A withdrawn request leaves no
+                                                                  hazard in the RTL that this contract does not
+                                                                  cover.
 N7      major    Where a down request is judged is not stated,    The core judges every request and returns the    ``power`` (``sw_ack`` swept across the
                  and a testbench cannot tell the outcome of a     outcome through the crossing. A down request     down write)
                  down write that meets the ``sw_ack`` rise.       accepted in UP_WAIT acts in UP_RESET too. The
@@ -172,9 +182,17 @@ N8      major    A power-down during BIST would cut partitions 4  A down request
                  to 7 in the march.                               partitions 4 to 7 runs BIST, as the interface's
                                                                   refused writes give, and now the specification
                                                                   too.
-N9      minor    The window of a core reset at the APB side is    Open. The rising side needs a boundary cycle in  none
-                 exact on the rising side, which a synchronizer   which either outcome is allowed.
-                 cannot give.
+N9      minor    The window of a core reset at the APB side is    The rising side now has a boundary. An access    none
+                 exact on the rising side, which a synchronizer   whose setup phase ends at the last ``pclk`` edge
+                 cannot give.                                     before ``rst_n`` rises ends with ``apb_pslverr``
+                                                                  in the third ``pclk`` cycle after the rise, or
+                                                                  waits and is performed, as the synchronizer
+                                                                  takes the rise at the first or second edge.
+                                                                  Earlier ones end with ``apb_pslverr`` by the
+                                                                  second cycle, and later ones are performed. The
+                                                                  interface (Where requests meet) gives the
+                                                                  window, and the specification and integration
+                                                                  notes follow it.
 N10     minor    Arithmetic shifts on a 32-bit state whose        States and bitstream units are now stated        model self-tests, every run
                  signedness is not given would decode wrong above unsigned.
                  2^31.

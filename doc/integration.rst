@@ -134,8 +134,12 @@ restart reset one partition, driven by the top           16 ``clk`` cycles, afte
 You can reset either domain alone. From the fourth ``clk`` cycle after
 ``rst_n`` falls until the core is out of reset, ``prm_ready``,
 ``bs_ready`` and ``lat_valid`` are low. From the fourth ``pclk`` cycle
-after ``rst_n`` falls until the third after it rises, an APB access
-completes with ``apb_pslverr`` and no effect. An access that the core had
+after ``rst_n`` falls until the second after it rises, an APB access
+completes with ``apb_pslverr`` and no effect. One whose setup phase ends
+at the last ``pclk`` edge before ``rst_n`` rises may still end that way in
+the third cycle or be performed, so start an access after ``rst_n`` has
+risen when it must take effect (Where requests meet in the Linaria-EDEC
+interface gives the window). An access that the core had
 already acknowledged can still complete normally up to the third ``pclk``
 cycle after ``rst_n`` falls. One that a core reset cuts off
 ends with ``apb_pslverr``, whether or not the core had performed it, so
@@ -258,9 +262,13 @@ Partitions 4 to 7 are switched by a four-phase handshake. The block raises
 ``sw_en`` to ask for VDD_SW, and your switch raises ``sw_ack`` once the
 rail is good. The block drops ``sw_en`` to release it, and your switch
 drops ``sw_ack`` once it has cut the rail. The block synchronizes
-``sw_ack`` in two ``clk`` flops, so it may change at any time. A
-re-powered partition restarts through its synchronous restart reset, and
-the top holds that reset until isolation is released.
+``sw_ack`` in two ``clk`` flops, so it may change at any time. When a down
+request withdraws ``sw_en`` before your switch has raised ``sw_ack``, your
+switch may still raise it for a short time, but only within the limit that
+Power switch handshake in the Linaria-EDEC interface gives, because a later
+rise could reach the next power-up as a good rail. A re-powered partition
+restarts through its synchronous restart reset, and the top holds that
+reset until isolation is released.
 
 After a core reset, power-state control waits in DOWN_WAIT with ``sw_en``
 low and reads OFF (``PWR_STATUS`` 0x40) once the synchronized ``sw_ack``

@@ -61,6 +61,40 @@ Port              Dir   Width   Edge    Use
 Lanes 4 to 7 hold ``prm_ready``, ``bs_ready`` and ``lat_valid`` low while
 partitions 4 to 7 are not on.
 
+Power switch handshake
+----------------------
+
+``sw_en`` and ``sw_ack`` run a four-phase handshake with the off-die switch
+of VDD_SW, whose states the Linaria-EDEC specification gives under Power
+and isolation. ``sw_en`` leaves a ``clk`` register. ``sw_ack`` enters a
+two-flop synchronizer on ``clk``, so it may change at any time. Your switch
+must drive ``sw_ack`` as follows:
+
+=============================== ====================================================
+After                           ``sw_ack``
+=============================== ====================================================
+``sw_en`` rises                 rises once VDD_SW is good
+``sw_en`` falls                 falls once VDD_SW is cut, with no deadline
+``sw_en`` falls before          may still rise, but only within 1,000 ``clk`` cycles
+``sw_ack`` has risen            (1 us at 1.0 GHz) of the fall of ``sw_en``, and then
+                                falls once VDD_SW is cut
+1,000 ``clk`` cycles with       never rises until ``sw_en`` rises again
+``sw_en`` low
+=============================== ====================================================
+
+After a fall, ``sw_en`` stays low for at least 1,028 ``clk`` cycles.
+Power-state control waits in DOWN_WAIT while the synchronized ``sw_ack`` is
+high, and takes the first sample that can end the wait at the 1,022nd
+``clk`` edge after the one at which ``sw_en`` fell, or later after a core
+reset. When the wait has ended, ``sw_ack`` is not looked at until ``sw_en``
+has risen again, and UP_WAIT then takes a high ``sw_ack`` as VDD_SW good. A
+late rise, such as the acknowledge of a ramp that a down request abandoned,
+must therefore come before that sample, and the 1,000-cycle limit leaves a
+margin for the synchronizer and the pin delays. A switch that raises
+``sw_ack`` only while it sees ``sw_en`` high meets the limit if it sees the
+fall within that time. Power-state control reads ``sw_ack`` only in UP_WAIT
+and DOWN_WAIT.
+
 Partition ports
 ---------------
 
@@ -262,15 +296,23 @@ Write                     Refused when
 ``SEG_START``             any rule of Segments in the Linaria-EDEC specification fails
 ``CTX_READY``             any masked partition is not in its anchor pass or waiting for its
                           non-anchor pass
-``CFG_DATA``, local       any masked partition is off, in a segment, or running BIST
-address below 0x100
-``CFG_DATA``, local       any masked partition is off, running BIST, in its non-anchor
-address 0x100 and above   pass, or has its weights marked ready, or the mask is empty
+``CFG_DATA``, local       any masked partition is off, in a segment (``PART_STATUS`` bits
+address below 0x100       ``[15:8]``), or running BIST
+``CFG_DATA``, local       any masked partition is off, running BIST, or has its weights
+address 0x100 and above   marked ready (``PART_STATUS`` bits ``[23:16]``), or the mask is
+                          empty
 ``BIST_CTRL``             any partition is in a segment, BIST is running, or the power
                           state is UP_WAIT, UP_RESET or DOWN_WAIT
 ========================= ==================================================================
 
-A refused ``CFG_DATA`` write leaves ``CFG_ADDR`` unchanged.
+A refused ``CFG_DATA`` write leaves ``CFG_ADDR`` unchanged. A partition's
+weights are marked ready from ``CTX_READY``, or from a start with
+``reuse_weights``, until its segment ends, which covers the whole
+non-anchor pass. A partition therefore takes weights writes between
+segments and in its anchor pass until its weights are marked ready, but
+table and gain writes only between segments. Weights written between segments
+are kept for the next segment, which still needs ``CTX_READY`` or
+``reuse_weights`` to mark them ready.
 
 Where requests meet
 -------------------
@@ -294,11 +336,21 @@ Weights write and context use      They never meet, because a weights write is r
                                    begun.
 APB access and the crossing        The slave takes one access at a time, and ``apb_pready``
                                    stays low until the core has performed or refused it.
-APB access and a core reset        An access that the core had already acknowledged can
-                                   still complete normally up to the third ``pclk`` cycle
-                                   after ``rst_n`` falls. Otherwise the access ends with
+APB access and a core reset        The ``k``-th ``pclk`` cycle after an edge of ``rst_n``
+                                   begins at the ``k``-th rising ``pclk`` edge after it.
+                                   An access that the core had already acknowledged can
+                                   still complete normally up to the third cycle after
+                                   ``rst_n`` falls. Otherwise an access under way ends with
                                    ``apb_pslverr`` and is not repeated. It may or may not
-                                   have been performed.
+                                   have been performed. Any other access that completes
+                                   from the fourth cycle after ``rst_n`` falls to the
+                                   second after it rises ends with ``apb_pslverr`` and no
+                                   effect. One whose setup phase ends at the last ``pclk``
+                                   edge before ``rst_n`` rises either ends so in the third
+                                   cycle after the rise or waits and is performed, because
+                                   the synchronizer takes the rise at the first or the
+                                   second edge after it. One whose setup phase ends later
+                                   is performed.
 Segment start and power state      The start is judged on the power state of the cycle in
                                    which the core performs it. A power-down request is
                                    judged on the segments of that cycle.

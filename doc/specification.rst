@@ -40,8 +40,10 @@ needs its own row of the CDF table. The partition's single CDF SRAM
 lane would halve the rate of both. One to three lanes per partition are
 acceptable. With one, the block decodes 8 symbols per cycle, half of the
 16 first planned, which is about twenty 4K60 streams at 192 latent
-channels. Raising the rate to 16 needs a second CDF read port in every
-partition, which means 48 SRAMs.
+channels. The context weights are loaded over APB and the non-anchor pass
+waits for them, so this rate holds only while the weights of each tile
+step fit within its anchor pass. Raising the rate to 16 needs a second CDF
+read port in every partition, which means 48 SRAMs.
 
 Tiles and passes
 ----------------
@@ -342,8 +344,12 @@ A reset acts through its synchronizer, so the ports follow it a few
 cycles late. From the fourth ``clk`` cycle after ``rst_n`` falls until the
 core is out of reset, ``prm_ready`` and ``bs_ready`` are low and
 ``lat_valid`` is low. From the fourth ``pclk`` cycle after ``rst_n`` falls
-until the third after it rises, an APB access completes with
-``apb_pslverr`` without effect. An access that completes later is
+until the second after it rises, an APB access completes with
+``apb_pslverr`` without effect. In the third cycle after the rise, the
+access whose setup phase ended at the last ``pclk`` edge before the rise
+may still end that way, or it waits and is performed, depending on the
+edge at which the synchronizer takes the rise (Linaria-EDEC interface,
+section Where requests meet). An access that completes later is
 performed, even if it began during the reset. A pending APB access that
 the core had already acknowledged can still complete normally, without
 ``apb_pslverr``, up to the third ``pclk`` cycle after ``rst_n`` falls. One
