@@ -14,8 +14,10 @@ worked only from the requirements and the changed specification. Rows N1
 to N10 come from a review of the specification's sections that changed
 with the top's power-down mends and the latency count (Latency, Resets,
 Power and isolation, Passes of a segment), by a reviewer who worked only
-from the requirements, the specification and its changes.
-Testbench runs are named by their ``+test`` argument.
+from the requirements, the specification and its changes. Rows N11 to N18
+come from a review of the change that settled N6 and N9, by a reviewer who
+worked only from the requirements and the changed documents. Testbench
+runs are named by their ``+test`` argument.
 
 ======= ======== ================================================ ================================================ ==========================================
 ID      Severity Failing case                                     Fix                                              Covered by
@@ -196,4 +198,71 @@ N9      minor    The window of a core reset at the APB side is    The rising sid
 N10     minor    Arithmetic shifts on a 32-bit state whose        States and bitstream units are now stated        model self-tests, every run
                  signedness is not given would decode wrong above unsigned.
                  2^31.
+N11     minor    The switch limit of 1,000 cycles, the sample at  The interface gives the limit as 1 us from the   none
+                 the 1,022nd edge and the 1,024 cycles of         fall of ``sw_en`` to the rise of ``sw_ack``,
+                 DOWN_WAIT were not tied together, where the      both at the block's pins (1,000 ``clk`` cycles
+                 limit is measured was not given, and "for a      at 1.0 GHz), and says that the sample at the
+                 short time" in the integration notes read like a 1,022nd edge moves the state to OFF at the
+                 pulse width.                                     1,024th, as the DOWN_WAIT row of the
+                                                                  specification gives. The integration notes speak
+                                                                  of a time after the fall.
+N12     minor    The interface's floor of 1,028 cycles for        The specification (Power and isolation) now says none
+                 ``sw_en`` low could not be derived, because no   that a request is judged on the state a few
+                 delay from an accepted up request to the rise of cycles before it acts, so ``sw_en`` rises at the
+                 ``sw_en`` was given.                             fourth edge after the state has entered OFF at
+                                                                  the earliest. The interface derives the floor as
+                                                                  1,024 plus 4.
+N13     minor    Resets said that an APB access in the core       The specification and the integration notes now  none
+                 reset's window ends with ``apb_pslverr`` and no  give the acknowledged and the cut-off access
+                 effect, and then that one cut off may have been  first and then "any other access", as the
+                 performed.                                       interface does.
+N14     minor    The interface began the k-th cycle at the k-th   Resets in the specification defines the count    none
+                 edge, Latency ended a cycle at its edge, and     once for both clocks. A cycle runs from one
+                 "completes in cycle k" was not defined.          rising edge to the next, the k-th after an event
+                                                                  begins at the k-th edge after it, and an access
+                                                                  completes in the cycle in which ``apb_pready``
+                                                                  is high. Latency, the interface and the
+                                                                  integration notes refer to it.
+N15     minor    The rising-side boundary of N9 is exact in time, Resets now lets an edge of ``rst_n``, ``prst_n`` none
+                 but a rise within a flop's setup or hold time    or ``sw_ack`` within a flop's setup or hold time
+                 can be taken at that same edge. The rising side  count as just before or just after that clock
+                 of ``prst_n`` had no rule.                       edge, with either outcome allowed. The proposed
+                                                                  fix names the wrong access when the rise just
+                                                                  follows an edge, because the access set up at
+                                                                  the edge before can then go either way.
+                                                                  ``prst_n`` needs no boundary, since the slave
+                                                                  only stays idle while its synchronized reset is
+                                                                  high, so an access held across the rise is
+                                                                  performed, and Resets says so.
+N16     major    The restart reset after every core reset and     The restart reset clears the gains, the weights  none
+                 power-up clears the weights and gains, nothing   and biases, the staged row and the loaded mark,
+                 refuses ``reuse_weights`` afterwards, and the    and leaves the SRAM rows. Resets in the
+                 power-up steps reloaded only the CDF tables, so  specification says what must be written after a
+                 a decode could run on zero weights without an    core reset (gains, weights and ``CDF_DONE`` in
+                 error.                                           partitions 0 to 3) and after a power-up (also
+                                                                  every row in 4 to 7). The interface keeps
+                                                                  weights written ahead only until a restart
+                                                                  reset, and the integration notes' steps write
+                                                                  gains and weights and use no ``reuse_weights``
+                                                                  first.
+N17     minor    "Between segments" covers two intervals. Weights The interface (Refused writes) now takes weights none
+                 ready clears when the segment ends, but          writes from the end of the segment, those last
+                 ``PART_STATUS`` bits [15:8] stay set until the   cycles included, and table and gain writes only
+                 last latent has left the east port, and in that  while the partition's bit in [15:8] is clear.
+                 time weights writes are taken while table and
+                 gain writes are refused.
+N18     major    One set of weights would take 520 ``pclk``       608 is kept. The slave takes an access only once none
+                 cycles at the least, not 608, and the throughput the acknowledge of the one before has fallen, so
+                 condition counted neither the other APB writes   back to back a register write takes 6 cycles and
+                 of a tile step nor other segments, so short      a ``CFG_DATA`` write 7 (80 times 7 plus 8 times
+                 tiles and two segments with new weights fall     6), which the interface now says. The
+                 below 8 symbols a cycle.                         specification (Lanes and throughput) now gives
+                                                                  the condition once with its figures: the
+                                                                  accesses from the end of a segment's previous
+                                                                  one to its ``CTX_READY`` must fit in its anchor
+                                                                  pass (8A cycles). It names short tiles, two
+                                                                  segments that need new weights in the same
+                                                                  anchor pass (staggered ones can both take them)
+                                                                  and ``reuse_weights``. The integration notes say
+                                                                  "up to" and refer to it.
 ======= ======== ================================================ ================================================ ==========================================

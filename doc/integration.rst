@@ -131,22 +131,33 @@ restart reset one partition, driven by the top           16 ``clk`` cycles, afte
                                                          power-up
 ============= ========================================== ==============================
 
-You can reset either domain alone. From the fourth ``clk`` cycle after
-``rst_n`` falls until the core is out of reset, ``prm_ready``,
-``bs_ready`` and ``lat_valid`` are low. From the fourth ``pclk`` cycle
-after ``rst_n`` falls until the second after it rises, an APB access
-completes with ``apb_pslverr`` and no effect. One whose setup phase ends
-at the last ``pclk`` edge before ``rst_n`` rises may still end that way in
-the third cycle or be performed, so start an access after ``rst_n`` has
-risen when it must take effect (Where requests meet in the Linaria-EDEC
-interface gives the window). An access that the core had
-already acknowledged can still complete normally up to the third ``pclk``
-cycle after ``rst_n`` falls. One that a core reset cuts off
+You can reset either domain alone. Cycles after a reset pin's edge are
+counted as Resets in the Linaria-EDEC specification gives. From the fourth
+``clk`` cycle after ``rst_n`` falls until the core is out of reset,
+``prm_ready``, ``bs_ready`` and ``lat_valid`` are low. An APB access that
+the core had already acknowledged can still complete normally up to the
+third ``pclk`` cycle after ``rst_n`` falls. One that a core reset cuts off
 ends with ``apb_pslverr``, whether or not the core had performed it, so
-read back the state that it would have changed before you retry it. From
+read back the state that it would have changed before you retry it. Any
+other access that completes from the fourth ``pclk`` cycle after ``rst_n``
+falls until the second after it rises ends with ``apb_pslverr`` and no
+effect. One whose setup phase ends at the last ``pclk`` edge before
+``rst_n`` rises may still end that way in the third cycle or be performed,
+so start an access after ``rst_n`` has risen when it must take effect
+(Where requests meet in the Linaria-EDEC interface gives the window). From
 the fourth ``pclk`` cycle after ``prst_n`` falls, ``apb_pready`` is low.
 The core keeps decoding through a reset of ``prst_n`` alone, but no access
-is accepted until both halves of the crossing are out of reset.
+is accepted until both halves of the crossing are out of reset. An access
+that your master still holds when ``prst_n`` rises is then performed,
+unless a core reset ends it.
+
+A core reset clears the gains, the context weights and the loaded mark of
+the CDF table in every partition, and a power-up does the same in
+partitions 4 to 7. The CDF SRAMs of partitions 0 to 3 keep their rows
+through a core reset, so a write to ``CDF_DONE`` marks those tables loaded
+again, but partitions 4 to 7 need every row after a power-up. Write the
+gains and the weights again in either case, because a start with
+``reuse_weights`` is not refused and would decode with zero weights.
 
 Bringing the block up
 ---------------------
@@ -166,26 +177,27 @@ After reset, partitions 4 to 7 are off. A typical sequence is:
 #. While the anchor pass runs, write the context weights of the tile
    (local addresses 0x100 and above) and then ``CTX_READY``. If the tile
    keeps the previous weights, set ``reuse_weights`` in the descriptor
-   instead.
+   instead, but never for the first tile after a reset or a power-up.
 #. Stream parameter words and bitstream words into each lane, and take
    latents from its east port. ``PART_STATUS`` shows which partitions are
    still in a segment. A partition stays in its segment until you have
    taken its last latent at the east port.
 
-Each lane decodes one symbol per cycle in either pass. One set of context
-weights, 80 ``CFG_DATA`` writes and a ``CFG_ADDR`` write for each channel,
-takes at least 608 ``pclk`` cycles (6,080 ``clk`` cycles), against 8,192
-cycles for the anchor pass of a full tile. The non-anchor pass waits for
-the weights, so only while the weights of each tile step fit within its
-anchor pass does the block decode 8 symbols per cycle with all partitions
-on and 4 with partitions 4 to 7 off. A one-cycle gap in the parameter
-stream of a lane costs that lane four cycles, because its four substreams
-take fixed turns. Without back-pressure or gaps, a parameter word reaches
-the east edge as a latent within 21 cycles, both end cycles counted (20 at
-most in the sign-off bench at commit b498c65). A word that you send before
-its pass has started counts from the start, which the Linaria-EDEC
-specification gives under Latency, plus one cycle for each word of the
-pass ahead of it.
+Each lane decodes up to one symbol per cycle in either pass, so the block
+decodes up to 8 symbols per cycle with all partitions on and up to 4 with
+partitions 4 to 7 off. It reaches that rate only while the APB keeps up
+with the context weights, as Lanes and throughput in the Linaria-EDEC
+specification gives. One set of weights takes about three quarters of the
+anchor pass of a full tile, so set ``reuse_weights`` whenever a tile keeps
+the weights of the tile before, write each ``TILE_DESC`` while the tile
+before still runs, and do not let the anchor passes of two segments that
+need new weights coincide. A one-cycle gap in the parameter stream of a
+lane costs that lane four cycles, because its four substreams take fixed
+turns. Without back-pressure or gaps, a parameter word reaches the east
+edge as a latent within 21 cycles, both end cycles counted (20 at most in
+the sign-off bench at commit b498c65). A word that you send before its pass
+has started counts from the start, which the Linaria-EDEC specification
+gives under Latency, plus one cycle for each word of the pass ahead of it.
 
 Power
 -----
@@ -264,11 +276,11 @@ rail is good. The block drops ``sw_en`` to release it, and your switch
 drops ``sw_ack`` once it has cut the rail. The block synchronizes
 ``sw_ack`` in two ``clk`` flops, so it may change at any time. When a down
 request withdraws ``sw_en`` before your switch has raised ``sw_ack``, your
-switch may still raise it for a short time, but only within the limit that
-Power switch handshake in the Linaria-EDEC interface gives, because a later
-rise could reach the next power-up as a good rail. A re-powered partition
-restarts through its synchronous restart reset, and the top holds that
-reset until isolation is released.
+switch may still raise it late, but only within the time after the fall of
+``sw_en`` that Power switch handshake in the Linaria-EDEC interface gives,
+because a later rise could reach the next power-up as a good rail. A
+re-powered partition restarts through its synchronous restart reset, and
+the top holds that reset until isolation is released.
 
 After a core reset, power-state control waits in DOWN_WAIT with ``sw_en``
 low and reads OFF (``PWR_STATUS`` 0x40) once the synchronized ``sw_ack``
@@ -288,8 +300,10 @@ up. To power them up:
    restart reset held. The block then releases isolation and the resets,
    and ``PWR_STATUS`` reads 0x33 (ON, ``sw_en`` and ``sw_ack`` high,
    isolation off).
-#. The CDF tables of partitions 4 to 7 read not loaded. Load them before
-   a segment uses those partitions.
+#. The restart reset has cleared the gains and weights of partitions 4
+   to 7, and their CDF tables read not loaded. Before a segment uses those
+   partitions, load their tables and gains as under Bringing the block up,
+   and write the weights of their first tile.
 
 To power them down, partitions 4 to 7 must be in no segment and not
 running BIST, or the write is refused with ``apb_pslverr``. Take their

@@ -75,25 +75,29 @@ After                           ``sw_ack``
 =============================== ====================================================
 ``sw_en`` rises                 rises once VDD_SW is good
 ``sw_en`` falls                 falls once VDD_SW is cut, with no deadline
-``sw_en`` falls before          may still rise, but only within 1,000 ``clk`` cycles
-``sw_ack`` has risen            (1 us at 1.0 GHz) of the fall of ``sw_en``, and then
-                                falls once VDD_SW is cut
-1,000 ``clk`` cycles with       never rises until ``sw_en`` rises again
-``sw_en`` low
+``sw_en`` falls before          may still rise, but only within 1 us of the fall of
+``sw_ack`` has risen            ``sw_en``, and then falls once VDD_SW is cut
+1 us with ``sw_en`` low         never rises until ``sw_en`` rises again
 =============================== ====================================================
 
-After a fall, ``sw_en`` stays low for at least 1,028 ``clk`` cycles.
-Power-state control waits in DOWN_WAIT while the synchronized ``sw_ack`` is
-high, and takes the first sample that can end the wait at the 1,022nd
-``clk`` edge after the one at which ``sw_en`` fell, or later after a core
-reset. When the wait has ended, ``sw_ack`` is not looked at until ``sw_en``
-has risen again, and UP_WAIT then takes a high ``sw_ack`` as VDD_SW good. A
+The limit runs from the fall of ``sw_en`` to the rise of ``sw_ack``, both
+at the block's pins, and is 1,000 ``clk`` cycles at 1.0 GHz. After a fall,
+``sw_en`` stays low for at least 1,028 ``clk`` cycles, 1,024 in DOWN_WAIT
+and at least 4 in OFF (Linaria-EDEC specification, Power and
+isolation). Power-state control waits in DOWN_WAIT while the synchronized
+``sw_ack`` is high. Its first sample that can end the wait is taken at the
+1,022nd ``clk`` edge after the one at which ``sw_en`` fell, or later after a
+core reset, and moves the state to OFF two edges later, at the 1,024th.
+When the wait has ended, ``sw_ack`` is not looked at until ``sw_en`` has
+risen again, and UP_WAIT then takes a high ``sw_ack`` as VDD_SW good. A
 late rise, such as the acknowledge of a ramp that a down request abandoned,
-must therefore come before that sample, and the 1,000-cycle limit leaves a
-margin for the synchronizer and the pin delays. A switch that raises
-``sw_ack`` only while it sees ``sw_en`` high meets the limit if it sees the
-fall within that time. Power-state control reads ``sw_ack`` only in UP_WAIT
-and DOWN_WAIT.
+must therefore come before that sample. The 22 cycles between the limit
+and the sample cover the clock's insertion delay, the synchronizer's setup
+time and the pin paths of ``sw_en`` and ``sw_ack`` (1 ns each), and a
+slower ``clk`` only moves the sample later. A switch that raises ``sw_ack``
+only while it sees ``sw_en`` high meets the limit if it sees the fall
+within that time. Power-state control reads ``sw_ack`` only in UP_WAIT and
+DOWN_WAIT.
 
 Partition ports
 ---------------
@@ -210,14 +214,17 @@ APB registers
 -------------
 
 The APB slave is APB3 with wait states. Every access crosses to ``clk`` and
-back, so it takes five or six ``pclk`` cycles, and a ``CFG_DATA`` write six
-or seven. A read returns the
-register's value in the cycle of ``apb_pready``. If you read a write-only
-register, you get 0 without an error. A write that asks for nothing
-(``PWR_CTRL`` of 0, ``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask)
-is accepted without effect. An access to an address that is not in the
-table, and a write to a read-only register, complete with ``apb_pslverr``
-and no effect. A refused write also sets its bit in ``ERR_STATUS``.
+back, so it takes five ``pclk`` cycles from the start of its setup phase to
+the end of the cycle in which ``apb_pready`` is high, and a ``CFG_DATA``
+write six. An access whose setup phase directly follows the access before
+takes one cycle more, six or seven, because the slave waits for the
+acknowledge of that access to fall. A read returns the register's value in
+the cycle of ``apb_pready``. If you read a write-only register, you get 0
+without an error. A write that asks for nothing (``PWR_CTRL`` of 0,
+``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask) is accepted without
+effect. An access to an address that is not in the table, and a write to a
+read-only register, complete with ``apb_pslverr`` and no effect. A refused
+write also sets its bit in ``ERR_STATUS``.
 
 ========= ================ ====== ==============================================================
 Address   Name             Access Contents
@@ -308,11 +315,16 @@ address 0x100 and above   marked ready (``PART_STATUS`` bits ``[23:16]``), or th
 A refused ``CFG_DATA`` write leaves ``CFG_ADDR`` unchanged. A partition's
 weights are marked ready from ``CTX_READY``, or from a start with
 ``reuse_weights``, until its segment ends, which covers the whole
-non-anchor pass. A partition therefore takes weights writes between
-segments and in its anchor pass until its weights are marked ready, but
-table and gain writes only between segments. Weights written between segments
-are kept for the next segment, which still needs ``CTX_READY`` or
-``reuse_weights`` to mark them ready.
+non-anchor pass. The segment ends once the last latent of every member has
+been accepted at its partition's ``lat`` port, but each member stays in
+``PART_STATUS`` bits ``[15:8]`` until its last latent has left the east
+port. A partition therefore takes weights writes from the end of its
+segment until its weights are marked ready in the next anchor pass, also
+while its bit in ``[15:8]`` is still set, but table and gain writes only
+once that bit is clear. Weights written before a start are kept for that
+segment, which still needs ``CTX_READY`` or ``reuse_weights`` to mark them
+ready. A restart reset clears them, and nothing refuses ``reuse_weights``
+on cleared weights (Linaria-EDEC specification, Resets).
 
 Where requests meet
 -------------------
@@ -336,11 +348,11 @@ Weights write and context use      They never meet, because a weights write is r
                                    begun.
 APB access and the crossing        The slave takes one access at a time, and ``apb_pready``
                                    stays low until the core has performed or refused it.
-APB access and a core reset        The ``k``-th ``pclk`` cycle after an edge of ``rst_n``
-                                   begins at the ``k``-th rising ``pclk`` edge after it.
-                                   An access that the core had already acknowledged can
-                                   still complete normally up to the third cycle after
-                                   ``rst_n`` falls. Otherwise an access under way ends with
+APB access and a core reset        Cycles are ``pclk`` cycles, counted as Resets in the
+                                   Linaria-EDEC specification gives. An access that the
+                                   core had already acknowledged can still complete
+                                   normally up to the third cycle after ``rst_n`` falls.
+                                   Otherwise an access under way ends with
                                    ``apb_pslverr`` and is not repeated. It may or may not
                                    have been performed. Any other access that completes
                                    from the fourth cycle after ``rst_n`` falls to the

@@ -40,10 +40,27 @@ needs its own row of the CDF table. The partition's single CDF SRAM
 lane would halve the rate of both. One to three lanes per partition are
 acceptable. With one, the block decodes 8 symbols per cycle, half of the
 16 first planned, which is about twenty 4K60 streams at 192 latent
-channels. The context weights are loaded over APB and the non-anchor pass
-waits for them, so this rate holds only while the weights of each tile
-step fit within its anchor pass. Raising the rate to 16 needs a second CDF
-read port in every partition, which means 48 SRAMs.
+channels. Raising the rate to 16 needs a second CDF read port in every
+partition, which means 48 SRAMs.
+
+The rate also needs the APB to keep up with the context weights. A
+segment's non-anchor pass waits for its ``CTX_READY``, which must follow
+its weights, and a partition refuses weights writes from ``CTX_READY``
+until its segment ends. The APB slave takes one access at a time, and back
+to back a register write takes 6 ``pclk`` cycles and a ``CFG_DATA`` write 7
+(Linaria-EDEC interface, APB registers and Refused writes). One set of
+weights, 80 ``CFG_DATA`` writes and a ``CFG_ADDR`` write for each channel,
+therefore takes 608 ``pclk`` cycles, which is 6,080 ``clk`` cycles. An
+anchor pass lasts ``8 * A`` cycles, 8,192 for a full tile. Every lane
+decodes a symbol a cycle only while, in every segment, the APB accesses
+from the end of its previous segment to its ``CTX_READY`` fit within its
+anchor pass. They are its ``SEG_START``, its weights and any accesses for
+other segments in that time. A segment that needs new weights for every
+full tile has about 2,000 cycles to spare. With full-width tiles of 16 rows
+(4,096 cycles) it does not fit, and neither do two segments whose anchor
+passes both need new weights at the same time. A tile that keeps the
+weights of the tile before sets ``reuse_weights`` and needs no weights
+writes.
 
 Tiles and passes
 ----------------
@@ -265,9 +282,9 @@ The lane takes one word a cycle, so a word queued behind words of its own
 pass waits for the lane, which is contention.
 
 The start of a pass is the first cycle in which a transferred word does not
-wait for it. Cycles are ``clk`` cycles, each ending at a rising ``clk``
-edge, and a ``pclk`` edge belongs to the cycle in which it falls. The start
-is given at its earliest:
+wait for it. Cycles are ``clk`` cycles as Resets defines them, and a
+``pclk`` edge belongs to the ``clk`` cycle in which it falls. The start is
+given at its earliest:
 
 - The anchor pass starts 7 cycles after the cycle that holds the end of the
   setup phase of the ``SEG_START`` write (the first ``pclk`` edge at which
@@ -340,26 +357,47 @@ crossing, and the partitions' pipelines, which clear in one cycle of
 synchronous reset. The restart reset is held for at least 16 cycles after
 the core reset is released and through every power-up.
 
+The restart reset clears the partition's parameter registers: the gains,
+the context weights and biases, the staged CDF row and the mark that the
+CDF table is loaded. It leaves the rows in the CDF SRAM, which partitions
+4 to 7 lose when VDD_SW is cut. After a core reset, partitions 0 to 3
+therefore need their gains and weights written again and their tables
+marked loaded (``CDF_DONE``). After every power-up, partitions 4 to 7 need
+their gains, their weights and every row of their tables. Nothing refuses
+``reuse_weights`` on cleared weights, which then decode with zero weights
+and no error.
+
+Cycles of both clocks are counted in one way throughout the Linaria-EDEC
+documents. A cycle runs from one rising edge of its clock to the next, and
+the ``k``-th cycle after an event is the one that begins at the ``k``-th
+rising edge after it. An output holds its value for a whole cycle, an input
+is sampled at the edge that ends the cycle, and an APB access completes in
+the cycle in which ``apb_pready`` is high. A pin edge of ``rst_n``,
+``prst_n`` or ``sw_ack`` that falls within a flop's setup or hold time of a
+clock edge may be counted as falling just before or just after that clock
+edge, and the outcome of either count is allowed.
+
 A reset acts through its synchronizer, so the ports follow it a few
 cycles late. From the fourth ``clk`` cycle after ``rst_n`` falls until the
 core is out of reset, ``prm_ready`` and ``bs_ready`` are low and
-``lat_valid`` is low. From the fourth ``pclk`` cycle after ``rst_n`` falls
-until the second after it rises, an APB access completes with
-``apb_pslverr`` without effect. In the third cycle after the rise, the
-access whose setup phase ended at the last ``pclk`` edge before the rise
-may still end that way, or it waits and is performed, depending on the
-edge at which the synchronizer takes the rise (Linaria-EDEC interface,
-section Where requests meet). An access that completes later is
-performed, even if it began during the reset. A pending APB access that
-the core had already acknowledged can still complete normally, without
-``apb_pslverr``, up to the third ``pclk`` cycle after ``rst_n`` falls. One
-that the core reset cuts off ends with ``apb_pslverr``, whether or not the
-core had performed it. The access
-is never repeated. From the fourth ``pclk`` cycle after ``prst_n`` falls
-until it is released, ``apb_pready`` is low, and the core abandons a
-transfer that it had not yet acknowledged. The core logic
-keeps decoding through a reset of ``prst_n`` alone. No access is accepted
-until both halves of the crossing are out of reset.
+``lat_valid`` is low. A pending APB access that the core had already
+acknowledged can still complete normally, without ``apb_pslverr``, up to
+the third ``pclk`` cycle after ``rst_n`` falls. One that the core reset
+cuts off ends with ``apb_pslverr``, whether or not the core had performed
+it, and is never repeated. Any other access that completes from the fourth
+``pclk`` cycle after ``rst_n`` falls until the second after it rises ends
+with ``apb_pslverr`` without effect. In the third cycle after the rise,
+the access whose setup phase ended at the last ``pclk`` edge before the
+rise may still end that way, or it waits and is performed (Linaria-EDEC
+interface, section Where requests meet). An access that completes later
+is performed, even if it began during the reset. From the fourth ``pclk``
+cycle after ``prst_n`` falls until it is released, ``apb_pready`` is low,
+and the core abandons a transfer that it had not yet acknowledged. The
+core logic keeps decoding through a reset of ``prst_n`` alone. No access
+is accepted until both halves of the crossing are out of reset. An access
+that is under way while ``prst_n`` is released waits until then and is
+performed, because the slave refuses no access for its own reset. Only a
+core reset can end it with ``apb_pslverr``.
 
 A core reset puts power-state control into its power-down wait state, in
 which ``sw_en`` falls, isolation is applied and the partition resets are
@@ -398,16 +436,18 @@ DOWN_WAIT  0         on        held      synchronized ``sw_ack`` is low and 1024
 
 A power-down closes the ports of lanes 4 to 7 in the cycle in which the
 state leaves ON, and ``sw_en`` falls four cycles after the state enters
-DOWN_WAIT. Core reset enters DOWN_WAIT
-with ``sw_en`` low at once. In UP_WAIT, a counter sets the sticky
-``ack_timeout`` flag once, after 16384 cycles without ``sw_ack``, and the
-state keeps waiting. An up request is accepted only in OFF, and a down request
-only in UP_WAIT or in ON with partitions 4 to 7 idle. Any other request is
-refused with ``apb_pslverr``. After power-up the CDF tables of partitions 4
-to 7 are marked not loaded. While partitions 4 to 7 are not on, lanes 4 to
-7 hold ``prm_ready`` and ``bs_ready`` low and ``lat_valid`` low, and the
-restart reset clears the words that their top stages hold. A down request
-is also refused while any of partitions 4 to 7 runs BIST.
+DOWN_WAIT. Core reset enters DOWN_WAIT with ``sw_en`` low at once. In
+UP_WAIT, a counter sets the sticky ``ack_timeout`` flag once, after 16384
+cycles without ``sw_ack``, and the state keeps waiting. An up request is
+accepted only in OFF, and a down request only in UP_WAIT or in ON with
+partitions 4 to 7 idle. Any other request is refused with ``apb_pslverr``.
+A request is judged on the state a few cycles before it acts, so ``sw_en``
+rises at the fourth ``clk`` edge after the state has entered OFF at the
+earliest. After power-up the CDF tables of partitions 4 to 7 are marked not
+loaded. While partitions 4 to 7 are not on, lanes 4 to 7 hold ``prm_ready``
+and ``bs_ready`` low and ``lat_valid`` low, and the restart reset clears
+the words that their top stages hold. A down request is also refused while
+any of partitions 4 to 7 runs BIST.
 
 A partition is idle when it belongs to no segment. Tile control refuses a
 power-down that would cut a running segment, and opens a partition's clock
