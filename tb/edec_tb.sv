@@ -13,6 +13,7 @@ module edec_tb;
   int unsigned seed = 1;
   real period_ns = 1.0;
   real pclk_period_ns = 10.0;
+  real pclk_hold_ns = 0.0;
   bit failed = 1'b0;
 
   // Clocks and resets
@@ -83,14 +84,18 @@ module edec_tb;
   int   sw_rise_cycles = 20;
   int   sw_fall_cycles = 20;
   logic sw_stuck = 1'b0;
+  int   sw_late_rise_cycles = 0;
+  int   sw_late_hold_cycles = 0;
 
   edec_tb_switch u_switch (
-    .clk         (clk),
-    .sw_en       (sw_en),
-    .rise_cycles (sw_rise_cycles),
-    .fall_cycles (sw_fall_cycles),
-    .stuck       (sw_stuck),
-    .sw_ack      (sw_ack)
+    .clk              (clk),
+    .sw_en            (sw_en),
+    .rise_cycles      (sw_rise_cycles),
+    .fall_cycles      (sw_fall_cycles),
+    .stuck            (sw_stuck),
+    .late_rise_cycles (sw_late_rise_cycles),
+    .late_hold_cycles (sw_late_hold_cycles),
+    .sw_ack           (sw_ack)
   );
 
   // ---------------------------------------------------------------------------
@@ -342,9 +347,15 @@ module edec_tb;
   int   ack_low_run = 0;
   int   ack_high_run = 0;
   int   off_since = 0;
+  bit   off_after_reset = 1'b1;
+  int   off_min = -1;
+  int   ack_low_cycle = 0;
+  int   ack_lag_min = -1;
   logic sw_en_prev = 1'b0;
   int   sw_en_rise_cycle = 0;
   int   sw_en_fall_cycle = 0;
+  real  sw_en_fall_ns = 0.0;
+  real  sw_ack_rise_ns = 0.0;
   int   prst_low_run = 0;
   int   reset_lag_allowed = 4;
   int   reset_lag_max = 0;
@@ -366,6 +377,7 @@ module edec_tb;
     rst_high_run = rst_n ? rst_high_run + 1 : 0;
     ack_low_run = sw_ack ? 0 : ack_low_run + 1;
     ack_high_run = sw_ack ? ack_high_run + 1 : 0;
+    if (ack_low_run == 1) ack_low_cycle = cycle;
 
     if (sw_en !== 1'b1 && sw_en_prev === 1'b1) sw_en_fall_cycle = cycle;
 
@@ -420,18 +432,35 @@ module edec_tb;
         if (port_close_lead < 0 || port_close_last < port_close_lead) port_close_lead = port_close_last;
       end
 
-      // Four-phase switch handshake
+      // Four-phase switch handshake. This monitor sees each edge of sw_en one clk edge
+      // late, so differences of cycle count the edges between the fall and the rise.
       if (sw_en === 1'b1 && sw_en_prev !== 1'b1) begin
         sw_en_rise_cycle = cycle;
         if (ack_low_run < 2) sequences::fail("sw_en rose before sw_ack had fallen");
+        else if (cycle - 1 - ack_low_cycle < ACK_TO_UP_CYCLES)
+          sequences::fail($sformatf("sw_en rose %0d cycles after the clk edge that first sampled sw_ack low, the earliest is %0d",
+                         cycle - 1 - ack_low_cycle, ACK_TO_UP_CYCLES));
         if (cycle - off_since < MIN_OFF_CYCLES)
-          sequences::fail($sformatf("sw_en rose %0d cycles after power-down, the minimum off time is %0d", cycle - off_since, MIN_OFF_CYCLES));
+          sequences::fail($sformatf("sw_en rose %0d cycles after %s, it must stay low for at least %0d",
+                         cycle - off_since, off_after_reset ? string'("the release of the core reset") : string'("it fell"), MIN_OFF_CYCLES));
+        if (!off_after_reset && (off_min < 0 || cycle - off_since < off_min)) off_min = cycle - off_since;
+        if (ack_lag_min < 0 || cycle - 1 - ack_low_cycle < ack_lag_min) ack_lag_min = cycle - 1 - ack_low_cycle;
       end
-      if (sw_en !== 1'b1 && sw_en_prev === 1'b1) off_since = cycle;
+      if (sw_en !== 1'b1 && sw_en_prev === 1'b1) begin
+        off_since = cycle;
+        off_after_reset = 1'b0;
+      end
     end
-    if (rst_high_run == 1) off_since = cycle;
+    if (rst_high_run == 1) begin
+      off_since = cycle;
+      off_after_reset = 1'b1;
+    end
     sw_en_prev = sw_en;
   end
+
+  // Pin times of the switch handshake
+  always @(negedge sw_en) sw_en_fall_ns = $realtime;
+  always @(posedge sw_ack) sw_ack_rise_ns = $realtime;
 
   always @(posedge pclk) begin
     prst_low_run = prst_n ? 0 : prst_low_run + 1;
@@ -856,6 +885,126 @@ module edec_tb;
     static task automatic power_down();
       host_write(REG_PWR_CTRL, 32'h2);
       wait_pwr(PWR_OFF, sw_fall_cycles + 2 * MIN_OFF_CYCLES + 2000);
+    endtask
+
+    // Write so that the setup phase ends in clk cycle setup_cycle. The next rise of pclk is
+    // held back by less than a period, which puts the setup edges a quarter of a clk cycle
+    // after a clk edge. The clocks have no phase relation, so any phase is allowed.
+    static task automatic placed_write(input logic [11:0] addr, input logic [31:0] data, input int setup_cycle,
+                                       output bit err);
+      logic [31:0] rdata;
+      bit cut;
+      real start_ns;
+      @(posedge clk);
+      start_ns = $realtime + (real'(setup_cycle - cycle - 1) + 0.255) * period_ns - pclk_period_ns;
+      if (start_ns < $realtime + 2.0 * pclk_period_ns + period_ns)
+        fail($sformatf("write to 0x%03h cannot be placed in cycle %0d from cycle %0d", addr, setup_cycle, cycle));
+      while ($realtime + 2.0 * pclk_period_ns < start_ns) @(posedge pclk);
+      pclk_hold_ns = start_ns;
+      apb_access(1'b1, addr, data, rdata, err, cut);
+      if (cut) fail($sformatf("placed write to 0x%03h cut by prst_n", addr));
+      if (apb_setup_cycle != setup_cycle)
+        fail($sformatf("write to 0x%03h placed in cycle %0d ended its setup phase in cycle %0d", addr, setup_cycle, apb_setup_cycle));
+    endtask
+
+    static task automatic wait_sw_en(input logic level, input string what);
+      for (int i = 0; i < 200 && sw_en !== level; i++) @(posedge clk);
+      if (sw_en !== level) fail($sformatf("sw_en not %0b after %s", level, what));
+      repeat (2) @(posedge clk);
+    endtask
+
+    // Repeat an up request until it is accepted, as a host does after a power-down
+    static task automatic up_until_accepted(output int refused);
+      logic [31:0] rdata, status;
+      bit err, cut;
+      refused = 0;
+      forever begin
+        apb_access(1'b1, REG_PWR_CTRL, 32'h1, rdata, err, cut);
+        if (cut) fail("up request cut off");
+        if (!err) break;
+        refused++;
+        if (refused > 100) fail("up request never accepted after a power-down");
+      end
+      if (refused > 0) begin
+        reg_read(REG_ERR_STATUS, status);
+        if (status != 32'h1 << ERR_PWR) fail($sformatf("ERR_STATUS 0x%08h after %0d refused up requests", status, refused));
+        reg_write(REG_ERR_STATUS, 32'h1 << ERR_PWR);
+      end
+    endtask
+
+    // Withdraw a power-up that waits in UP_WAIT with a silent switch, let the switch raise
+    // sw_ack late if late_rise is set, poll PWR_STATUS through DOWN_WAIT, and place an up
+    // request for a rise of sw_en `shift` cycles from the earliest that the documents allow.
+    // Cycles below are the monitor's, one edge behind the DUT for sw_en and as the first
+    // synchronizer flop for sw_ack.
+    static task automatic withdraw_power_up(input int late_rise, input int late_hold, input int shift,
+                                            input int up_latency, output bit accepted);
+      int fall, ack_low, off_earliest, rise_earliest, setup, ack_reads;
+      logic [31:0] raw, status;
+      bit err;
+      real late_ns;
+
+      // Withdraw the power-up
+      sw_late_rise_cycles = late_rise;
+      sw_late_hold_cycles = late_hold;
+      reg_write(REG_PWR_CTRL, 32'h2);
+      wait_sw_en(1'b0, "a down request in UP_WAIT");
+      sw_late_rise_cycles = 0;
+      sw_late_hold_cycles = 0;
+      fall = sw_en_fall_cycle;
+
+      // Find the earliest end of DOWN_WAIT and the earliest rise of sw_en
+      ack_low = (late_rise > 0) ? fall + late_rise + late_hold : fall;
+      off_earliest = fall + DOWN_WAIT_CYCLES - 1;
+      if (ack_low + ACK_TO_OFF_CYCLES > off_earliest) off_earliest = ack_low + ACK_TO_OFF_CYCLES;
+      rise_earliest = fall + MIN_OFF_CYCLES;
+      if (ack_low + ACK_TO_UP_CYCLES + 1 > rise_earliest) rise_earliest = ack_low + ACK_TO_UP_CYCLES + 1;
+      setup = rise_earliest + shift - up_latency;
+
+      // Poll PWR_STATUS until the placed request, DOWN_WAIT until the wait may end
+      ack_reads = 0;
+      while (setup - cycle > 150) begin
+        reg_read(REG_PWR_STATUS, raw);
+        if (raw[4]) ack_reads++;
+        if (cycle <= off_earliest && (raw & 32'h67) != 32'h44)
+          fail($sformatf("PWR_STATUS 0x%02h %0d cycles after sw_en fell, %s: the state must be DOWN_WAIT until %0d cycles after the fall",
+                         raw[7:0], cycle - fall,
+                         (late_rise > 0) ? $sformatf("with sw_ack high from %0d to %0d cycles after the fall", late_rise, late_rise + late_hold)
+                                         : "with sw_ack low",
+                         off_earliest + 1 - fall));
+        if ((raw & 32'h67) != 32'h44 && (raw & 32'h77) != 32'h40)
+          fail($sformatf("PWR_STATUS 0x%02h %0d cycles after sw_en fell, neither DOWN_WAIT nor OFF", raw[7:0], cycle - fall));
+      end
+      if (late_rise > 0 && ack_reads == 0) fail("PWR_STATUS never showed the late sw_ack as synchronized sw_ack");
+      if (late_rise == 0 && ack_reads > 0) fail("PWR_STATUS showed a synchronized sw_ack that the switch never raised");
+
+      // Place the up request
+      placed_write(REG_PWR_CTRL, 32'h1, setup, err);
+      accepted = !err;
+      if (accepted) begin
+        wait_sw_en(1'b1, "an accepted up request");
+        if (shift < 0)
+          fail($sformatf("up request accepted for a rise of sw_en %0d cycles before the earliest allowed, sw_en rose %0d cycles after it fell",
+                         -shift, sw_en_rise_cycle - fall));
+        reg_expect(REG_PWR_STATUS, 32'h61, 32'h77, "up request accepted after a withdrawn power-up");
+      end else begin
+        reg_read(REG_ERR_STATUS, status);
+        if (status != 32'h1 << ERR_PWR) fail($sformatf("ERR_STATUS 0x%08h after a refused up request", status));
+        reg_write(REG_ERR_STATUS, 32'h1 << ERR_PWR);
+        reg_expect(REG_PWR_STATUS, 32'h40, 32'h77, "state after DOWN_WAIT");
+      end
+
+      // Confirm that the switch kept to its side of the handshake
+      if (late_rise > 0) begin
+        late_ns = sw_ack_rise_ns - sw_en_fall_ns;
+        if (late_ns <= 0.0 || late_ns > LATE_ACK_LIMIT_NS)
+          fail($sformatf("the switch raised sw_ack %0.1f ns after sw_en fell, outside its %0.0f ns", late_ns, LATE_ACK_LIMIT_NS));
+        if (ack_low_cycle != ack_low)
+          fail($sformatf("sw_ack first sampled low %0d cycles after sw_en fell, planned for %0d", ack_low_cycle - fall, ack_low - fall));
+        say($sformatf("late sw_ack rose %0.1f ns after sw_en fell, %0d PWR_STATUS reads showed it", late_ns, ack_reads));
+      end
+      say($sformatf("up request for a rise %0d cycles after sw_en fell %s", rise_earliest + shift - fall,
+                    accepted ? $sformatf("accepted, sw_en rose %0d cycles after the fall", sw_en_rise_cycle - fall) : "refused"));
     endtask
 
     static task automatic ensure_on();
@@ -1527,6 +1676,44 @@ module edec_tb;
       end
       sw_rise_cycles = 20;
 
+      // Withdrawn power-ups, with up requests placed against the minimum off time
+      say("withdrawn power-ups with a silent switch, lanes 4 to 7 offered words");
+      wait_pwr(PWR_OFF, 4 * MIN_OFF_CYCLES);
+      sw_stuck = 1'b1;
+      for (int l = 4; l < 8; l++) junk[l] = 1'b1;
+      begin
+        int setup, up_latency, late_rise, refused;
+        bit err, accepted;
+
+        // Measure the delay from the end of an up request's setup phase to the rise of sw_en
+        setup = cycle + 60;
+        placed_write(REG_PWR_CTRL, 32'h1, setup, err);
+        if (err) fail("up request refused in OFF");
+        wait_sw_en(1'b1, "an up request in OFF");
+        up_latency = sw_en_rise_cycle - setup;
+        if (up_latency <= 0) fail($sformatf("sw_en rose %0d cycles after the setup phase of the up request", up_latency));
+        reg_expect(REG_PWR_STATUS, 32'h61, 32'h77, "UP_WAIT with a silent switch");
+        say($sformatf("sw_en rises %0d cycles after the clk cycle that holds the end of an up request's setup phase", up_latency));
+
+        say("sw_ack raised late and dropped before DOWN_WAIT may end, up request one cycle early");
+        withdraw_power_up(300, 400, -1, up_latency, accepted);
+        up_until_accepted(refused);
+
+        say("no sw_ack, up request for the earliest rise of sw_en");
+        withdraw_power_up(0, 0, 0, up_latency, accepted);
+        if (!accepted) up_until_accepted(refused);
+
+        // Raise sw_ack near the end of the switch's window and hold it past the first
+        // sample that could end DOWN_WAIT
+        late_rise = int'(0.95 * LATE_ACK_LIMIT_NS / period_ns);
+        if (late_rise + 50 > DOWN_WAIT_CYCLES - ACK_TO_OFF_CYCLES)
+          fail($sformatf("clk of %0.3f ns too fast for a late sw_ack before the end of DOWN_WAIT", period_ns));
+        say("sw_ack raised late and held past the end of DOWN_WAIT, up request one cycle early");
+        withdraw_power_up(late_rise, 500, -1, up_latency, accepted);
+      end
+      sw_stuck = 1'b0;
+      for (int l = 4; l < 8; l++) junk[l] = 1'b0;
+
       // Slow switch: UP_WAIT until sw_ack, then ON
       say("power up with a slow sw_ack");
       wait_pwr(PWR_OFF, 4 * MIN_OFF_CYCLES);
@@ -1607,7 +1794,7 @@ module edec_tb;
       say("power down with a fast sw_ack");
       start = cycle;
       power_down();
-      if (cycle - start < MIN_OFF_CYCLES) fail($sformatf("state OFF %0d cycles after the down request", cycle - start));
+      if (cycle - start < DOWN_WAIT_CYCLES) fail($sformatf("state OFF %0d cycles after the down request", cycle - start));
 
       // Core reset while on
       say("core reset while on, then an immediate up request");
@@ -2215,7 +2402,12 @@ module edec_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(3.3);
-        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+        forever begin
+          #(pclk_period_ns / 2.0);
+          // Hold pclk low for a placed write
+          if (!pclk && $realtime < pclk_hold_ns) #(pclk_hold_ns - $realtime);
+          pclk = ~pclk;
+        end
       end
       begin
         #(limit_us * 1000.0);
@@ -2249,6 +2441,9 @@ module edec_tb;
         sequences::say($sformatf("ports quiet %0d cycles into a core reset, %0d cycles after sw_en fell", reset_lag_max, iso_lag_max));
       if (port_close_lead >= 0)
         sequences::say($sformatf("lanes 4 to 7 closed at least %0d cycles before sw_en fell at every power-down", port_close_lead));
+      if (off_min >= 0)
+        sequences::say($sformatf("sw_en low at least %0d cycles after each fall (%0d allowed), rose at least %0d cycles after the edge that first sampled sw_ack low (%0d allowed)",
+                      off_min, MIN_OFF_CYCLES, ack_lag_min, ACK_TO_UP_CYCLES));
       if (first_open_cycle.size() > 0) begin
         string list;
         list = "";

@@ -42,10 +42,20 @@ package edec_tb_pkg;
   localparam int ERR_TIMEOUT   = 4;
   localparam int ERR_CTX       = 5;
 
-  // Timing figures of the power sequence, in clk cycles
-  localparam int MIN_OFF_CYCLES   = 1024;
+  // Timing figures of the power sequence, in clk edges. After a fall of sw_en the state
+  // reaches OFF at the 1,024th edge at the earliest, and never sooner than two edges after
+  // the first edge that samples sw_ack low. sw_en then rises four edges after OFF at the
+  // earliest, so it stays low for at least 1,028 cycles.
+  localparam int DOWN_WAIT_CYCLES = 1024;
+  localparam int ACK_TO_OFF_CYCLES = 2;
+  localparam int OFF_TO_UP_CYCLES = 4;
+  localparam int MIN_OFF_CYCLES   = DOWN_WAIT_CYCLES + OFF_TO_UP_CYCLES;
+  localparam int ACK_TO_UP_CYCLES = ACK_TO_OFF_CYCLES + OFF_TO_UP_CYCLES;
   localparam int UP_RESET_CYCLES  = 16;
   localparam int ACK_TIMEOUT      = 16384;
+
+  // Latest rise of sw_ack after a fall of sw_en that withdrew a power-up, at the pins
+  localparam real LATE_ACK_LIMIT_NS = 1000.0;
 
   // First cycle in which lanes 4 to 7 may be active after a power-up, counted from
   // the clk edge that first samples sw_ack high. The second synchronizer flop and
