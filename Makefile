@@ -41,7 +41,7 @@ top-synth:
 # Constraints and taps of each level before routing
 early: part-place top-synth
 	signoff run signoff/edec_part.toml -j $(JOBS) --early build/flow/part/8_place.odb --out build/signoff/edec_part.early
-	signoff run signoff/edec_top.toml -j $(JOBS) --early build/flow/top/synth.v -D part_views=build/flow/part/placed --out build/signoff/edec_top.early
+	signoff run signoff/edec_top.toml -j $(JOBS) --early build/flow/top/synth.v -D part_views=views/edec_part --out build/signoff/edec_top.early
 
 # Both levels to GDS, the sign-off command on each, and the own checks
 signoff:

@@ -23,10 +23,11 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/lib/*.v))
 PART_SDC := $(wildcard constraints/edec_part_*.sdc)
 TOP_SDC := $(wildcard constraints/edec_top_*.sdc)
 
-.PHONY: part-synth part-place part-route part-gds part-views part-check top-synth top-place top-route top-gds top-views handoff clean
+.PHONY: part-synth part-place part-route part-gds part-views part-views-check part-views-record part-check top-synth top-place top-route top-gds top-views handoff clean
 part-synth: $(BUILD)/part/synth.v
 part-place: $(BUILD)/part/8_place.odb
 part-views: $(BUILD)/part/views.done
+part-views-check: $(BUILD)/part/views.checked
 part-check: $(BUILD)/part/8_place.odb
 	LEVEL=part CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
 top-synth: $(BUILD)/top/synth.v
@@ -44,7 +45,7 @@ $(BUILD)/part/synth.v: flow/part/config.mk flow/synth.tcl $(PART_RTL) $(PART_SDC
 		do-yosys-canonicalize do-yosys > $(@D)/synth.log 2>&1
 	cp $(BUILD)/part/orfs/results/asap7/edec_part/base/1_2_yosys.v $@
 
-$(BUILD)/top/synth.v: flow/top/config.mk flow/synth.tcl $(TOP_RTL) $(TOP_SDC) $(BUILD)/part/placed/views.done
+$(BUILD)/top/synth.v: flow/top/config.mk flow/synth.tcl $(TOP_RTL) $(TOP_SDC) $(PART_VIEWS)
 	mkdir -p $(@D)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/top/orfs \
 		do-yosys-canonicalize do-yosys > $(@D)/synth.log 2>&1
@@ -74,7 +75,7 @@ $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/8_place.odb flow/cts.tcl flow/$(1)/clock.
 $(BUILD)/$(1)/10_grt.odb: $(BUILD)/$(1)/9_cts.odb flow/grt.tcl flow/$(1)/settings.tcl $(COMMON)
 	$$(STAGE) flow/grt.tcl
 $(BUILD)/$(1)/11_route.odb: $(BUILD)/$(1)/10_grt.odb flow/route.tcl flow/$(1)/settings.tcl $(COMMON)
-	$$(STAGE) flow/route.tcl
+	flock $(BUILD)/route.lock $$(STAGE) flow/route.tcl
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/11_route.odb flow/final.tcl flow/$(1)/settings.tcl $(COMMON)
 	$$(STAGE) flow/final.tcl
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.sh
@@ -82,16 +83,18 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.sh
 endef
 $(eval $(call stages,part))
 $(eval $(call stages,top,$(BUILD)/part/final.gds))
-$(BUILD)/top/final.gds: $(BUILD)/part/final.gds
+$(BUILD)/top/final.gds: $(BUILD)/part/final.gds $(BUILD)/part/views.checked
 $(BUILD)/top/8_place.odb: flow/top/stages.tcl flow/top/partition_clock.tcl
 $(BUILD)/top/9_cts.odb: flow/top/partition_clock.tcl
 $(foreach stage,10_grt 12_eco 13_eco 14_eco 15_eco,$(BUILD)/top/$(stage).odb): flow/top/cross_guides.tcl
 
-# The top reads the routed partition's views from its floorplan on: its
-# abstract, its Liberty and its registers' mean clock arrival per corner
-PART_VIEWS := $(BUILD)/part/edec_part.lef \
-	$(foreach corner,slow typical fast,$(BUILD)/part/edec_part_$(corner).lib $(BUILD)/part/edec_part_$(corner).clock)
-$(PART_VIEWS): $(BUILD)/part/views.done ;
+# The top reads the routed partition's views of record from synthesis on:
+# its abstract, its Liberty and its registers' mean clock arrival per
+# corner. Only the top's GDS waits for the rebuilt partition, whose views
+# must equal the record.
+RECORD_VIEWS := views/edec_part
+PART_VIEWS := $(RECORD_VIEWS)/edec_part.lef \
+	$(foreach corner,slow typical fast,$(RECORD_VIEWS)/edec_part_$(corner).lib $(RECORD_VIEWS)/edec_part_$(corner).clock)
 # Every stage reads them, so their content is among each stage's inputs
 $(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco final,\
 	$(BUILD)/top/$(stage).odb): $(PART_VIEWS)
@@ -131,10 +134,14 @@ $(BUILD)/part/views.done: $(BUILD)/part/final.odb flow/views.tcl flow/views.sh f
 $(BUILD)/top/views.done: $(BUILD)/top/final.odb flow/views.tcl flow/views.sh flow/top/settings.tcl $(COMMON) $(TOP_SDC)
 	flow/run_stage.sh $@ $(BUILD)/top/views.log $^ -- flow/views.sh top "$(OPENROAD)" func func_iso shift
 
-# Placed partition's views for the top's synthesis and the early checks
-$(BUILD)/part/placed/views.done: $(BUILD)/part/8_place.odb flow/views.tcl flow/views.sh flow/part/settings.tcl $(COMMON)
-	mkdir -p $(@D)
-	flow/run_stage.sh $@ $(BUILD)/part/placed/views.log $^ -- env VIEW_PLACED=1 flow/views.sh part "$(OPENROAD)"
+# Compare the rebuilt partition's views with the record, or make them the
+# record after a change of the partition
+$(BUILD)/part/views.checked: $(BUILD)/part/views.done $(PART_VIEWS) scripts/check_views.sh
+	scripts/check_views.sh $(BUILD)/part $(RECORD_VIEWS)
+	touch $@
+part-views-record: $(BUILD)/part/views.done
+	mkdir -p $(RECORD_VIEWS)
+	cp $(subst $(RECORD_VIEWS),$(BUILD)/part,$(PART_VIEWS)) $(RECORD_VIEWS)/
 
 # Hand-off set of both levels
 # The partition's views carry no SDC, so its modes are written here. The

@@ -43,7 +43,8 @@ name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.v"]
 
 # Hardened partition, by the views of its routed layout; the early checks
-# take those of its placement (-D part_views=build/flow/part/placed)
+# take its views of record (-D part_views=views/edec_part), which the top is
+# laid out against and which the rebuilt views must equal
 [[macro]]
 name = "edec_part"
 lef = "$part_views/edec_part.lef"

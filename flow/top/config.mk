@@ -9,9 +9,9 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.v)) $(sort $(
 export SDC_FILE = $(PROJECT_DIR)/constraints/edec_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Hardened partition, by its placed views
-export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/flow/part/placed/edec_part.lef
-export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/flow/part/placed/edec_part_slow.lib
+# Hardened partition, by its views of record
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/views/edec_part/edec_part.lef
+export ADDITIONAL_LIBS = $(PROJECT_DIR)/views/edec_part/edec_part_slow.lib
 
 # Mapping at the slow corner, LVT first for flops and the clock tree
 export CORNER = WC

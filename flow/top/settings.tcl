@@ -8,9 +8,9 @@ set sdc_file constraints/edec_top_func.sdc
 # hold at scan_in[35] by 83 ps on top-route-27.
 set ::flow_scan_hold 1
 
-# Hardened partitions, by their placed views
-set macro_lefs [list build/flow/part/edec_part.lef]
-set macro_libs [list build/flow/part/edec_part_@corner@.lib]
+# Hardened partitions, by their views of record
+set macro_lefs [list views/edec_part/edec_part.lef]
+set macro_libs [list views/edec_part/edec_part_@corner@.lib]
 
 # Floorplan: one column of partitions with a channel under each, a west
 # column for the lane inputs and the control block, an east column for

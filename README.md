@@ -162,7 +162,7 @@ top-route-1, 868.32 um), and its channels are 10.8 um since commit
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages to GDS and views |
-| `views/` | the UPF of the top |
+| `views/` | the UPF of the top, and the routed partition's views of record (`views/edec_part/`), which the top is laid out against |
 | `signoff/` | sign-off configurations, locked limits, the bump plan and the pending list |
 | `scripts/`, `mk/` | CI sequence, `make signoff`, and the own checks beyond the sign-off command |
 | `runs/` | table of runs and their records |
@@ -185,8 +185,20 @@ minutes on 8 cores). Single steps are `make model`, `make bench`,
 rebuilds both levels from the RTL to GDS and the hand-off views
 (`build/handoff/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
 for each mode, UPF), writes the top's bump plan, runs the sign-off command
-on `signoff/edec_part.toml` and then `signoff/edec_top.toml`, and then the
-project's own checks, each of which can also be run alone:
+on `signoff/edec_part.toml` and `signoff/edec_top.toml`, and then the
+project's own checks, each of which can also be run alone. The two levels
+are laid out side by side. The top reads the partition's views of record
+in `views/edec_part/` (abstract LEF, Liberty and mean register clock
+arrival for each corner), and only its GDS waits for the partition.
+`make -f flow/Makefile part-views-check` compares the rebuilt partition's
+views with the record and fails on any difference, and the top's GDS
+depends on it. After a change of the partition, `make -f flow/Makefile
+part-views-record` makes its new views the record, and the top is laid
+out again. The partition routes once the top has routed, because the
+top's routing (22 to 28 GB) beside the partition's routing (18 GB) or
+its ECO rounds (15 GB) would overrun the machine's 47 GB. The
+partition's sign-off runs beside the top's ECO rounds, and the
+gate-level checks beside the top's sign-off.
 
 | Target | Check |
 |---|---|
