@@ -68,7 +68,7 @@ collect() {
 # The partition's layout, the check of its views against the record and
 # its sign-off, beside the top's layout, which reads the views of record.
 # The partition routes once the top has: the top's routing (22 to 28 GB)
-# beside the partition's routing (18 GB) or ECO rounds (15 GB) would
+# beside the partition's routing (18 GB) or ECO rounds (20 GB) would
 # overrun the machine's 47 GB, and the top's layout is the longer one.
 # flow/Makefile keeps the two routing stages apart in any case.
 top_routed="[ -f build/flow/top/11_route.odb.inputs ] || [ -f $logs/top-layout.result ]"

@@ -196,9 +196,10 @@ depends on it. After a change of the partition, `make -f flow/Makefile
 part-views-record` makes its new views the record, and the top is laid
 out again. The partition routes once the top has routed, because the
 top's routing (22 to 28 GB) beside the partition's routing (18 GB) or
-its ECO rounds (15 GB) would overrun the machine's 47 GB. The
-partition's sign-off runs beside the top's ECO rounds, and the
-gate-level checks beside the top's sign-off.
+its ECO rounds (20 GB) would overrun the machine's 47 GB. The top's ECO
+rounds (21 GB) run beside them, and the partition's sign-off beside the
+top's last ECO rounds. The gate-level checks run beside the top's
+sign-off.
 
 | Target | Check |
 |---|---|
