@@ -2,8 +2,6 @@
 # Write a routed level's views, each in a session of its own
 #
 #   flow/views.sh LEVEL "OPENROAD COMMAND" [MODE...]
-#
-# With VIEW_PLACED set, the views of the placed level go to its placed/.
 set -euo pipefail
 
 level=$1
@@ -20,8 +18,4 @@ done
 for mode in "$@"; do
     LEVEL=$level VIEW_MODE=$mode $openroad flow/views.tcl
 done
-if [ -n "${VIEW_PLACED:-}" ]; then
-    touch build/flow/$level/placed/views.done
-else
-    touch build/flow/$level/views.done
-fi
+touch build/flow/$level/views.done

@@ -9,15 +9,6 @@ source flow/$level/settings.tcl
 set input_db $build_dir/final.odb
 set view_dir $build_dir
 
-# The placed partition's views serve the top's synthesis and the early
-# checks, which need its ports and an estimate of its timing
-set placed [info exists ::env(VIEW_PLACED)]
-if {$placed} {
-    set input_db $build_dir/8_place.odb
-    set view_dir $build_dir/placed
-    file mkdir $view_dir
-}
-
 if {[info exists ::env(VIEW_MODE)]} {
     set sdc_file constraints/${design}_$::env(VIEW_MODE).sdc
     set clock_tree_built 1
@@ -38,22 +29,15 @@ if {![info exists ::env(VIEW_CORNER)]} {
 # write_timing_model would add to every arc
 set library_corner [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 set ::env(EDEC_TIMING_VIEW) 1
-if {!$placed} {
-    set clock_tree_built 1
-}
+set clock_tree_built 1
 source flow/load.tcl
 
 # Leave the derates to the level above, which applies them to the arcs
 unset_timing_derate
 
-# Time the routed level on its extracted wires and its clock tree, the
-# placed one on estimates
-if {$placed} {
-    estimate_parasitics -placement
-} else {
-    read_spef $build_dir/final.spef
-    set_propagated_clock [all_clocks]
-}
+# Time the level on its extracted wires and its clock tree
+read_spef $build_dir/final.spef
+set_propagated_clock [all_clocks]
 set lib_file $view_dir/${design}_$::env(VIEW_CORNER).lib
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) -cell_name $design $lib_file
 
