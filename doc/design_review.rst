@@ -161,8 +161,8 @@ N5      major    An idle lane of 4 to 7 holds words taken ahead,  The restart re
                  which a power-down could lose or feed to the re- 4 to 7, and the specification now says so. The   power-up, decode exact)
                  powered partition.                               integration notes tell you to offer the streams
                                                                   again from the tile's first word.
-N6      major    A down request in UP_WAIT drops ``sw_en`` before The interface (Power switch handshake) now       none
-                 ``sw_ack`` has risen, and a late ``sw_ack`` of   states the contract. After ``sw_en`` falls,
+N6      major    A down request in UP_WAIT drops ``sw_en`` before The interface (Power switch handshake) now       ``power`` (late ``sw_ack`` within 1 us of a
+                 ``sw_ack`` has risen, and a late ``sw_ack`` of   states the contract. After ``sw_en`` falls,      withdrawn power-up, next power-up exact)
                  the abandoned ramp could reach the next UP_WAIT. ``sw_ack`` may still rise within 1,000 ``clk``
                                                                   cycles, and from then until ``sw_en`` rises
                                                                   again it never rises. Its fall has no deadline,
@@ -206,8 +206,8 @@ N11     minor    The switch limit of 1,000 cycles, the sample at  The interface 
                  pulse width.                                     1,024th, as the DOWN_WAIT row of the
                                                                   specification gives. The integration notes speak
                                                                   of a time after the fall.
-N12     minor    The interface's floor of 1,028 cycles for        The specification (Power and isolation) now says none
-                 ``sw_en`` low could not be derived, because no   that a request is judged on the state a few
+N12     minor    The interface's floor of 1,028 cycles for        The specification (Power and isolation) now says ``power`` (``sw_en`` low at least 1,028
+                 ``sw_en`` low could not be derived, because no   that a request is judged on the state a few      cycles, up requests placed to the cycle)
                  delay from an accepted up request to the rise of cycles before it acts, so ``sw_en`` rises at the
                  ``sw_en`` was given.                             fourth edge after the state has entered OFF at
                                                                   the earliest. The interface derives the floor as

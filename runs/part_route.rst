@@ -572,3 +572,36 @@ its record, ``signoff run signoff/edec_part.toml --release`` (3 jobs, 74
 min) ended ``SIGNOFF PASS edec_part: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults``, and ``record`` passed 19 of 19
 figures.
+
+The partition's views of record (part-route-10)
+-----------------------------------------------
+
+The machine was replaced again, and the partition was built from
+synthesis in an empty build folder at commit c69a963 on 8 threads, with
+the same inputs as part-route-9. Every stage repeated it: the router's
+passes left 16,460, 2,849, 1,958, 73, 16, 16 and 0 violations, and the
+three ECO rounds added 319, 17 and 34 cells and routed 700, 331 and 64
+nets again. In the rounds' own view:
+
+============ ======== ======== ======== ========
+Round        Setup SS Hold SS  Hold FF  Minutes
+============ ======== ======== ======== ========
+before       -14.7    +6.5     -3.1
+12_eco       -4.6     +13.5    +7.3     26.4
+13_eco       -0.1     +13.6    +8.0     26.6
+14_eco       +8.1     +13.6    +8.0     25.8
+============ ======== ======== ======== ========
+
+The build took 3 h 17 min, beside a CI run, the bench's runs and the
+top's synthesis. The router reported at most 18.9 GB in detailed routing
+and 20.1 GB in the ECO rounds.
+
+Its views (abstract LEF, Liberty at SS, TT and FF, and the mean register
+clock arrival per corner) are now the partition's views of record in
+``views/edec_part`` (commit 8e23f97), which the top's synthesis and layout
+read. ``flow/views.tcl`` lost its unused placed mode in the same change,
+and the views stage, run again with it on the same routed database,
+wrote all seven files identical to the record (``make -f flow/Makefile
+part-views-check``: ``7 views compared, 0 differ``). The check fails on a
+copy with one Liberty line changed and one clock file removed (``7 views
+compared, 2 differ``).
