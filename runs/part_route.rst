@@ -605,3 +605,12 @@ wrote all seven files identical to the record (``make -f flow/Makefile
 part-views-check``: ``7 views compared, 0 differ``). The check fails on a
 copy with one Liberty line changed and one clock file removed (``7 views
 compared, 2 differ``).
+
+The whole sign-off run on this build at commit 4db2793, with the bench's
+new checks of the power-up and the switch contract (``signoff run
+signoff/edec_part.toml``, signoff 1.6d, lock compared, 3 jobs beside the
+top's stages, 82 min) ended ``SIGNOFF PASS edec_part: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. Its ``record``
+check matched all 19 figures of ``runs/signoff.csv``: setup +6.2 ps at
+SS, hold +8.0 ps at FF and +13.6 ps at SS, the bench's latency 19
+cycles.

@@ -10,6 +10,14 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-30    top      views of record (part-route-10 routed    -82.3    n/a         -13  47       0     stopped in its first ECO
+                         equal to part-route-9's),                                                         round; no sign-off run
+                         commit 4db2793, 12 threads;
+                         repeats top-route-29 to
+                         global routing
+part-route-10   part     new machine, empty build       routed    +8.1     0           +8.0 0        0     views of record; sign-off
+                         folder, commit c69a963, 8                                                         PASS, 29 passed, record
+                         threads; repeats part-route-9                                                     19 of 19
 top-route-29    top      from synthesis with commits    routed    -78.8    n/a         -14  47       0     stopped in its first ECO
                          208a07e and 34a08a1, against                                                      round; no sign-off run
                          part-route-9, 12 threads

@@ -65,52 +65,66 @@ finished (see Status). Each figure names the run that made it.
 ## Status
 
 The partition is signed off. On a new machine it was rebuilt from
-synthesis in an empty build folder, at commit a787499 on 8 threads (run
-part-route-9), and repeated part-route-8 in every stage. Its whole
-sign-off run (`signoff run signoff/edec_part.toml --record`, signoff
-1.6d, lock compared) ended `SIGNOFF PASS edec_part: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, with
-part-route-8's figures but the bench's latency, which the bench now
-counts by the rule of the Linaria-EDEC specification, section "Latency"
-(runs record "Partition routing", section "The rebuild after the top's
-power-down mends"). With the release bars
-on the same build (`signoff run signoff/edec_part.toml --release`, at
-commit 531cadf, whose record it compares), it ended `SIGNOFF PASS
-edec_part: 29 passed`, with the record's 19 figures matched.
+synthesis in an empty build folder, at commit c69a963 on 8 threads (run
+part-route-10), and repeated part-route-8 and -9 in every stage. Its
+views (abstract LEF, Liberty at SS, TT and FF, mean register clock
+arrival) are now the partition's views of record in `views/edec_part/`,
+which the top reads. Its whole sign-off run on that build at commit
+4db2793 (`signoff run signoff/edec_part.toml`, signoff 1.6d, lock
+compared, 3 jobs) ended `SIGNOFF PASS edec_part: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, with the 19
+figures of the record in `runs/signoff.csv` matched (setup +6.2 ps at SS,
+hold +8.0 ps at FF, latency 19 cycles). The record is part-route-9's
+(`--record` at commit 531cadf), and with the release bars at that commit
+(`--release`) part-route-9 ended `SIGNOFF PASS edec_part: 29 passed` too
+(runs record "Partition
+routing", sections "The rebuild after the top's power-down mends" and
+"The partition's views of record").
 
 The top is not signed off. Commits 208a07e and 34a08a1 mend four faults
 of its RTL at a power-down, a power request and a core reset, each shown
-by a bench run that fails without the mend (section "RTL freeze"), and
-the top was laid out with them from synthesis as top-route-29, on 12
-threads against part-route-9's views. It ended global routing with an
-overflow of 47 and detailed routing with no violation (setup -78.8 ps at
-SS before the ECO rounds, in the isolation enable's paths as on earlier
-runs), and it was in its first ECO round when the run was stopped (runs
-record "Top clock tree and routing", section
-"The top with the power-down mends"). The top's figures
-in the table above come from top-route-26, whose RTL is the one before
-the mends. Its whole sign-off run (`signoff run signoff/edec_top.toml
---record`, signoff 1.6d, in a scratch folder without the lock) ended
-`SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`, and every
-own check passed on its netlists (runs record "Top clock tree and
-routing", section "The fourth round's whole run").
+by a bench run that fails without the mend (section "RTL freeze"). The
+top was laid out with them from synthesis as top-route-30, on 12 threads
+against the views of record, and repeated top-route-29 (against
+part-route-9's equal views) through global routing: an overflow of 47,
+setup -155.2 ps at SS on the isolation enable's paths into lane 7's
+first stage, 312 hold buffers in the tree stage. Detailed routing ended
+with no violation after 62 min (5,151, 476, 222, 69, 2, 2 and 0), at
+setup -82.3 ps at SS and hold -12.5 ps at FF on the extracted wires, and
+the run was stopped in its first ECO round, when the working session
+ended (runs
+record "Top clock tree and routing", section "The top against the
+partition's views of record"). The top's figures in the table above come
+from top-route-26, whose RTL is the one before the mends. Its whole
+sign-off run (`signoff run signoff/edec_top.toml --record`, signoff 1.6d,
+in a scratch folder without the lock) ended `SIGNOFF OPEN edec_top (not
+signed off): 27 passed; open: ir`, and every own check passed on its
+netlists (runs record "Top clock tree and routing", section "The fourth
+round's whole run").
 
-There is no release. A whole `make signoff` from a clean checkout takes
-longer than a working session: the partition about two and three
-quarter hours, the top's layout about four on 12 threads, and the
-sign-off runs and own checks about two more.
+There is no release. Built one level after the other, a whole `make
+signoff` took longer than a working session: the partition about three
+hours, the top's layout about four on 12 threads, and the sign-off runs
+and own checks about two more. `make signoff` now lays the two levels
+out side by side (section "Using it"), since the top reads the
+partition's views of record, and runs the partition's sign-off and the
+gate-level checks beside the top's stages. Its length is then about the
+top's layout, its sign-off run and the checks that read both sign-off
+runs, roughly six hours by the figures above. It has not yet run whole
+in this form.
 
 What is open:
 
-- The top's layout with the mends (top-route-29), its whole sign-off
+- The top's layout with the mends (top-route-30), its whole sign-off
   run, the own checks on its netlists (flat timing, scan, reset, MBIST,
   isolation, IR maps and spread, layout figures) and the hand-off set.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
   of every rail (VSS 3.152% on top-route-26), still so in signoff 1.6d
-  (`tool:` row, tried again on top-route-22, -24 and -26). The own check
-  that stands in, `make ir-spread`, passes on the same database (VDD
-  1.125%, VDD_SW 1.879%, VSS 1.429%), and `make ir-maps` draws it.
+  (`tool:` row, tried again on top-route-22, -24 and -26, and not on
+  top-route-30, whose sign-off did not run). The own check that stands
+  in, `make ir-spread`, passes on the same database (VDD 1.125%, VDD_SW
+  1.879%, VSS 1.429%), and `make ir-maps` draws it.
 - The router's own count of 79 violations after the top's fourth ECO
   round on top-route-26, against 0 in sign-off's routing check and LVS;
   not traced.
@@ -118,14 +132,21 @@ What is open:
   to 23 cycles against the bound of 21, in bench runs with random
   parameter gaps that the bench does not include, because each symbol
   waits for its substream's turn (`latency_gap` in `signoff/pending`).
-- Design review rows N6 (the switch's contract after a withdrawn power-up
-  request) and N9 (the rising side of the core reset's window at the APB
-  side), in `doc/design_review.rst`.
-- Weaknesses of the bench: it checks the ports of lanes 4 to 7 closed
-  only around a power-down, and lets them open once `sw_en` and `sw_ack`
-  have been high for 16 cycles, so ports opening a few cycles early near
-  the end of UP_RESET would pass; and the top's mutant draw is caught 26
-  of 30, exactly at its bar.
+- Weaknesses of the bench:
+  - After a power-up it allows the ports of lanes 4 to 7 to open from the
+    18th cycle after the first `clk` edge that samples `sw_ack` high, the
+    earliest that the specification allows, while the design opens them
+    in the 24th. Ports opening up to six cycles early would pass, because
+    the documents give no exact cycle. Nothing checks that they open at
+    all, beyond the decodes on those lanes.
+  - After a core reset it requires `sw_en` to stay low for 1,028 cycles
+    from the first edge that samples the release, where the documents
+    imply about 1,033.
+  - The `power` run stretches four low phases of `pclk` to about 15 ns,
+    to place up requests to the `clk` cycle.
+  - No run places an APB access at the boundary cycle of the core
+    reset's rising side, or a `sw_ack` edge within a flop's setup time.
+  - The top's mutant draw is caught 26 of 30, exactly at its bar.
 - Every open item of sign-off is a row of `signoff/pending`.
 
 ## RTL freeze
@@ -215,9 +236,11 @@ sign-off.
 Each has a `-bad` variant that damages its input and must fail. The
 partition's stages run on 8 threads and the top's on 12 (`flow/Makefile`
 pins both, because the router's result depends on them). The partition
-took 2 h 50 min (part-route-9), the top's stages up to routing 1 h 26
-min (top-route-29), and its four ECO rounds took 30 to 60 minutes each
-on 8 threads (top-route-27). `iso-sim` takes about an hour.
+took 3 h 17 min beside other runs (part-route-10) and its sign-off run 82
+minutes on 3 jobs, the top's stages from synthesis to global routing 36 min
+(top-route-30), its detailed routing about an hour, and its four ECO
+rounds 30 to 60 minutes each on 8 threads (top-route-27). `iso-sim`
+takes about an hour.
 
     make handoff
 
