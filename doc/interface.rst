@@ -14,8 +14,9 @@ Streams
 Every data port is a valid/ready stream. A transfer happens in a cycle in
 which both are high at the rising edge of ``clk``. The sender holds data
 stable while valid is high and ready low, and once it has raised valid, it
-holds valid until the transfer. The receiver may raise or drop ready at
-any time.
+holds valid until the transfer. On lanes 4 to 7 you may drop valid without
+a transfer once the power state has left ON (Linaria-EDEC integration
+notes, Supply sequence). The receiver may raise or drop ready at any time.
 
 Top ports
 ---------
@@ -216,9 +217,9 @@ APB registers
 The APB slave is APB3 with wait states. Every access crosses to ``clk`` and
 back, so it takes five ``pclk`` cycles from the start of its setup phase to
 the end of the cycle in which ``apb_pready`` is high, and a ``CFG_DATA``
-write six. An access whose setup phase directly follows the access before
-takes one cycle more, six or seven, because the slave waits for the
-acknowledge of that access to fall. A read returns the register's value in
+write that is not refused six. An access whose setup phase directly
+follows the access before takes one cycle more, six or seven, because the
+slave waits for the acknowledge of that access to fall. A read returns the register's value in
 the cycle of ``apb_pready``. If you read a write-only register, you get 0
 without an error. A write that asks for nothing (``PWR_CTRL`` of 0,
 ``BIST_CTRL`` bit 0 clear, an empty ``CTX_READY`` mask) is accepted without
