@@ -268,7 +268,6 @@ module edec_part (
         .bs_data         (bs_data),
         .bs_ready        (bs_ready),
         .pass_start      (ctl_start),
-        .pass_nonanchor  (ctl_pass),
         .sym_valid       (row_valid),
         .sym_channel     (row_channel),
         .sym_last        (row_last),

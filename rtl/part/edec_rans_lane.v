@@ -9,7 +9,6 @@ module edec_rans_lane (
     output reg          bs_ready,
 
     input  wire         pass_start,
-    input  wire         pass_nonanchor,
 
     input  wire         sym_valid,
     input  wire [2:0]   sym_channel,
@@ -49,13 +48,14 @@ module edec_rans_lane (
     wire [15:0] unit1       = unit_ptr1[0] ? unit_word1[31:16] : unit_word1[15:0];
     wire [15:0] unit2       = unit_ptr2[0] ? unit_word2[31:16] : unit_word2[15:0];
 
-    // Ring registers, one substream per stage
+    // Loop stages
     reg  [19:0] s1_high;
     reg  [11:0] s1_offset;
     reg  [11:0] s1_freq;
     reg  [3:0]  s1_symbol;
     reg         s1_valid;
     reg         s1_last;
+    reg  [1:0]  s1_substream;
     reg  [2:0]  s1_channel;
     reg  [7:0]  s1_mean;
     reg  [7:0]  s1_gain;
@@ -64,6 +64,7 @@ module edec_rans_lane (
     reg  [3:0]  s2_symbol;
     reg         s2_valid;
     reg         s2_last;
+    reg  [1:0]  s2_substream;
     reg  [2:0]  s2_channel;
     reg  [15:0] s2_scaled_mean;
     reg  [7:0]  s2_gain;
@@ -74,28 +75,32 @@ module edec_rans_lane (
     reg  [7:0]  s3_gain;
     reg         s3_valid;
     reg         s3_last;
+    reg  [1:0]  s3_substream;
     reg  [2:0]  s3_channel;
     reg  [15:0] s3_scaled_mean;
 
-    reg  [31:0] s4_state;
-
-    // Substream labels and state loading
-    reg  [1:0]  stage4_label;
+    // Substream states. Each waits here between its symbols, so that a
+    // symbol enters the loop as soon as it arrives instead of waiting for a
+    // fixed turn. head_state is the state of the next symbol's substream.
+    reg  [31:0] sub_state [0:3];
+    reg  [31:0] head_state;
+    reg  [1:0]  next_substream;
     reg         init_active;
     reg  [1:0]  init_label;
 
-    wire [1:0]  stage1_label = stage4_label - 2'd1;
-    wire        init_now     = init_active && (stage4_label == init_label);
+    // Symbol i of a pass uses substream i mod 4, whose previous symbol left
+    // stage 1 at least four cycles before, so only the initial load can hold it
+    wire        head_ready = !init_active || (next_substream < init_label);
 
-    // Count the units this turn needs. The older symbol, in stage 4, reads first.
+    // Count the units this cycle needs. The older symbol, in stage 4, reads first.
     wire        stage4_renorm = s3_valid && s3_need_unit;
-    wire [1:0]  stage4_units  = init_now ? 2'd2 : {1'b0, stage4_renorm};
+    wire [1:0]  stage4_units  = init_active ? 2'd2 : {1'b0, stage4_renorm};
     wire        stage3_renorm = s2_valid && (s2_state[31:16] == 16'd0);
     wire [2:0]  units_needed  = {1'b0, stage4_units} + {2'b00, stage3_renorm};
     wire        advance       = (unit_count >= {1'b0, units_needed});
 
     // Stage 1: symbol search over the CDF row
-    wire [11:0] slot = s4_state[11:0];
+    wire [11:0] slot = head_state[11:0];
 
     // Subtract every start from the slot. The borrow is the comparison, and
     // the difference is the offset of the chosen symbol.
@@ -150,7 +155,7 @@ module edec_rans_lane (
         end
     end
 
-    assign sym_take = advance && sym_valid && (sym_channel[1:0] == stage1_label);
+    assign sym_take = advance && sym_valid && head_ready;
 
     // Stage 2: 12 by 20 multiply, and mean times gain
     wire [31:0] product     = {20'd0, s1_freq} * {12'd0, s1_high} + {20'd0, s1_offset};
@@ -164,7 +169,16 @@ module edec_rans_lane (
     wire [7:0]  residual    = escape ? renorm1[11:4] : ({4'd0, s2_symbol} - 8'd7);
 
     // Stage 4: second renormalization or initial state
-    wire [31:0] renorm2 = init_now ? {unit1, unit0} : (stage4_renorm ? {s3_state[15:0], unit0} : s3_state);
+    wire [31:0] renorm2     = stage4_renorm ? {s3_state[15:0], unit0} : s3_state;
+    wire        state_write = init_active || s3_valid;
+    wire [1:0]  write_label = init_active ? init_label : s3_substream;
+    wire [31:0] write_state = init_active ? {unit1, unit0} : renorm2;
+
+    // Forward the state written in this cycle to the head
+    wire [1:0]  head_same  = next_substream;
+    wire [1:0]  head_next  = next_substream + 2'd1;
+    wire [31:0] state_same = (state_write && write_label == head_same) ? write_state : sub_state[head_same];
+    wire [31:0] state_next = (state_write && write_label == head_next) ? write_state : sub_state[head_next];
 
     assign out_valid       = advance && s3_valid;
     assign out_residual    = s3_residual;
@@ -173,20 +187,22 @@ module edec_rans_lane (
     assign out_channel     = s3_channel;
     assign out_last        = s3_last;
 
-    // Advance the ring datapath
+    // Advance the loop datapath
     always @(posedge clk) begin
         if (advance) begin
-            s1_high        <= s4_state[31:12];
-            s1_offset      <= sym_take ? offset : slot;
+            s1_high        <= head_state[31:12];
+            s1_offset      <= offset;
             s1_freq        <= frequency;
             s1_symbol      <= symbol;
             s1_channel     <= sym_channel;
+            s1_substream   <= next_substream;
             s1_mean        <= sym_mean;
             s1_gain        <= gain;
 
-            s2_state       <= s1_valid ? product : {s1_high, s1_offset};
+            s2_state       <= product;
             s2_symbol      <= s1_symbol;
             s2_channel     <= s1_channel;
+            s2_substream   <= s1_substream;
             s2_scaled_mean <= mean_scaled;
             s2_gain        <= s1_gain;
 
@@ -195,39 +211,43 @@ module edec_rans_lane (
             s3_residual    <= residual;
             s3_gain        <= s2_gain;
             s3_channel     <= s2_channel;
+            s3_substream   <= s2_substream;
             s3_scaled_mean <= s2_scaled_mean;
 
-            s4_state       <= renorm2;
+            head_state     <= sym_take ? state_next : state_same;
+            if (state_write) begin
+                sub_state[write_label] <= write_state;
+            end
         end
     end
 
-    // Advance the ring control
+    // Advance the loop control
     always @(posedge clk) begin
         if (!rst_n) begin
-            s1_valid     <= 1'b0;
-            s1_last      <= 1'b0;
-            s2_valid     <= 1'b0;
-            s2_last      <= 1'b0;
-            s3_valid     <= 1'b0;
-            s3_last      <= 1'b0;
-            stage4_label <= 2'd0;
-            init_active  <= 1'b0;
-            init_label   <= 2'd0;
+            s1_valid       <= 1'b0;
+            s1_last        <= 1'b0;
+            s2_valid       <= 1'b0;
+            s2_last        <= 1'b0;
+            s3_valid       <= 1'b0;
+            s3_last        <= 1'b0;
+            next_substream <= 2'd0;
+            init_active    <= 1'b0;
+            init_label     <= 2'd0;
         end else if (pass_start) begin
-            // Start the labels so that the first symbol meets its substream
-            // when it leaves the CDF stage on the shortest schedule
-            stage4_label <= {1'b0, pass_nonanchor};
-            init_active  <= 1'b1;
-            init_label   <= 2'd0;
+            next_substream <= 2'd0;
+            init_active    <= 1'b1;
+            init_label     <= 2'd0;
         end else if (advance) begin
-            s1_valid     <= sym_take;
-            s1_last      <= sym_take && sym_last;
-            s2_valid     <= s1_valid;
-            s2_last      <= s1_last;
-            s3_valid     <= s2_valid;
-            s3_last      <= s2_last;
-            stage4_label <= stage4_label + 2'd1;
-            if (init_now) begin
+            s1_valid       <= sym_take;
+            s1_last        <= sym_take && sym_last;
+            s2_valid       <= s1_valid;
+            s2_last        <= s1_last;
+            s3_valid       <= s2_valid;
+            s3_last        <= s2_last;
+            if (sym_take) begin
+                next_substream <= next_substream + 2'd1;
+            end
+            if (init_active) begin
                 init_label <= init_label + 2'd1;
                 if (init_label == 2'd3) begin
                     init_active <= 1'b0;
@@ -244,7 +264,8 @@ module edec_rans_lane (
 
     wire [2:0] units_used   = advance ? units_needed : 3'd0;
     wire [2:0] units_popped = units_used + {2'b00, drop_pending};
-    wire       state_wrong  = (s4_state != FINAL_STATE);
+    wire       state_wrong  = (sub_state[0] != FINAL_STATE) || (sub_state[1] != FINAL_STATE) ||
+                              (sub_state[2] != FINAL_STATE) || (sub_state[3] != FINAL_STATE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
