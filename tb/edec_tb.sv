@@ -7,6 +7,13 @@ module edec_tb;
   localparam int DEPTH = 1 << 15;
   localparam int MAX_STEPS = 64;
 
+  // Pause sweep: words per pass of case small, and the first word of each pass 1 to 6
+  // cycles after the earliest anchor start, or 3 to 8 after the last anchor latent
+  localparam int PAUSE_WORDS = 64;
+  localparam int PAUSE_PHASES = 6;
+  localparam int PAUSE_ANCHOR_LEAD = 7;
+  localparam int PAUSE_NONANCHOR_DELAY = 1;
+
   // Run options
   string test_name = "workload";
   string case_root = "tests/cases";
@@ -149,6 +156,9 @@ module edec_tb;
   int   prm_time [8][DEPTH];
   int   lat_time [8][DEPTH];
   int   prm_gap_pct = 0;
+  int   prm_pause [8][DEPTH];
+  int   pause_left [8];
+  int   anchor_lead = 0;
   int   bs_gap_pct = 0;
   int   lat_ready_pct = 100;
   int   lat_burst_permille = 0;
@@ -161,6 +171,13 @@ module edec_tb;
   int    latency_lane = 0;
   string latency_where = "no case measured";
   int    latency_cases = 0;
+  int    latency_of [8][DEPTH];
+  bit    latency_sweep = 1'b0;
+  int    latency_misses = 0;
+  int    pause_plan [PAUSE_WORDS];
+  int    pause_decodes = 0;
+  int    pause_worst [2];
+  string pause_worst_where [2];
   int    resets_applied = 0;
   int    seg_start_cycle [8][MAX_STEPS];
   int    ctx_ready_cycle [8][MAX_STEPS];
@@ -196,6 +213,7 @@ module edec_tb;
       else begin
         prm_time[l][prm_idx[l]] = cycle;
         prm_idx[l]++;
+        if (prm_idx[l] < DEPTH) pause_left[l] = prm_pause[l][prm_idx[l]];
       end
       pv = 1'b0;
     end
@@ -208,6 +226,8 @@ module edec_tb;
           prm_junk_on[l] = 1'b1;
           prm_data[14 * l +: 14] <= 14'h3FFF;
         end
+      end else if (prm_idx[l] < prm_limit[l] && pause_left[l] > 0) begin
+        pause_left[l]--;
       end else if (prm_idx[l] < prm_limit[l] && !gap(prm_gap_pct)) begin
         pv = 1'b1;
         prm_data[14 * l +: 14] <= prm_mem[l][prm_idx[l]];
@@ -295,6 +315,7 @@ module edec_tb;
       bs_valid <= '0;
       for (int l = 0; l < 8; l++) begin
         prm_idx[l] = 0;
+        pause_left[l] = prm_pause[l][0];
         bs_idx[l] = 0;
         lat_idx[l] = 0;
         lat_pending[l] = 1'b0;
@@ -485,6 +506,7 @@ module edec_tb;
   int          apb_req_count = 0;
   int          apb_done_count = 0;
   int          apb_setup_cycle = 0;
+  int          apb_setups = 0;
 
   always begin
     real t_start;
@@ -509,6 +531,7 @@ module edec_tb;
     // Access phase, noting the clk cycle that holds the end of the setup phase
     @(posedge pclk);
     apb_setup_cycle = cycle;
+    apb_setups++;
     if (!prst_n) begin
       apb_rsp_cut = 1'b1;
     end else begin
@@ -1169,7 +1192,21 @@ module edec_tb;
 
         // Offer the step's words before the start, or the pass's words after it
         if (prm_before_start) for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = step_hi[l][s];
-        host_write(REG_SEG_START, {24'h0, mask});
+        if (anchor_lead > 0 && !prm_before_start) begin
+          int setups;
+          setups = apb_setups;
+          fork
+            host_write(REG_SEG_START, {24'h0, mask});
+            begin
+              // Offer the anchor words anchor_lead cycles after the setup phase, while the write completes
+              wait (apb_setups != setups || case_abort);
+              while (cycle < apb_setup_cycle + anchor_lead && !case_abort) @(posedge clk);
+              for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = prm_ahead ? step_hi[l][s] : anchor_hi[l][s];
+            end
+          join
+        end else begin
+          host_write(REG_SEG_START, {24'h0, mask});
+        end
         if (case_abort) return;
         for (int l = 0; l < 8; l++) begin
           if (mask[l]) begin
@@ -1178,7 +1215,7 @@ module edec_tb;
           end
         end
         seg_active[g] = 1'b1;
-        if (!prm_before_start)
+        if (!prm_before_start && anchor_lead == 0)
           for (int l = 0; l < 8; l++) if (mask[l]) prm_limit[l] = prm_ahead ? step_hi[l][s] : anchor_hi[l][s];
       end
 
@@ -1275,6 +1312,7 @@ module edec_tb;
                 from = nonanchor ? nonanchor_start + i - anchor_hi[l][s] : seg_start_cycle[l][s] + SEG_START_CYCLES + i - anchor_lo[l][s];
                 if (prm_time[l][i] >= from) from = prm_time[l][i];
                 latency = lat_time[l][i] - from + 1;
+                latency_of[l][i] = latency;
 
                 // Fail a word that waited but left too soon, since its pass then began before the stated start
                 if (prm_time[l][i] < from) begin
@@ -1295,14 +1333,19 @@ module edec_tb;
         end
       end
       latency_cases++;
-      say($sformatf("%s: largest latency %0d cycles, lane %0d, %s, %0d words counted from the start of their pass", case_name, worst,
-                    worst_lane, describe_symbol(worst_lane, worst_index), waited));
+      if (!latency_sweep)
+        say($sformatf("%s: largest latency %0d cycles, lane %0d, %s, %0d words counted from the start of their pass", case_name, worst,
+                      worst_lane, describe_symbol(worst_lane, worst_index), waited));
       if (worst > latency_max) begin
         latency_max = worst;
         latency_lane = worst_lane;
         latency_where = $sformatf("case %s, %s", case_name, describe_symbol(worst_lane, worst_index));
       end
-      if (worst > LATENCY_BOUND)
+
+      // A sweep reports each decode itself and fails at its end
+      if (worst > LATENCY_BOUND && latency_sweep)
+        latency_misses++;
+      else if (worst > LATENCY_BOUND)
         fail($sformatf("latency %0d cycles, over %0d, at lane %0d, case %s, %s", worst, LATENCY_BOUND, worst_lane, case_name,
                        describe_symbol(worst_lane, worst_index)));
     endtask
@@ -1623,6 +1666,121 @@ module edec_tb;
       run_case();
       prm_ahead = 1'b0;
       check_back_to_back();
+    endtask
+
+    // One decode of the pause sweep, with the pauses of pause_plan before the same words of
+    // each pass, and the first word of each pass moved by phase cycles
+    static task automatic pause_decode(input int phase, input string plan);
+      int lo [2], hi [2], worst [2], worst_word [2], offset [2];
+      lo[0] = anchor_lo[0][0];
+      hi[0] = anchor_hi[0][0];
+      lo[1] = anchor_hi[0][0];
+      hi[1] = step_hi[0][0];
+      for (int pass = 0; pass < 2; pass++)
+        for (int j = 0; j < PAUSE_WORDS; j++) prm_pause[0][lo[pass] + j] = pause_plan[j];
+      anchor_lead = PAUSE_ANCHOR_LEAD + phase;
+      nonanchor_delay[0] = PAUSE_NONANCHOR_DELAY + phase;
+      run_case();
+      for (int pass = 0; pass < 2; pass++)
+        for (int j = 0; j < PAUSE_WORDS; j++) prm_pause[0][lo[pass] + j] = 0;
+      pause_decodes++;
+
+      // Each pass must have started before its first word
+      offset[0] = prm_time[0][lo[0]] - seg_start_cycle[0][0] - SEG_START_CYCLES;
+      offset[1] = prm_time[0][lo[1]] - lat_time[0][hi[0] - 1];
+      if (offset[0] < 1)
+        fail($sformatf("decode %0d: first anchor word %0d cycles after the earliest start of its pass, expected at least 1",
+                       pause_decodes, offset[0]));
+      if (offset[1] < NONANCHOR_START_CYCLES)
+        fail($sformatf("decode %0d: first non-anchor word %0d cycles after the last anchor latent, expected at least %0d",
+                       pause_decodes, offset[1], NONANCHOR_START_CYCLES));
+
+      // Worst word of each pass
+      for (int pass = 0; pass < 2; pass++) begin
+        worst[pass] = 0;
+        worst_word[pass] = 0;
+        for (int i = lo[pass]; i < hi[pass]; i++) begin
+          if (latency_of[0][i] > worst[pass]) begin
+            worst[pass] = latency_of[0][i];
+            worst_word[pass] = i - lo[pass];
+          end
+        end
+        if (worst[pass] > pause_worst[pass]) begin
+          pause_worst[pass] = worst[pass];
+          pause_worst_where[pass] = $sformatf("word %0d, decode %0d, %s", worst_word[pass], pause_decodes, plan);
+        end
+      end
+      say($sformatf("decode %0d, %s: anchor %0d cycles at word %0d (first word %0d cycles after the earliest start), non-anchor %0d at word %0d (first word %0d cycles after the last anchor latent)%s",
+                    pause_decodes, plan, worst[0], worst_word[0], offset[0], worst[1], worst_word[1], offset[1],
+                    (worst[0] > LATENCY_BOUND || worst[1] > LATENCY_BOUND) ? string'(", over the bound") : string'("")));
+    endtask
+
+    // Words of a tile that keeps its weights, each pass offered only once it has started,
+    // with pauses of one to three cycles before some words of each pass
+    static task automatic test_pauses();
+      int words [12] = '{1, 2, 3, 4, 5, 6, 7, 8, 11, 16, 29, 63};
+      int spacing [3] = '{2, 3, 5};
+      string pass_name [2];
+      pass_name[0] = "anchor";
+      pass_name[1] = "non-anchor";
+
+      load_case("small");
+      if (step_count != 1 || used_of[0] != 8'h01) fail("case small is not one tile step of partition 0");
+      if (anchor_hi[0][0] - anchor_lo[0][0] != PAUSE_WORDS || step_hi[0][0] - anchor_hi[0][0] != PAUSE_WORDS)
+        fail($sformatf("case small does not have %0d words in each pass", PAUSE_WORDS));
+
+      // Write the weights once, then start every tile with reuse_weights. Partition 0 keeps
+      // the weights of case small, so the latents stay those of the case.
+      say("first decode writes the context weights");
+      run_case();
+      desc_of[0][0][18] = 1'b1;
+      latency_sweep = 1'b1;
+      pause_decodes = 0;
+      for (int pass = 0; pass < 2; pass++) pause_worst[pass] = 0;
+
+      // One pause
+      foreach (words[n]) begin
+        for (int pause = 1; pause <= 3; pause++) begin
+          for (int phase = 0; phase < PAUSE_PHASES; phase++) begin
+            for (int j = 0; j < PAUSE_WORDS; j++) pause_plan[j] = 0;
+            pause_plan[words[n]] = pause;
+            pause_decode(phase, $sformatf("%0d-cycle pause before word %0d", pause, words[n]));
+          end
+        end
+      end
+
+      // Pauses before words 1 and 2
+      for (int first = 1; first <= 3; first++) begin
+        for (int second = 1; second <= 3; second++) begin
+          for (int phase = 0; phase < PAUSE_PHASES; phase++) begin
+            for (int j = 0; j < PAUSE_WORDS; j++) pause_plan[j] = 0;
+            pause_plan[1] = first;
+            pause_plan[2] = second;
+            pause_decode(phase, $sformatf("pauses of %0d and %0d cycles before words 1 and 2", first, second));
+          end
+        end
+      end
+
+      // Pauses of 1, 2 and 3 cycles in turn throughout the pass
+      foreach (spacing[n]) begin
+        for (int phase = 0; phase < PAUSE_PHASES; phase++) begin
+          for (int j = 0; j < PAUSE_WORDS; j++) pause_plan[j] = (j > 0 && j % spacing[n] == 0) ? (j / spacing[n] - 1) % 3 + 1 : 0;
+          pause_decode(phase, $sformatf("pauses of 1, 2 and 3 cycles in turn, one every %0d words", spacing[n]));
+        end
+      end
+
+      latency_sweep = 1'b0;
+      anchor_lead = 0;
+      nonanchor_delay[0] = 0;
+      for (int pass = 0; pass < 2; pass++)
+        say($sformatf("%s pass: at most %0d cycles over %0d decodes, at %s", pass_name[pass], pause_worst[pass], pause_decodes,
+                      pause_worst_where[pass]));
+      if (latency_misses > 0) begin
+        int pass;
+        pass = (pause_worst[1] > pause_worst[0]) ? 1 : 0;
+        fail($sformatf("%0d of %0d decodes have a word over %0d cycles, the worst %0d cycles in the %s pass at %s", latency_misses,
+                       pause_decodes, LATENCY_BOUND, pause_worst[pass], pass_name[pass], pause_worst_where[pass]));
+      end
     endtask
 
     static task automatic test_power();
@@ -2363,6 +2521,8 @@ module edec_tb;
       bs_count[l] = 0;
       lat_count[l] = 0;
       nonanchor_delay[l] = 0;
+      pause_left[l] = 0;
+      for (int i = 0; i < DEPTH; i++) prm_pause[l][i] = 0;
       cur_step[l] = 0;
       table_case[l] = "";
       prm_limit[l] = 0;
@@ -2427,6 +2587,7 @@ module edec_tb;
       "resets":       sequences::test_resets();
       "reset_min":    sequences::test_reset_min();
       "regs":         sequences::test_regs();
+      "pauses":       sequences::test_pauses();
       default:        sequences::fail({"unknown test ", test_name});
     endcase
 
