@@ -72,7 +72,8 @@
       "+test=bist",
       "+test=resets",
       "+test=reset_min",
-      "+test=regs"
+      "+test=regs",
+      "+test=pauses"
     ]
   },
   "spec": "doc/specification.rst",

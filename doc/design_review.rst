@@ -138,16 +138,17 @@ M6      minor    Channel 8 lies above the last bump row, so it    Open until a r
                  channels 5 to 7.
 N1      critical The table adds stages, but the count takes both  Kept. The rows count cycles under the count of   every run with ``lat_ready`` high (bound
                  end cycles, so a word through 18 registers would both end cycles, the transfer cycle in the first of 21 checked in each decode)
-                 read 19, the first non-anchor symbol 21 with no  row, and agree with the bench: 18 for a steady
+                 read 19, the first non-anchor symbol 21 with no  row, and agree with the bench: 17 for a steady
                  margin, and a waiting word behind the            anchor, 20 for the first non-anchor symbol. A
                  synchronizer's extra cycle 22.                   waiting non-anchor word counted from the
                                                                   earliest start takes 20, and 21 when the
                                                                   synchronizer adds its cycle.
-N2      major    Counting from the start of a pass leaves out the Kept for the wait: a word that waits for its     ``edges`` (every word offered ahead); the
-                 wait for the pass, and the bound excludes gaps,  pass or behind words of its pass waits for the   gap case in no run
-                 where a word behind a gap takes up to 3 cycles   lane, which is contention. The gap case is a
-                 more.                                            miss, listed in ``signoff/pending``
-                                                                  (``latency_gap``, 23 cycles).
+N2      major    Counting from the start of a pass leaves out the Kept for the wait: a word that waits for its     ``edges`` (every word offered ahead),
+                 wait for the pass, and the bound excludes gaps,  pass or behind words of its pass waits for the   ``pauses`` (words behind pauses of 1 to 3
+                 where a word behind a gap takes up to 3 cycles   lane, which is contention. The gap case is       cycles)
+                 more.                                            fixed: each substream keeps its state in a
+                                                                  register of its own, and a symbol enters the
+                                                                  loop as soon as its row is ready.
 N3      major    Passes of a segment starts the non-anchor pass   Latency now gives its start without back-        ``edges`` (start checked in each decode)
                  from the last anchor bank write, and Latency     pressure, where the bound applies. The bank
                  from the last anchor latent at the east port,    write is the event in the design.

@@ -191,11 +191,11 @@ specification gives. One set of weights takes about three quarters of the
 anchor pass of a full tile, so set ``reuse_weights`` whenever a tile keeps
 the weights of the tile before, write each ``TILE_DESC`` while the tile
 before still runs, and do not let the anchor passes of two segments that
-need new weights coincide. A one-cycle gap in the parameter stream of a
-lane costs that lane four cycles, because its four substreams take fixed
-turns. Without back-pressure or gaps, a parameter word reaches the east
-edge as a latent within 21 cycles, both end cycles counted (20 at most in
-the sign-off bench at commit b498c65). A word that you send before its pass
+need new weights coincide. A gap in the parameter stream of a lane costs
+that lane the cycles of the gap and no more. Without back-pressure, a
+parameter word reaches the east edge as a latent within 21 cycles, both
+end cycles counted, whether or not the stream paused before it (20 at most
+in the sign-off bench at commit 9ecce35). A word that you send before its pass
 has started counts from the start, which the Linaria-EDEC specification
 gives under Latency, plus one cycle for each word of the pass ahead of it.
 

@@ -221,10 +221,14 @@ states with ``2^16``, and a mismatch sets the partition's stream error
 flag. After a stream error the lane's position in the bitstream is
 undefined until the next core reset.
 
-The state update gets four cycles, one per substream in turn. The four
-stages are the symbol search, the 12 by 20 bit multiply, the first
-renormalization with the escape tail, and the second renormalization. The
-CDF row is read from SRAM before the loop.
+The state update takes four cycles in a loop of four stages: the symbol
+search, the 12 by 20 bit multiply, the first renormalization with the
+escape tail, and the second renormalization. The CDF row is read from SRAM
+before the loop. Each substream keeps its state in a register of its own
+between its symbols, and the lane takes at most one symbol a cycle, so
+symbol ``i + 4`` never finds the state of symbol ``i`` still in the loop.
+A symbol therefore enters the loop in the cycle in which its row is ready.
+The four initial states are loaded in the first four cycles of a pass.
 
 Hyperprior parameters
 ---------------------
@@ -272,9 +276,9 @@ The bound is 21 cycles from a parameter word transferred at the west edge
 to its latent valid at the east edge, escapes included. Both the cycle of
 the transfer and the cycle in which the latent is first valid are counted.
 The bound holds for a lane without back-pressure that is not short of
-bitstream words and whose parameter stream has no gap once its pass has
-started. A gap delays the words behind it by up to 3 cycles, because each
-symbol waits for the turn of its substream in the loop.
+bitstream words. A pause in the parameter stream adds nothing to the
+words behind it, because no symbol waits in the lane for anything but its
+own row.
 
 A word counts from its transfer or, if that is later, from the start of its
 pass plus one cycle for each word of the pass that the lane took before it.
@@ -313,21 +317,19 @@ ahead of the parameter stream except at the start of a non-anchor pass.
 Path                                                         Cycles
 ============================================================ ========
 West port register and two top stages                        3
-Partition, input register to output register                 12
+Partition, input register to output register                 11
 Two top stages and the east port register                    3
-Anchor symbol                                                18
-Added for the first non-anchor symbol after a pass change    2
-First non-anchor symbol after a pass change                  20
-First symbols of a pass, by the arrival of the first word    17 to 20
+Symbol, west to east                                         17
+Added for the first non-anchor symbols after a pass change   3
+First non-anchor symbols after a pass change                 20
 ============================================================ ========
 
-The first symbol of a pass meets the turn of its substream up to 1 cycle
-early or 2 cycles late, depending on the cycle in which its word arrives.
-The symbols behind it keep that offset until the lane pauses
-``prm_ready``, and later symbols take 17 or 18 cycles. In the sign-off
-bench at commit b498c65, the ``workload`` run shows 19 cycles at most (the
-first 14 anchor symbols of a pass) and the ``edges`` run 20 (the first
-non-anchor symbols after a pass change).
+The first non-anchor symbols after a pass change are those of the first
+position, one per channel. In the sign-off bench at commit 9ecce35, the
+``workload`` run shows 17 cycles for every word and the ``edges`` run 20
+at most, for those symbols. The ``pauses`` run, with pauses of one to
+three cycles before words near the start of both passes, shows 17 cycles
+in the anchor pass and 20 in the non-anchor pass.
 
 Resets
 ------

@@ -33,7 +33,7 @@ finished (see Status). Each figure names the run that made it.
 |---|---|---|---|
 | Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-8 run |
 | Non-anchor rate per lane | 1000 per mille | 1000 | same |
-| West-to-east latency | at most 21 cycles | 19 (`workload`), 20 (worst, `edges`); a word behind a gap in its parameter stream up to 23 (scratch runs, listed miss `latency_gap`) | sign-off bench at commit b498c65 |
+| West-to-east latency | at most 21 cycles | 17 (`workload`), 20 (worst, `edges`, and `pauses` with words behind pauses of 1 to 3 cycles) | sign-off bench at commit 9ecce35 |
 | Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-8 sign-off |
 | Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-8 sign-off |
 | Setup at SS, partition | met | +6.2 ps (func and shift) | part-route-8 sign-off |
@@ -128,10 +128,6 @@ What is open:
 - The router's own count of 79 violations after the top's fourth ECO
   round on top-route-26, against 0 in sign-off's routing check and LVS;
   not traced.
-- The latency of a word behind a gap in its lane's parameter stream: up
-  to 23 cycles against the bound of 21, in bench runs with random
-  parameter gaps that the bench does not include, because each symbol
-  waits for its substream's turn (`latency_gap` in `signoff/pending`).
 - Weaknesses of the bench:
   - After a power-up it allows the ports of lanes 4 to 7 to open from the
     18th cycle after the first `clk` edge that samples `sw_ack` high, the
@@ -161,6 +157,7 @@ a report, a review or a failing test. Since the freeze:
 | 208a07e, 34a08a1 | the ports of lanes 4 to 7 close in the cycle in which the power state leaves ON, from a port flag that a down request clears a cycle ahead of the state | the ports stayed open until the restart reset reached the lanes and took words that the reset discarded; bench run `iso` |
 | 208a07e | the power state acts on a down request in UP_RESET too | a down request accepted in UP_WAIT was dropped when the synchronized `sw_ack` moved the state on before it acted; bench run `power` |
 | 208a07e | no reset clears the core's APB answer (`ack_rdata`, `ack_error`) | a read that completed without `apb_pslverr` just after `rst_n` fell returned 0, or a mix of 0 and the value; bench run `resets` |
+| 76c7193 | each substream of the rANS lane keeps its state in a register of its own, and a symbol enters the loop as soon as its row is ready instead of at its substream's turn | a parameter word behind a pause of one to three cycles in its stream took up to 23 cycles from west to east, against the bound of 21; bench run `pauses` |
 
 The outlines that the 54% starting utilization gives are derived in the
 Linaria-EDEC specification, section "Sizes". The top's height includes a
@@ -179,7 +176,7 @@ top-route-1, 868.32 um), and its channels are 10.8 um since commit
 |---|---|
 | `doc/` | specification, interface, review table, integration notes, pictures |
 | `rtl/` | partition (`part/`), top (`top/`), cell wrappers (`lib/`), own SRAM models (`sim/`) |
-| `tb/` | self-checking top-level testbench (ten runs); gate-level benches in `tb/gates/` |
+| `tb/` | self-checking top-level testbench (eleven runs); gate-level benches in `tb/gates/` |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages to GDS and views |
@@ -258,8 +255,8 @@ The set is described in "Integration notes", section "Hand-off set".
 The bench in `tb/` drives the top's ports only. It checks every latent
 against the case files that the model writes into `tests/cases/`, and the
 port rules of "Linaria-EDEC interface": handshakes, reset lengths, power
-states, refused APB writes and BIST results. Its ten runs are the
-`plusargs` of `design.json`, and sign-off runs the same ten at both levels,
+states, refused APB writes and BIST results. Its eleven runs are the
+`plusargs` of `design.json`, and sign-off runs the same eleven at both levels,
 the partition's as `dut.u_part0` and its seven copies.
 
 ### Survivors of the mutation check
@@ -270,7 +267,7 @@ surviving mutants at the partition and six at the top
 in a copy of the RTL and run through the bench with Verilator. Five change
 what the ports show, and each of these now fails a run. The other eight
 cannot change a port under legal stimulus. On each of them the top's
-outputs in all ten runs match those of the real RTL in every cycle. With
+outputs in all ten runs that the bench then had match those of the real RTL in every cycle. With
 these tests the partition's mutants
 (`signoff run signoff/edec_part.toml --only lock,design,bench,mutants`)
 are caught 29 of 30 and 19 of 20, and only 23 and 90 survive. The top's
@@ -280,12 +277,12 @@ draw stays at 26 of 30 and 18 of 20, and its six survivors are those below.
 |---|---|---|---|
 | 6: `range_end` of a down element inverted (`edec_part_bist`) | partition | visible | The two down elements stop after one word, so BIST ends about 2,000 cycles early. Run `bist` now requires that BIST_STATUS does not read done sooner than 5,120 cycles after the start is written, because March C- makes ten accesses to each of the 256 words of an anchor bank for each of two backgrounds. The mutant reads done after 3,190. |
 | 98: bit 4 of the down address stuck at 0 (`edec_part_bist`) | partition | visible | The down elements skip half the words. The same check in `bist` fails at 4,213 cycles. |
-| 14: `s1_symbol` loaded in every cycle (`edec_rans_lane`) | partition | visible | While the lane waits for bitstream units, the held symbol is replaced by one searched with the next substream's state, and a wrong latent leaves. Run `backpressure` has a third decode with 97% gaps in the bitstream words, which fails at lane 6, latent 102. |
+| 14: `s1_symbol` loaded in every cycle (`edec_rans_lane`) | partition | visible | While the lane waits for bitstream units, the held symbol is replaced by the one searched for the next symbol, and a wrong latent leaves. Run `backpressure` has a third decode with 97% gaps in the bitstream words, which fails at lane 6, latent 102. |
 | 93: `!west_wait` stuck at 1 in `west_ask` (`edec_ctx_fetch`) | partition | visible | The west request repeats every cycle until its answer comes, and a late copy of the answer is taken for the next odd row. Run `edges` decodes the new case `narrow` (C = 2 and 3 beside C = 64), which fails at lane 1, latent 105 (row 5, column 0). |
 | 103: reset of `east_wait` inverted (`edec_ctx_fetch`) | partition | visible | The east request repeats until its answer comes. The copies take the neighbor's banks while its first non-anchor reads wait. In `edges` the case `narrow` is offered every parameter word ahead of its pass, and each non-anchor pass must then leave one latent a cycle. The mutant leaves a gap of 5 cycles on lane 1. |
 | 23: row bit 0 of the write bank inverted in `east_serve` (`edec_anchor_store`) | partition | masked | It changes only a gather read that meets an anchor write. Gathers come only in the non-anchor pass, which tile control starts after every member of the segment has written its last anchor, so the two never meet. |
 | 90: BIST write enable stuck at 1 (`edec_part_bist`) | partition | equivalent | Read cycles also write. The value is the one that the same element writes into that word a cycle later (in the last up(r0), the value the word already holds), and the SRAM returns the word as it was before the write, so fail bits and timing are unchanged. |
-| 2: `u_part7.u_anchor_store.write_last_done` stuck at 1 | top | masked | An anchor pass also waits for the lane's pass-end mark, four ring turns after the last symbol, and the last anchor word is written at least two cycles before that mark. `ctl_done` does not move. |
+| 2: `u_part7.u_anchor_store.write_last_done` stuck at 1 | top | masked | An anchor pass also waits for the lane's pass-end mark, four loop cycles after the last symbol, and the last anchor word is written at least two cycles before that mark. `ctl_done` does not move. |
 | 8: bit 12 of the CDF compare stuck at 0 in `u_part0.u_bist` | top | not reachable | It hides a wrong bit 12 in a CDF SRAM read, which only a defective SRAM gives. The bench runs with the project's SRAM model, which has no fault. |
 | 9: bit 1 of the next value of `u_part_reset.count` inverted | top | equivalent | The counter runs 2, 1, 0, 3, 6, 5, 4, 7 and on, and sets bit 4 in the 16th cycle, as the real one does. Only bit 4 is read, so the restart reset keeps its length. |
 | 22: `u_bist.finished_seen[0]` set in every cycle | top | masked | Partition 0's finish is no longer waited for. Partitions 1 to 3 always run with it and start and finish in the same cycles, so BIST_STATUS and the fail bits change at the same edges. |
