@@ -1,23 +1,27 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked only from the requirements and the plan. Rows R1 to R9 come from
-that review. Rows C1 to C6 come from a second reading of the plan, which
-worked cases through it without running anything. Rows K1 to K14 come from
-a review of the top's clock distribution, as Clocking and scan in the
-Linaria-EDEC specification gives it, by a reviewer who worked only from the
-requirements and that section. Rows M1 to M6 come from a review of two later changes, the
-top's lines aimed at the partitions' mean register arrival and the 10.8 um
-channels (sections "Clocking and scan" and "Sizes"), by a reviewer who
-worked only from the requirements and the changed specification. Rows N1
-to N10 come from a review of the specification's sections that changed
-with the top's power-down mends and the latency count (Latency, Resets,
-Power and isolation, Passes of a segment), by a reviewer who worked only
-from the requirements, the specification and its changes. Rows N11 to N18
-come from a review of the change that settled N6 and N9, by a reviewer who
-worked only from the requirements and the changed documents. Testbench
-runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reviewers who had no part in
+it and worked only from the requirements and the plan. Rows R1 to R9 come
+from that review. Rows C1 to C6 come from a second reading of the plan,
+which worked cases through it without running anything. Rows K1 to K14
+come from a review of the top's clock distribution, as Clocking and scan
+in the Linaria-EDEC specification gives it, by a reviewer who worked only
+from the requirements and that section. Rows M1 to M6 come from a review
+of two later changes, the top's lines aimed at the partitions' mean
+register arrival and the 10.8 um channels (sections "Clocking and scan"
+and "Sizes"), by a reviewer who worked only from the requirements and the
+changed specification. Rows N1 to N10 come from a review of the
+specification's sections that changed with the top's power-down mends and
+the latency count (Latency, Resets, Power and isolation, Passes of a
+segment), by a reviewer who worked only from the requirements, the
+specification and its changes. Rows N11 to N18 come from a review of the
+change that settled N6 and N9, by a reviewer who worked only from the
+requirements and the changed documents. Rows N19 to N22 come from a review
+of the rANS loop that takes a symbol as soon as its row is ready (rANS
+decoding and Latency), by a reviewer who worked only from the requirements
+and the changed specification. Testbench runs are named by their ``+test``
+argument.
 
 ======= ======== ================================================ ================================================ ==========================================
 ID      Severity Failing case                                     Fix                                              Covered by
@@ -136,13 +140,13 @@ M5      major    A VDD bump of the middle row reaches 2.6 um over The bumps are 
 M6      minor    Channel 8 lies above the last bump row, so it    Open until a routed top on the new grid gives    Sign-off static IR of the top
                  cannot feed VDD to the always-on cells of        the drop at those cells.
                  channels 5 to 7.
-N1      critical The table adds stages, but the count takes both  Kept. The rows count cycles under the count of   every run with ``lat_ready`` high (bound
-                 end cycles, so a word through 18 registers would both end cycles, the transfer cycle in the first of 21 checked in each decode)
-                 read 19, the first non-anchor symbol 21 with no  row, and agree with the bench: 17 for a steady
-                 margin, and a waiting word behind the            anchor, 20 for the first non-anchor symbol. A
-                 synchronizer's extra cycle 22.                   waiting non-anchor word counted from the
-                                                                  earliest start takes 20, and 21 when the
-                                                                  synchronizer adds its cycle.
+N1      critical The table adds stages, but the count takes both  Kept. The table counts the registers that a word every run with ``lat_ready`` high (bound
+                 end cycles, so a word through 18 registers would passes, and the latency with both end cycles     of 21 checked in each decode)
+                 read 19, the first non-anchor symbol 21 with no  counted is one more: 17 for a symbol, 20 for the
+                 margin, and a waiting word behind the            first non-anchor symbols after a pass change, as
+                 synchronizer's extra cycle 22.                   in the bench. A waiting non-anchor word counted
+                                                                  from the earliest start takes 20, and 21 when
+                                                                  the synchronizer adds its cycle.
 N2      major    Counting from the start of a pass leaves out the Kept for the wait: a word that waits for its     ``edges`` (every word offered ahead),
                  wait for the pass, and the bound excludes gaps,  pass or behind words of its pass waits for the   ``pauses`` (words behind pauses of 1 to 3
                  where a word behind a gap takes up to 3 cycles   lane, which is contention. The gap case is       cycles)
@@ -266,4 +270,20 @@ N18     major    One set of weights would take 520 ``pclk``       608 is kept. T
                                                                   anchor pass (staggered ones can both take them)
                                                                   and ``reuse_weights``. The integration notes say
                                                                   "up to" and refer to it.
+N19     minor    At the start of a non-anchor pass the features   Kept. The lane takes the first position's words, ``edges``, ``pauses`` (per-word latency in
+                 come 3 cycles after the words, so a stream with  which wait for their features (20 cycles), and   each decode)
+                 no pause would leave every word, not only the    holds prm_ready low before the next position's
+                 first position's, 3 cycles over the table.       words, each of which counts from its transfer
+                                                                  (17). Latency now says so.
+N20     major    The stage list gives 17 registers with four loop Fixed in the text. The latent leaves after the   ``workload``, ``edges``, ``pauses``
+                 stages, which is 18 cycles with both end cycles  third loop stage, since the fourth only
+                 counted, so the table and the measured 17        renormalizes the state. The table now counts
+                 disagree.                                        registers (16, and 19 for the first non-anchor
+                                                                  symbols) and says that the latency is one more.
+N21     minor    "Enters the loop in the cycle in which its row   Fixed in the text: a symbol enters once its row  ``backpressure`` (97% gaps in the
+                 is ready" ignores a state not yet loaded (a late is ready and its state is loaded, and the loop,  bitstream words)
+                 first bitstream word) and a renormalization      the row register and the state loading hold
+                 short of a unit.                                 while a unit is missing.
+N22     minor    "Decoded in the escape's own turn" still speaks  Fixed in the text: the tail is decoded in the    ``escapes``
+                 of ring turns.                                   same pass through the loop as its escape.
 ======= ======== ================================================ ================================================ ==========================================

@@ -214,8 +214,8 @@ One symbol is decoded as follows, on a state ``x``::
         residual = s - 7
 
 The escape's 8-bit tail is coded with frequency 16 and decoded in the
-escape's own turn, so a symbol uses at most two units (the port's 32 bits)
-and no substream falls behind. The encoder starts each substream at
+same pass through the loop as its escape, so a symbol uses at most two
+units (the port's 32 bits). The encoder starts each substream at
 ``L = 2^16``. After the last symbol of a pass the lane compares all four
 states with ``2^16``, and a mismatch sets the partition's stream error
 flag. After a stream error the lane's position in the bitstream is
@@ -227,8 +227,10 @@ escape tail, and the second renormalization. The CDF row is read from SRAM
 before the loop. Each substream keeps its state in a register of its own
 between its symbols, and the lane takes at most one symbol a cycle, so
 symbol ``i + 4`` never finds the state of symbol ``i`` still in the loop.
-A symbol therefore enters the loop in the cycle in which its row is ready.
-The four initial states are loaded in the first four cycles of a pass.
+The four initial states are loaded one a cycle from the start of a pass,
+and a symbol enters the loop in the first cycle in which its row is ready
+and its substream's state is loaded. While a renormalization or a state
+load lacks a unit, the loop, the row register and the state loading hold.
 
 Hyperprior parameters
 ---------------------
@@ -277,8 +279,7 @@ to its latent valid at the east edge, escapes included. Both the cycle of
 the transfer and the cycle in which the latent is first valid are counted.
 The bound holds for a lane without back-pressure that is not short of
 bitstream words. A pause in the parameter stream adds nothing to the
-words behind it, because no symbol waits in the lane for anything but its
-own row.
+words behind it, because a symbol waits in the lane only for its own row.
 
 A word counts from its transfer or, if that is later, from the start of its
 pass plus one cycle for each word of the pass that the lane took before it.
@@ -308,28 +309,38 @@ In the partition the neighbor read and the context features run while the
 parameter word travels through the top, so only part of the context path
 adds to the latency. The partition's stages are the input register, the
 neighbor bank read and its register, two feature stages, the feature queue
-head, two fusion stages, the CDF SRAM read and the row register, the four
-loop stages, the dequantization register and the output register. The
+head, two fusion stages, the CDF SRAM read and the row register, the
+first three loop stages, the dequantization register and the output
+register. The residual is final after the third loop stage, so the fourth,
+which only renormalizes the state, is not on the path of the latent. The
 neighbor read and the features depend only on the position, so they run
 ahead of the parameter stream except at the start of a non-anchor pass.
+There the lane takes the words of the first position, which wait 3 cycles
+for their features, and holds ``prm_ready`` low for up to 4 cycles before
+the words of the next position, whose features then run ahead again.
 
-============================================================ ========
-Path                                                         Cycles
-============================================================ ========
+The table counts the registers that a word passes. Its latent is valid
+in the cycle after the last of them is loaded, so the latency with both
+end cycles counted is one more than the count.
+
+============================================================ =========
+Path                                                         Registers
+============================================================ =========
 West port register and two top stages                        3
-Partition, input register to output register                 11
+Partition, input register to output register                 10
 Two top stages and the east port register                    3
-Symbol, west to east                                         17
+Symbol, west to east                                         16
 Added for the first non-anchor symbols after a pass change   3
-First non-anchor symbols after a pass change                 20
-============================================================ ========
+First non-anchor symbols after a pass change                 19
+============================================================ =========
 
-The first non-anchor symbols after a pass change are those of the first
-position, one per channel. In the sign-off bench at commit 9ecce35, the
-``workload`` run shows 17 cycles for every word and the ``edges`` run 20
-at most, for those symbols. The ``pauses`` run, with pauses of one to
-three cycles before words near the start of both passes, shows 17 cycles
-in the anchor pass and 20 in the non-anchor pass.
+A symbol therefore takes 17 cycles, and the first non-anchor symbols after
+a pass change, those of the first position, one per channel, take 20. In
+the sign-off bench at commit 9ecce35, the ``workload`` run shows 17 cycles
+for every word and the ``edges`` run 20 at most, for those symbols. The
+``pauses`` run, with pauses of one to three cycles before words near the
+start of both passes, shows 17 cycles in the anchor pass and 20 in the
+non-anchor pass.
 
 Resets
 ------
