@@ -14,6 +14,12 @@ module edec_tb;
   localparam int PAUSE_ANCHOR_LEAD = 7;
   localparam int PAUSE_NONANCHOR_DELAY = 1;
 
+  // Late initial states: bitstream words of a pass held until this many cycles after the
+  // pass has started and taken its first parameter word, and the gap before each of the
+  // first four words in the sparse decode
+  localparam int LATE_STATE_DELAY = 40;
+  localparam int LATE_STATE_GAP = 6;
+
   // Run options
   string test_name = "workload";
   string case_root = "tests/cases";
@@ -160,6 +166,8 @@ module edec_tb;
   int   pause_left [8];
   int   anchor_lead = 0;
   int   bs_gap_pct = 0;
+  bit   late_states = 1'b0;
+  int   late_gap = 0;
   int   lat_ready_pct = 100;
   int   lat_burst_permille = 0;
   int   flush_req = 0;
@@ -737,9 +745,9 @@ module edec_tb;
       wait (flush_ack == flush_req);
     endtask
 
-    // Offer the bitstreams of the loaded case
+    // Offer the bitstreams of the loaded case, or hold them back for late initial states
     static task automatic bitstreams_on();
-      for (int l = 0; l < 8; l++) bs_limit[l] = bs_count[l];
+      for (int l = 0; l < 8; l++) bs_limit[l] = late_states ? 0 : bs_count[l];
     endtask
 
     static task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -1284,7 +1292,7 @@ module edec_tb;
     // included. Each start is the earliest that the ports allow.
     static task automatic measure_latency();
       int worst, worst_lane, worst_index, waited;
-      if (lat_ready_pct < 100 || prm_gap_pct > 0 || bs_gap_pct > 0) return;
+      if (lat_ready_pct < 100 || prm_gap_pct > 0 || bs_gap_pct > 0 || late_states) return;
       waited = 0;
       worst = 0;
       worst_lane = 0;
@@ -1521,7 +1529,126 @@ module edec_tb;
       junk_period = 0;
     endtask
 
+    // Decode the anchor pass of lane l in step s from its first word, for the first word
+    // of the next pass
+    static task automatic anchor_pass_end(input int l, input int s, input int first, output int next);
+      logic [31:0] state [4];
+      int unit;
+      for (int k = 0; k < 4; k++) state[k] = bs_mem[l][first + k];
+      unit = 2 * (first + 4);
+      for (int i = anchor_lo[l][s]; i < anchor_hi[l][s]; i++) begin
+        logic [255:0] row;
+        logic [31:0] x, word;
+        longint low, high, slot;
+        int symbol, sub;
+        row = cdf_mem[prm_mem[l][i][13:8]][255:0];
+        sub = (i - anchor_lo[l][s]) % 4;
+        x = state[sub];
+        slot = longint'(x[11:0]);
+        symbol = 0;
+        for (int k = 1; k < 16; k++) if (longint'(row[16 * k +: 16]) <= slot) symbol = k;
+        low = longint'(row[16 * symbol +: 16]);
+        high = (symbol == 15) ? 4096 : longint'(row[16 * (symbol + 1) +: 16]);
+        x = 32'((high - low) * longint'(x[31:12]) + slot - low);
+        if (x < 32'h10000) begin
+          word = bs_mem[l][unit / 2];
+          x = {x[15:0], word[16 * (unit % 2) +: 16]};
+          unit++;
+        end
+
+        // Remove the escape tail
+        if (symbol == 15) begin
+          x = {8'h00, x[31:12], x[3:0]};
+          if (x < 32'h10000) begin
+            word = bs_mem[l][unit / 2];
+            x = {x[15:0], word[16 * (unit % 2) +: 16]};
+            unit++;
+          end
+        end
+        state[sub] = x;
+      end
+
+      // Check the final states, so that a wrong end is not trusted
+      for (int k = 0; k < 4; k++)
+        if (state[k] != 32'h0001_0000)
+          fail($sformatf("lane %0d step %0d: the bench's decode of the anchor pass ends with substream %0d at 0x%08h", l, s, k, state[k]));
+      next = (unit + 1) / 2;
+    endtask
+
+    // Offer the words first to last of every lane in mask, the first four late_gap cycles apart
+    static task automatic offer_pass_words(input logic [7:0] mask, input int first [8], input int last [8], input string pass);
+      for (int l = 0; l < 8; l++)
+        if (mask[l] && bs_idx[l] != first[l])
+          fail($sformatf("lane %0d took %0d bitstream words before the %s pass's words from word %0d were offered", l, bs_idx[l], pass, first[l]));
+      for (int k = 1; k <= 4 && late_gap > 0; k++) begin
+        for (int l = 0; l < 8; l++) if (mask[l]) bs_limit[l] = first[l] + k;
+        for (int l = 0; l < 8; l++) if (mask[l]) while (bs_idx[l] < first[l] + k && !failed) @(posedge clk);
+        repeat (late_gap) @(posedge clk);
+      end
+      for (int l = 0; l < 8; l++) if (mask[l]) bs_limit[l] = last[l];
+    endtask
+
+    // Hold each pass's bitstream words, its initial states first, until LATE_STATE_DELAY cycles
+    // after the pass has started and taken its first parameter word, then offer them
+    static task automatic late_state_offers();
+      logic [7:0] mask;
+      int first [8], next [8], last [8];
+      int start, taken;
+      if (step_count != 1 || seg_count_of[0] != 1) fail($sformatf("case %s is not one step of one segment", case_name));
+      mask = seg_mask_of[0][0];
+      for (int l = 0; l < 8; l++) begin
+        first[l] = 0;
+        next[l] = 0;
+        if (mask[l]) anchor_pass_end(l, 0, 0, next[l]);
+        last[l] = bs_count[l];
+      end
+
+      // Anchor pass
+      @(posedge clk);
+      wait (seg_active[0] || failed);
+      start = 0;
+      for (int l = 0; l < 8; l++)
+        if (mask[l] && seg_start_cycle[l][0] + SEG_START_CYCLES > start) start = seg_start_cycle[l][0] + SEG_START_CYCLES;
+      forever begin
+        bit begun;
+        begun = 1'b1;
+        for (int l = 0; l < 8; l++) if (mask[l] && prm_idx[l] <= anchor_lo[l][0]) begun = 1'b0;
+        if ((begun && cycle >= start) || failed) break;
+        @(posedge clk);
+      end
+      repeat (LATE_STATE_DELAY) @(posedge clk);
+      taken = DEPTH;
+      for (int l = 0; l < 8; l++) if (mask[l] && prm_idx[l] - anchor_lo[l][0] < taken) taken = prm_idx[l] - anchor_lo[l][0];
+      say($sformatf("anchor pass words offered %0d cycles after its start, with at least %0d of its parameter words taken in each lane",
+                    cycle - start, taken));
+      offer_pass_words(mask, first, next, "anchor");
+
+      // Non-anchor pass, from the later of the last anchor latent and CTX_READY
+      wait (seg_released[0] || failed);
+      start = 0;
+      for (int l = 0; l < 8; l++) begin
+        if (mask[l]) begin
+          if (lat_time[l][anchor_hi[l][0] - 1] + NONANCHOR_START_CYCLES > start) start = lat_time[l][anchor_hi[l][0] - 1] + NONANCHOR_START_CYCLES;
+          if (ctx_ready_cycle[l][0] >= 0 && ctx_ready_cycle[l][0] + CTX_READY_CYCLES > start) start = ctx_ready_cycle[l][0] + CTX_READY_CYCLES;
+        end
+      end
+      forever begin
+        bit begun;
+        begun = 1'b1;
+        for (int l = 0; l < 8; l++) if (mask[l] && prm_idx[l] <= anchor_hi[l][0]) begun = 1'b0;
+        if ((begun && cycle >= start) || failed) break;
+        @(posedge clk);
+      end
+      repeat (LATE_STATE_DELAY) @(posedge clk);
+      taken = DEPTH;
+      for (int l = 0; l < 8; l++) if (mask[l] && prm_idx[l] - anchor_hi[l][0] < taken) taken = prm_idx[l] - anchor_hi[l][0];
+      say($sformatf("non-anchor pass words offered %0d cycles after its start, with at least %0d of its parameter words taken in each lane",
+                    cycle - start, taken));
+      offer_pass_words(mask, next, last, "non-anchor");
+    endtask
+
     static task automatic test_backpressure();
+      bit reused [8];
       load_case("small8");
       say("random lat_ready and input gaps");
       prm_gap_pct = 30;
@@ -1535,6 +1662,33 @@ module edec_tb;
       lat_ready_pct = 25;
       lat_burst_permille = 10;
       run_case();
+
+      // Offer every pass's words only once its first rows are ready, so that each symbol
+      // waits for its substream's initial state, once one word a cycle and once sparsely.
+      // The partitions keep the weights just written to save the APB writes.
+      prm_gap_pct = 0;
+      bs_gap_pct = 0;
+      lat_ready_pct = 100;
+      lat_burst_permille = 0;
+      prm_before_start = 1'b1;
+      late_states = 1'b1;
+      for (int l = 0; l < 8; l++) begin
+        reused[l] = desc_of[0][l][18];
+        desc_of[0][l][18] = 1'b1;
+      end
+      for (int n = 0; n < 2; n++) begin
+        late_gap = n * LATE_STATE_GAP;
+        if (late_gap == 0) say("each pass's bitstream words held until its rows are ready, then offered one a cycle");
+        else say($sformatf("each pass's bitstream words held until its rows are ready, the first four with gaps of %0d cycles", late_gap));
+        fork
+          run_case();
+          late_state_offers();
+        join
+      end
+      late_states = 1'b0;
+      late_gap = 0;
+      prm_before_start = 1'b0;
+      for (int l = 0; l < 8; l++) desc_of[0][l][18] = reused[l];
 
       // Starve the lanes of bitstream so that they stop between two symbols, and hold
       // the last three latents of lane 7 in the top's output stages
