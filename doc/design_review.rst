@@ -280,9 +280,9 @@ N20     major    The stage list gives 17 registers with four loop Fixed in the t
                  counted, so the table and the measured 17        renormalizes the state. The table now counts
                  disagree.                                        registers (16, and 19 for the first non-anchor
                                                                   symbols) and says that the latency is one more.
-N21     minor    "Enters the loop in the cycle in which its row   Fixed in the text: a symbol enters once its row  ``backpressure`` (97% gaps in the
-                 is ready" ignores a state not yet loaded (a late is ready and its state is loaded, and the loop,  bitstream words)
-                 first bitstream word) and a renormalization      the row register and the state loading hold
+N21     minor    "Enters the loop in the cycle in which its row   Fixed in the text: a symbol enters once its row  ``backpressure`` (each pass's bitstream
+                 is ready" ignores a state not yet loaded (a late is ready and its state is loaded, and the loop,  words held back past its start; 97% gaps
+                 first bitstream word) and a renormalization      the row register and the state loading hold      in the bitstream words)
                  short of a unit.                                 while a unit is missing.
 N22     minor    "Decoded in the escape's own turn" still speaks  Fixed in the text: the tail is decoded in the    ``escapes``
                  of ring turns.                                   same pass through the loop as its escape.

@@ -282,6 +282,7 @@ draw stays at 26 of 30 and 18 of 20, and its six survivors are those below.
 | 103: reset of `east_wait` inverted (`edec_ctx_fetch`) | partition | visible | The east request repeats until its answer comes. The copies take the neighbor's banks while its first non-anchor reads wait. In `edges` the case `narrow` is offered every parameter word ahead of its pass, and each non-anchor pass must then leave one latent a cycle. The mutant leaves a gap of 5 cycles on lane 1. |
 | 23: row bit 0 of the write bank inverted in `east_serve` (`edec_anchor_store`) | partition | masked | It changes only a gather read that meets an anchor write. Gathers come only in the non-anchor pass, which tile control starts after every member of the segment has written its last anchor, so the two never meet. |
 | 90: BIST write enable stuck at 1 (`edec_part_bist`) | partition | equivalent | Read cycles also write. The value is the one that the same element writes into that word a cycle later (in the last up(r0), the value the word already holds), and the SRAM returns the word as it was before the write, so fail bits and timing are unchanged. |
+| 92: `head_ready` stuck at 1 in `sym_take` (`u_part4.u_lane`) | top | visible | The lane takes a symbol before its substream's initial state is loaded, so a pass whose initial-state words come late decodes wrong. Run `backpressure` has two decodes that offer each pass's bitstream words only after the pass has started and its first parameter words have been taken, which fail at lane 0, latent 0. |
 | 2: `u_part7.u_anchor_store.write_last_done` stuck at 1 | top | masked | An anchor pass also waits for the lane's pass-end mark, four loop cycles after the last symbol, and the last anchor word is written at least two cycles before that mark. `ctl_done` does not move. |
 | 8: bit 12 of the CDF compare stuck at 0 in `u_part0.u_bist` | top | not reachable | It hides a wrong bit 12 in a CDF SRAM read, which only a defective SRAM gives. The bench runs with the project's SRAM model, which has no fault. |
 | 9: bit 1 of the next value of `u_part_reset.count` inverted | top | equivalent | The counter runs 2, 1, 0, 3, 6, 5, 4, 7 and on, and sets bit 4 in the 16th cycle, as the real one does. Only bit 4 is read, so the restart reset keeps its length. |
