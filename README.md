@@ -271,7 +271,10 @@ outputs in all ten runs that the bench then had match those of the real RTL in e
 these tests the partition's mutants
 (`signoff run signoff/edec_part.toml --only lock,design,bench,mutants`)
 are caught 29 of 30 and 19 of 20, and only 23 and 90 survive. The top's
-draw stays at 26 of 30 and 18 of 20, and its six survivors are those below.
+draw at commit 9765f52 (`make mutants`) is caught 26 of 30 and 18 of 20.
+Its six survivors are those below, and mutant 92, which survived the draw
+of the RTL with the rANS loop's substream registers, is caught by the
+test in its row.
 
 | Survivor | Level | Verdict | Test or reason |
 |---|---|---|---|
@@ -287,8 +290,8 @@ draw stays at 26 of 30 and 18 of 20, and its six survivors are those below.
 | 8: bit 12 of the CDF compare stuck at 0 in `u_part0.u_bist` | top | not reachable | It hides a wrong bit 12 in a CDF SRAM read, which only a defective SRAM gives. The bench runs with the project's SRAM model, which has no fault. |
 | 9: bit 1 of the next value of `u_part_reset.count` inverted | top | equivalent | The counter runs 2, 1, 0, 3, 6, 5, 4, 7 and on, and sets bit 4 in the 16th cycle, as the real one does. Only bit 4 is read, so the restart reset keeps its length. |
 | 22: `u_bist.finished_seen[0]` set in every cycle | top | masked | Partition 0's finish is no longer waited for. Partitions 1 to 3 always run with it and start and finish in the same cycles, so BIST_STATUS and the fail bits change at the same edges. |
-| 99: reset value of `u_part5.u_pass_ctrl.ctl_done` inverted | top | masked | Tile control counts a done mark only from a partition in a segment. Partition 5 can join one only with its CDF table loaded, which takes parameter-bus writes long after its restart reset has ended. |
-| 103: `u_part4.u_ctx_fetch.west_active` set at every pass start | top | masked | Partition 4 then asks partition 3 for row 1 in passes that read no west anchor. The word lands in a holding register that such a pass never reads and the next pass start clears, and partition 3 serves the read in one of its spare bank cycles. |
+| 101: reset value of `u_part5.u_pass_ctrl.ctl_done` inverted | top | masked | Tile control counts a done mark only from a partition in a segment. Partition 5 can join one only with its CDF table loaded, which takes parameter-bus writes long after its restart reset has ended. |
+| 106: `u_part4.u_ctx_fetch.west_active` set at every pass start | top | masked | Partition 4 then asks partition 3 for row 1 in passes that read no west anchor. The word lands in a holding register that such a pass never reads and the next pass start clears, and partition 3 serves the read in one of its spare bank cycles. |
 
 ## Tools
 
