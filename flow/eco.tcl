@@ -579,7 +579,20 @@ if {[dict get $eco_setup_repair $round]} {
     if {[info exists eco_buffer_removal] && ![dict get $eco_buffer_removal $round]} {
         set removal -skip_buffer_removal
     }
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$removal
+    # A net that the repair changes can come back from the incremental
+    # global routing without a route to its pins, and the repair then stops
+    # (RSZ-0074 in part-route-11's second round, on u_ctx_fetch/_0469_,
+    # in its first move). Sizing and swaps keep every net's pins, so the
+    # repair is run again with those moves alone.
+    set repair_log ""
+    if {[catch {tee -variable repair_log [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$removal]} error]} {
+        if {![string match *RSZ-0074* $repair_log]} {
+            error $error
+        }
+        puts "eco: setup repair stopped ($error), repeated with sizing and swaps only"
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+            -skip_gate_cloning
+    }
     if {[info exists eco_setup_case]} {
         foreach {port value} $eco_setup_case {
             unset_case_analysis [get_ports $port]
