@@ -6,11 +6,13 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
-# Thread counts are pinned, since the router's result depends on them. The
-# top's routing and ECO rounds take most of a build, so it runs on more.
+# Thread counts are pinned, since the router's result depends on them.
+# Synthesis keeps its own count, so that a change of the others leaves the
+# netlists as they were.
 THREADS := 8
+PART_THREADS := 14
 TOP_THREADS := 12
-OPENROAD = openroad -exit -no_splash -threads $(if $(findstring /top/,$@),$(TOP_THREADS),$(THREADS))
+OPENROAD = openroad -exit -no_splash -threads $(if $(findstring /top/,$@),$(TOP_THREADS),$(PART_THREADS))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.

@@ -17,15 +17,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core at the target utilization and aspect ratio. The width
-# snaps to 0.432 um (sites and M5 tracks) and the height to 2.16 um (rows
-# and M4 tracks), so that the top can stack the partition on its grid.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {$core_height * $core_aspect}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-set die_height [expr {ceil(($core_height + 2 * $core_margin) / 2.16) * 2.16}]
-puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+# Take the frozen outline, which the specification derives from the
+# synthesized area at 54% utilization. The width is a multiple of 0.432 um
+# (sites and M5 tracks) and the height of 2.16 um (rows and M4 tracks), so
+# that the top can stack the partition on its grid. Derived again from the
+# area here, the rANS lane's substream registers widened the die by one
+# 0.432 um step (part-route-11), past the outline that the top is built
+# around.
+lassign $die_size die_width die_height
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "floorplan: die %.3f x %.3f um, utilization %.1f%%" $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -9,7 +9,9 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_lefs [list $kit_dir/lef/fakeram7_64x256.lef $kit_dir/lef/fakeram_256x64.lef]
 set macro_libs [list $kit_dir/lib/NLDM/fakeram7_64x256.lib $kit_dir/lib/NLDM/fakeram_256x64.lib]
 
-# Floorplan
+# Floorplan: the frozen outline, and the starting utilization and aspect
+# that the floorplan check holds it to
+set die_size {195.696 99.36}
 set core_utilization 0.54
 set core_aspect 2.0
 set core_margin 1.08
