@@ -35,7 +35,7 @@ set members 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_clock_enable|u_sync_)} $name]
-        && ![string match u_sync_rst_core/* $name] && ![regexp {^u_power/(ports_open|isolation)\W} $name]} {
+        && ![string match u_sync_rst_core/* $name] && ![string match u_power/ports_open* $name]} {
         $group addInst $inst
         incr members
     }
@@ -48,19 +48,12 @@ puts "macros: $members control cells in the south end of the west column"
 # 800 um in one cycle to slots 5 to 7 (-235 ps on top-route-3). The core
 # reset's synchronizer goes to the middle, between the two, and the
 # restart logic that feeds them is left to the placer. The power state's
-# port flag and isolation enable for lanes 4 to 7 take the core reset from
-# the synchronizer through the control block's next-state logic and drive
-# the four lanes' port flops and clamps, so they sit between the two. With
-# the high restart resets, the flag's input ran from the middle of the
-# column down to the control block and up again (-85.6 ps at SS after the
-# first ECO round of top-route-31). In the control block, the isolation
-# enable reached the clamps of partitions 6 and 7 and the clock gates of
-# the lanes' first stages behind them 28.7 ps and more too late.
+# port flag for lanes 4 to 7 goes with the high ones, so that it reaches
+# the four lanes' port flops in one cycle.
 set reset_places [dict create \
     reset_low {{^u_part_reset/(held_n|part_rst_n_near)\W+3\W} 2} \
-    power_flags {{^u_power/(ports_open|isolation)\W} 3.5} \
     reset_sync {{^u_sync_rst_core/} 4} \
-    reset_high {{^u_part_reset/(held_n|part_rst_n_near)\W+4\W} 6}]
+    reset_high {{^(u_part_reset/(held_n|part_rst_n_near)\W+4\W|u_power/ports_open\W)} 6}]
 dict for {place entry} $reset_places {
     lassign $entry pattern boundary
     set middle [expr {$core_bottom + $boundary * $slot}]
