@@ -55,12 +55,16 @@ foreach inst [$block getInsts] {
 
 dict for {clock chains} $scan_chains {
     set members [lsort -real -index 0 [dict get $flops $clock]]
-    set share [expr {int(ceil([llength $members] / double([llength $chains])))}]
+    # Split the flops into strips whose lengths differ by one at most. A
+    # rounded-up share left the last chain of part-route-12 three flops
+    # short (1,466, 1,466, 1,466 and 1,463 of 5,861).
+    set count [llength $members]
+    set total [llength $chains]
     foreach chain $chains index [lsearch -all $chains *] {
         # Run north through the west half of the strip and back south
         # through the east half, band by band in alternating direction,
         # so that both ends of the chain are at the south edge
-        set strip [lrange $members [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+        set strip [lrange $members [expr {$index * $count / $total}] [expr {($index + 1) * $count / $total - 1}]]
         set half [expr {[llength $strip] / 2}]
         set ordered {}
         foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {1 -1} {
