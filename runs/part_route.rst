@@ -614,3 +614,75 @@ applicable: frozen, antenna, rebuilt, levels, faults``. Its ``record``
 check matched all 19 figures of ``runs/signoff.csv``: setup +6.2 ps at
 SS, hold +8.0 ps at FF and +13.6 ps at SS, the bench's latency 19
 cycles.
+
+The rANS loop's substream registers (part-route-11 and -12)
+-----------------------------------------------------------
+
+Commit 76c7193 keeps each substream's state in a register of its own and
+takes a symbol as soon as its row is ready, so that a parameter word behind
+a pause no longer waits for its substream's turn (23 cycles west to east
+before, against the bound of 21). The lane gained about 140 flops.
+
+part-route-11 built the partition from synthesis at 76c7193 on 8 threads,
+beside top-route-31. Detailed routing ended with no violation after 11,745,
+2,382, 1,674, 42, 5, 5 and 0. The first ECO round took setup at SS from
+-26.4 to -13.3 ps and hold at FF from -16.4 to +5.3 ps. The second round
+stopped in its setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_ctx_mac/place7997/Y' and net 'u_ctx_mac/net7996' at grid
+    (112005, 65265): found route to 4 pins, expected 5
+
+On a copy of the first round's database the same repair stopped in its
+first move, on ``u_ctx_fetch/_0469_`` (a route to 1 of 3 pins). A fresh
+global route routed no net (``Routed nets: 0``), since every net has wires.
+With the parasitics source set to placement, or with every guide removed,
+the buffering and buffer removal moves still built their trees from the
+global routes and crashed in ``getPinGridPositions``. With sizing, pin
+swaps and Vt swaps alone (``-skip_buffering -skip_buffer_removal
+-skip_gate_cloning``) the repair finished, at -2.4 ps in its own estimate.
+``flow/eco.tcl`` now repeats a setup repair that stops on RSZ-0074 with
+those moves alone (commit 7683975). With it, the rounds of part-route-11
+gave, in the rounds' own view:
+
+============ ======== ======== ======== ========
+Round        Setup SS Hold SS  Hold FF  Minutes
+============ ======== ======== ======== ========
+before       -26.4    -26.6    -16.4
+12_eco       -13.3    +17.7    +5.3     19
+13_eco       -10.4    +17.8    +12.5    22
+14_eco       +2.8     +17.8    +12.6    16
+============ ======== ======== ======== ========
+
+The second round's repair stopped on RSZ-0074 and then added 37 cells,
+resized 41 and changed 290 in Vt. The third clocked 17 registers later.
+
+part-route-11 is not kept. Its floorplan derived the outline from the
+synthesized area at 54% utilization, and the new registers took the width
+one 0.432 um step over the frozen outline, to 196.128 um (19,487 um2
+against the goal of 19,445 um2, and a wider top). The floorplan now takes
+the frozen outline, at 53.9% utilization (commit c61cd48), and the
+partition's layout stages run on 14 pinned threads, with synthesis still
+on 8, so that its netlist is unchanged.
+
+part-route-12 is that build, from the kept synthesis at commit c61cd48.
+Placement took 13 min and detailed routing 29 min on 14 threads (11,893,
+2,396, 1,642, 43, 9, 9 and 0 violations, 21.1 GB). Before the ECO rounds
+setup at SS was -16.4 ps and hold -6.2 ps at FF. The first round added
+484 cells and routed 1,894 nets again, and took hold at FF to +8.1 ps but
+setup to -27.2 ps, at ``u_ctx_mac/fs1_low[34]``. The second round stopped
+in the incremental global routing after its repairs::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+    (246, 63) usage=65535 limit=3300
+
+An edge's usage went below zero, as it did once before the round took the
+wires off the changed nets only after the global routing update. Not
+traced further; the partition's rounds after the first, on guides that a
+round wrote, have now stopped in the repairs (RSZ-0074) and in the global
+routing update (GRT-0228). The build also had unbalanced scan chains
+(1,466, 1,466, 1,466 and 1,463 flops), which the floorplan check failed in
+the CI dry run: the stitching gave each chain a rounded-up share. It now
+splits the flops evenly (commit 12c48b5; 1,465, 1,465, 1,465 and 1,466 in
+the next CI dry run). part-route-12 is not kept, and no views of this RTL
+are recorded.

@@ -10,6 +10,20 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+part-route-12   part     commit c61cd48 (frozen         ECO 1,    -27.2    n/a         +8.1 0        0     not kept: second ECO round
+                         outline), 14 threads           routed                                             stopped (GRT-0228); scan
+                                                                                                           chains unbalanced
+top-route-32    top      top-route-31 with the power    global    -230.3   -69,227     -14  46       n/a   not kept: placement of the
+                         state's flag and isolation     route                                              two registers reverted
+                         enable at y 388 um, commit
+                         d43cc83, 3 threads
+top-route-31    top      part-route-10's views of       ECO 3,    -70.9    n/a         +3   47       0     stopped in its fourth ECO
+                         record, commit 76c7193, 12     routed                                             round; setup at the power
+                         threads; mended top RTL                                                           state's port flag and
+                                                                                                           isolation enable
+part-route-11   part     commit 76c7193 (substream      ECO 3,    +2.8     n/a         +12  0        0     not kept: outline 196.128
+                         registers), 8 threads; ECO     routed                                             um wide, over the frozen
+                         stage of commit 7683975                                                           outline
 top-route-30    top      views of record (part-route-10 routed    -82.3    n/a         -13  47       0     stopped in its first ECO
                          equal to part-route-9's),                                                         round; no sign-off run
                          commit 4db2793, 12 threads;

@@ -24,10 +24,11 @@ crossing them, the channels between them.
 
 ## Targets and results
 
-The partition is signed off. The top is not. Its figures below come from
-top-route-26, whose RTL predates the top's four mends of commits 208a07e
-and 34a08a1 (section "RTL freeze"), and its layout with them has not
-finished (see Status). Each figure names the run that made it.
+Neither level is signed off at the current RTL (see Status). The
+partition's figures below come from its last signed-off layout, whose RTL
+predates the rANS loop change of commit 76c7193, and the top's from
+top-route-26, whose RTL predates the four mends of commits 208a07e and
+34a08a1 (section "RTL freeze"). Each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,67 +65,82 @@ finished (see Status). Each figure names the run that made it.
 
 ## Status
 
-The partition is signed off. On a new machine it was rebuilt from
-synthesis in an empty build folder, at commit c69a963 on 8 threads (run
-part-route-10), and repeated part-route-8 and -9 in every stage. Its
-views (abstract LEF, Liberty at SS, TT and FF, mean register clock
-arrival) are now the partition's views of record in `views/edec_part/`,
-which the top reads. Its whole sign-off run on that build at commit
-4db2793 (`signoff run signoff/edec_part.toml`, signoff 1.6d, lock
-compared, 3 jobs) ended `SIGNOFF PASS edec_part: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, with the 19
-figures of the record in `runs/signoff.csv` matched (setup +6.2 ps at SS,
-hold +8.0 ps at FF, latency 19 cycles). The record is part-route-9's
-(`--record` at commit 531cadf), and with the release bars at that commit
-(`--release`) part-route-9 ended `SIGNOFF PASS edec_part: 29 passed` too
-(runs record "Partition
-routing", sections "The rebuild after the top's power-down mends" and
-"The partition's views of record").
+Neither level is signed off at the current RTL. Commit 76c7193 changes
+the partition's rANS loop, so that a parameter word behind a pause in its
+stream meets the latency bound (section "RTL freeze"), and commits
+208a07e and 34a08a1 mend four faults of the top at a power-down, a power
+request and a core reset. Each change has a bench run that fails without
+it.
 
-The top is not signed off. Commits 208a07e and 34a08a1 mend four faults
-of its RTL at a power-down, a power request and a core reset, each shown
-by a bench run that fails without the mend (section "RTL freeze"). The
-top was laid out with them from synthesis as top-route-30, on 12 threads
-against the views of record, and repeated top-route-29 (against
-part-route-9's equal views) through global routing: an overflow of 47,
-setup -155.2 ps at SS on the isolation enable's paths into lane 7's
-first stage, 312 hold buffers in the tree stage. Detailed routing ended
-with no violation after 62 min (5,151, 476, 222, 69, 2, 2 and 0), at
-setup -82.3 ps at SS and hold -12.5 ps at FF on the extracted wires, and
-the run was stopped in its first ECO round, when the working session
-ended (runs
-record "Top clock tree and routing", section "The top against the
-partition's views of record"). The top's figures in the table above come
-from top-route-26, whose RTL is the one before the mends. Its whole
-sign-off run (`signoff run signoff/edec_top.toml --record`, signoff 1.6d,
-in a scratch folder without the lock) ended `SIGNOFF OPEN edec_top (not
-signed off): 27 passed; open: ir`, and every own check passed on its
-netlists (runs record "Top clock tree and routing", section "The fourth
-round's whole run").
+The partition is not signed off at the new RTL. part-route-11 laid it
+out at commit 76c7193 and closed timing in its three ECO rounds (setup
++2.8 ps at SS, hold +12.6 ps at FF in their own view), after a fix of the
+ECO stage for a setup repair that stopped on RSZ-0074 (commit 7683975).
+Its floorplan, though, derived the outline from the synthesized area, and
+the new registers widened it by one 0.432 um step, over the frozen
+outline. The floorplan now takes the frozen outline (commit c61cd48), and
+part-route-12 laid the partition out in it on 14 threads: detailed
+routing ended with no violation in 29 min (11,893 to 0), and its first ECO
+round took setup at SS from -16.4 to -27.2 ps and hold at FF from -6.2 to
++8.1 ps, but its second round stopped in the incremental global routing
+(GRT-0228, an edge's usage at 65,535), so the partition is not closed.
+Its scan chains were split 1,466, 1,466, 1,466 and 1,463, which the
+floorplan check fails, and the stitching now splits them evenly (commit
+12c48b5, 1,465, 1,465, 1,465 and 1,466 in the CI dry run). So no layout
+of the current RTL and flow exists yet, and the views of record in
+`views/edec_part/` are still part-route-10's, of the RTL before commit
+76c7193: `make -f flow/Makefile part-views-check` fails until a rebuilt
+partition's views are recorded. The partition's last signed-off layout is
+part-route-10, whose whole sign-off run at commit 4db2793 ended `SIGNOFF
+PASS edec_part: 29 passed` (runs record "Partition routing", sections
+"The partition's views of record" and "The rANS loop's substream
+registers").
 
-There is no release. Built one level after the other, a whole `make
-signoff` took longer than a working session: the partition about three
-hours, the top's layout about four on 12 threads, and the sign-off runs
-and own checks about two more. `make signoff` now lays the two levels
-out side by side (section "Using it"), since the top reads the
-partition's views of record, and runs the partition's sign-off and the
-gate-level checks beside the top's stages. Its length is then about the
-top's layout, its sign-off run and the checks that read both sign-off
-runs, roughly six hours by the figures above. It has not yet run whole
-in this form.
+The top is not signed off. top-route-31 laid the mended top out against
+part-route-10's views on 12 threads and went through three of its four
+ECO rounds. Detailed routing ended with no violation in 45 min, and the
+rounds took hold at FF from -13.8 to +3.2 ps, but setup at SS stayed
+between -53.0 and -85.6 ps on two paths of the power state: the port
+flag of lanes 4 to 7 (`u_power/ports_open`), whose input takes the core
+reset from the middle of the column through the control block's
+next-state logic, and the isolation enable (`u_power/isolation`), which
+leaves the control block through two gates before it crosses the column
+to the clamps of partitions 4 to 7. Placing both registers in the middle
+of the column made both worse at global routing (top-route-32), and they
+went back. The top's figures in the table above come from top-route-26,
+whose RTL is the one before the mends. Its whole sign-off run ended
+`SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`, and every
+own check passed on its netlists (runs record "Top clock tree and
+routing", sections "The fourth round's whole run" and "The mended top's
+ECO rounds").
+
+There is no release. A whole `make signoff` lays the two levels out side
+by side, since the top reads the partition's views of record, and runs
+the partition's sign-off and the gate-level checks beside the top's
+stages. By the stage times of top-route-31, the top's layout takes about
+four hours and its sign-off run and the checks that follow about two more.
+It has not yet run whole in this form.
 
 What is open:
 
-- The top's layout with the mends (top-route-30), its whole sign-off
-  run, the own checks on its netlists (flat timing, scan, reset, MBIST,
-  isolation, IR maps and spread, layout figures) and the hand-off set.
+- A layout of the partition at the current RTL and flow, closed in its
+  ECO rounds, its whole sign-off run (with the mutant draw of the new
+  RTL) and its views as the views of record.
+- The partition's ECO rounds after the first, which read the guides
+  that a round wrote: a setup repair that stops on RSZ-0074 is repeated
+  with sizing and swaps only, but part-route-12's second round stopped in
+  the incremental global routing update (GRT-0228), not yet traced.
+- The top's layout with the mends against the partition's new views,
+  with the two power-state paths above closed, its whole sign-off run, the
+  own checks on its netlists (flat timing, scan, reset, MBIST, isolation,
+  IR maps and spread, layout figures) and the hand-off set.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
   of every rail (VSS 3.152% on top-route-26), still so in signoff 1.6d
   (`tool:` row, tried again on top-route-22, -24 and -26, and not on
-  top-route-30, whose sign-off did not run). The own check that stands
-  in, `make ir-spread`, passes on the same database (VDD 1.125%, VDD_SW
-  1.879%, VSS 1.429%), and `make ir-maps` draws it.
+  top-route-30 and -31, whose sign-off did not run). The own check that
+  stands in, `make ir-spread`, passes on the same database (VDD 1.125%,
+  VDD_SW 1.879%, VSS 1.429%), and `make ir-maps` draws it.
 - The router's own count of 79 violations after the top's fourth ECO
   round on top-route-26, against 0 in sign-off's routing check and LVS;
   not traced.
@@ -143,6 +159,13 @@ What is open:
   - No run places an APB access at the boundary cycle of the core
     reset's rising side, or a `sw_ack` edge within a flop's setup time.
   - The top's mutant draw is caught 26 of 30, exactly at its bar.
+  - The `pauses` run measures lane 0 alone in its segment, on one tile
+    shape (case `small`), with every later decode reusing the weights.
+    Segments of several partitions, whose non-anchor pass waits for
+    every member, are not reached.
+  - The decodes of `backpressure` that hold each pass's bitstream words
+    back work only for a case of one tile step (`small8`), and offer all
+    lanes their words in the same cycles.
 - Every open item of sign-off is a row of `signoff/pending`.
 
 ## RTL freeze
@@ -231,13 +254,13 @@ sign-off.
 | `make mbist-sim` | BIST of all 40 SRAMs over APB on the netlists |
 
 Each has a `-bad` variant that damages its input and must fail. The
-partition's stages run on 8 threads and the top's on 12 (`flow/Makefile`
-pins both, because the router's result depends on them). The partition
-took 3 h 17 min beside other runs (part-route-10) and its sign-off run 82
-minutes on 3 jobs, the top's stages from synthesis to global routing 36 min
-(top-route-30), its detailed routing about an hour, and its four ECO
-rounds 30 to 60 minutes each on 8 threads (top-route-27). `iso-sim`
-takes about an hour.
+partition's layout stages run on 14 threads, its synthesis on 8, and the
+top's stages on 12 (`flow/Makefile` pins them, because the router's result
+depends on them). The partition's sign-off run took 82 minutes on 3 jobs
+(part-route-10). The top's stages from synthesis to global routing took
+20 min, its detailed routing 45 min and its first three ECO rounds 43, 34
+and 52 min (top-route-31, beside the partition's layout). `iso-sim` takes
+about an hour.
 
     make handoff
 
