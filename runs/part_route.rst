@@ -685,4 +685,5 @@ routing update (GRT-0228). The build also had unbalanced scan chains
 the CI dry run: the stitching gave each chain a rounded-up share. It now
 splits the flops evenly (commit 12c48b5; 1,465, 1,465, 1,465 and 1,466 in
 the next CI dry run). part-route-12 is not kept, and no views of this RTL
-are recorded.
+are recorded. ``doc/images/edec_part_route12.png`` is its first ECO round's
+database (``flow/picture.tcl`` on ``12_eco.odb``), in the frozen outline.
