@@ -575,6 +575,15 @@ if {[dict get $eco_setup_repair $round]} {
             set_case_analysis $value [get_ports $port]
         }
     }
+    # A level routed by FastRoute keeps every buffer after its first round
+    # unless its settings say otherwise. On part-route-12's first round's
+    # database, the second round's repair removed 5 buffers and the
+    # incremental global routing update then stopped with an edge usage of
+    # 65,535 (GRT-0228, a count below zero). The same round without buffer
+    # removal updated its routes.
+    if {![info exists eco_buffer_removal] && $global_router ne "cugr"} {
+        set eco_buffer_removal [dict create $round [expr {$::env(ECO_INPUT) eq "11_route.odb"}]]
+    }
     set removal {}
     if {[info exists eco_buffer_removal] && ![dict get $eco_buffer_removal $round]} {
         set removal -skip_buffer_removal
