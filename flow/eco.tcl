@@ -8,6 +8,24 @@ set input_db $build_dir/$::env(ECO_INPUT)
 set round [file rootname $::env(ECO_OUTPUT)]
 set routed_spef $build_dir/${round}_routed.spef
 
+# Find the database instance of a cell named as the timer names it. A clock
+# buffer named after a net in a module (clkbuf_1_0__f_u_ctx_mac/_14642_ on
+# part-route-13) holds an escaped slash in the database, where findInst
+# with the timer's name finds nothing.
+proc find_inst {name} {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+        return NULL
+    }
+    return [sta::sta_to_db_inst $cell]
+}
+
+# Name the copy that takes a clock buffer's farther loads, without the
+# module separator that such a buffer's name can hold
+proc split_name {name} {
+    return [string map {/ _ \\ {}} $name]_split
+}
+
 # Extract the routed wires in a session of their own. Extraction rewrites
 # every wire of the database, so the session that repairs and routes
 # extracts only after it has written its database.
@@ -69,8 +87,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     # Find the farther half of a buffer's loads and the middle of them,
     # for the repair session to move to a buffer of their own
     proc far_loads {name} {
-        global block
-        set inst [$block findInst $name]
+        set inst [find_inst $name]
         lassign [$inst getLocation] x y
         set loads {}
         foreach output [$inst getITerms] {
@@ -122,7 +139,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
                 # u_cfg_bus/u_stage0/out_data[26] 23.8 ps later, 67.0 ps
                 # from the port registers' mean at SS. A copy beside the
                 # buffer (clock_split_parallel) may be split again.
-                set split_before [expr {!$clock_split_parallel && [llength [get_cells -quiet ${inst}_split*]]}]
+                set split_before [expr {!$clock_split_parallel && [llength [get_cells -quiet [split_name $inst]*]]}]
                 if {$slew > $clock_slew_limit && !$split_before && [llength [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $inst] -filter "direction==output"]] -filter "direction==input"]] > 1} {
                     lappend split $inst
                     dict set splits $inst [far_loads $inst]
@@ -147,10 +164,10 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     # guides, as the incremental global routing wants guides on every net.
     proc make_copy {name x y pins} {
         global block
-        set inst [$block findInst $name]
-        set copy_name ${name}_split
+        set inst [find_inst $name]
+        set copy_name [split_name $name]
         for {set suffix 1} {[$block findInst $copy_name] ne "NULL"} {incr suffix} {
-            set copy_name ${name}_split_$suffix
+            set copy_name [split_name $name]_$suffix
         }
         set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
         $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -328,7 +345,7 @@ if {![grt::have_routes]} {
 # buffer's delay more, which the repairs below see.
 foreach split $splits {
     lassign $split name x y pins
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     set master [[$inst getMaster] getName]
     set net [get_nets -of_objects [get_pins $name/Y]]
 
@@ -344,8 +361,8 @@ foreach split $splits {
         lappend load_pins $found
     }
     insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -net $net -load_pins $load_pins \
-        -location [list $x $y] -buffer_name ${name}_split -net_name ${name}_split_net
-    progress "clock buffer $name split, [llength $pins] loads to ${name}_split"
+        -location [list $x $y] -buffer_name [split_name $name] -net_name [split_name $name]_net
+    progress "clock buffer $name split, [llength $pins] loads to [split_name $name]"
 }
 
 # Trim the top's clock lines on the extracted wires. The tree stage tunes
@@ -536,7 +553,7 @@ if {[info exists eco_slew_limit]} {
         }
         set sized 0
         foreach name [dict keys $drivers] {
-            set inst [$block findInst $name]
+            set inst [find_inst $name]
             if {$inst eq "NULL" || [$inst isDoNotTouch]} {
                 continue
             }
@@ -694,7 +711,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach name $upsized {
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     if {[lsearch -exact $resized $inst] < 0} {
         lappend resized $inst
         set index [lsearch -exact $locked $inst]
