@@ -31,11 +31,86 @@ odb::dbBox_create $region [$core xMin] [$core yMin] \
     [ord::microns_to_dbu [expr {$core_left + $west_column - $macro_halo - $pin_keepout}]] \
     [ord::microns_to_dbu [expr {$core_bottom + $control_height}]]
 set group [odb::dbGroup_create $region control]
+
+# The power state's isolation enable serves the clamps of partitions 4 to
+# 7, and goes north with the high restart resets (below). It reaches the
+# clamps through an inverter and the test-mode gate, which go with it: the
+# cells from the enable's register to the net clamp_enable.
+proc isolation_cells {block} {
+    set start {}
+    foreach inst [$block getInsts] {
+        if {[string match u_power/isolation* [$inst getName]]} {
+            lappend start $inst
+        }
+    }
+    if {[llength $start] != 1} {
+        error "macros: [llength $start] isolation enable registers in u_power"
+    }
+    set clamp [$block findNet clamp_enable]
+    if {$clamp eq "NULL"} {
+        error "macros: no net clamp_enable"
+    }
+    set cells [lsort -unique [cells_to_net [lindex $start 0] $clamp 0]]
+    if {[llength $cells] == 0} {
+        error "macros: clamp_enable is not driven from [[lindex $start 0] getName]"
+    }
+    return $cells
+}
+
+# The cells on the combinational paths from an instance's outputs to a net,
+# the instance included, through at most three gates
+proc cells_to_net {inst target depth} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[$net getName] eq [$target getName]} {
+            lappend found [$inst getName]
+            continue
+        }
+        if {$depth >= 3} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set next [$load getInst]
+            if {![$load isInputSignal] || [[$next getMaster] isSequential]} {
+                continue
+            }
+            set below [cells_to_net $next $target [expr {$depth + 1}]]
+            if {[llength $below] > 0} {
+                lappend found [$inst getName] {*}$below
+            }
+        }
+    }
+    return $found
+}
+set isolation_names [isolation_cells $block]
+
+# The core reset's inverter after its synchronizer stays in the control
+# block with the synchronizer. Left to the placer, it went to the middle
+# of the column among its loads (y 338 um on a trial placement), and the
+# reset ran from the synchronizer up to it and down again to the control
+# block's next-state logic: 540 ps from the synchronizer to u_power's
+# reset gate, 20 um away.
+set sync_stage [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_sync_rst_core/stage2*]
+set core_reset [$block findNet core_reset]
+if {[llength $sync_stage] != 1 || $core_reset eq "NULL"} {
+    error "macros: no core reset synchronizer or no net core_reset"
+}
+set reset_names [lsort -unique [cells_to_net [$block findInst [lindex $sync_stage 0]] $core_reset 0]]
+if {[llength $reset_names] == 0} {
+    error "macros: core_reset is not driven from [lindex $sync_stage 0]"
+}
+puts "macros: core reset cells [join $reset_names {, }]"
+
 set members 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_clock_enable|u_sync_)} $name]
-        && ![string match u_sync_rst_core/* $name] && ![string match u_power/ports_open* $name]} {
+    if {([regexp {^(u_regs|u_apb|u_power|u_bist|u_tile|u_clock_enable|u_sync_)} $name]
+            || [lsearch -exact $reset_names $name] >= 0)
+        && [lsearch -exact $isolation_names $name] < 0} {
         $group addInst $inst
         incr members
     }
@@ -45,17 +120,22 @@ puts "macros: $members control cells in the south end of the west column"
 # Place the restart resets up the west column, each among the slots it
 # serves. Synthesis merges the eight near registers into one for slots 0
 # to 3 and one for slots 4 to 7, and from the control block they crossed
-# 800 um in one cycle to slots 5 to 7 (-235 ps on top-route-3). The core
-# reset's synchronizer goes to the middle, between the two, and the
-# restart logic that feeds them is left to the placer. The power state's
-# port flag for lanes 4 to 7 goes with the high ones, so that it reaches
-# the four lanes' port flops in one cycle.
+# 800 um in one cycle to slots 5 to 7 (-235 ps on top-route-3). The
+# restart logic that feeds them is left to the placer. The core reset's
+# synchronizer and the power state's port flag for lanes 4 to 7 stay in
+# the control block with the next-state logic that they feed and that
+# feeds them: from the middle of the column, the core reset ran down to
+# that logic and its result up again into the port flag at the high
+# resets (-85.6 ps on top-route-31), and there the flag's input still
+# came up from the control block and its output inverter, which stays
+# there, took it down and up again to the lanes. The isolation enable
+# goes with the high resets, with its gates, so that it reaches the
+# clamps from among them.
 set reset_places [dict create \
-    reset_low {{^u_part_reset/(held_n|part_rst_n_near)\W+3\W} 2} \
-    reset_sync {{^u_sync_rst_core/} 4} \
-    reset_high {{^(u_part_reset/(held_n|part_rst_n_near)\W+4\W|u_power/ports_open\W)} 6}]
+    reset_low [list {^u_part_reset/(held_n|part_rst_n_near)\W+3\W} 2 {}] \
+    reset_high [list {^u_part_reset/(held_n|part_rst_n_near)\W+4\W} 6 $isolation_names]]
 dict for {place entry} $reset_places {
-    lassign $entry pattern boundary
+    lassign $entry pattern boundary extra
     set middle [expr {$core_bottom + $boundary * $slot}]
     set region [odb::dbRegion_create $block $place]
     $region setRegionType INCLUSIVE
@@ -65,7 +145,7 @@ dict for {place entry} $reset_places {
     set group [odb::dbGroup_create $region $place]
     set names {}
     foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName]]} {
+        if {[regexp $pattern [$inst getName]] || [lsearch -exact $extra [$inst getName]] >= 0} {
             $group addInst $inst
             lappend names [$inst getName]
         }
