@@ -1760,6 +1760,12 @@ module edec_tb;
       reg_write(REG_PWR_CTRL, 32'h2);
       wait_pwr(PWR_OFF, sw_fall_cycles + 2 * MIN_OFF_CYCLES + 2000);
       say("every latent delivered, then powered down");
+
+      // Starve the lanes of case iso too. Its classes set bit 3 of the CDF row address,
+      // which small8's two (18 and 34) leave clear.
+      say("sparse bitstream words on case iso in func_iso");
+      load_case("iso");
+      run_case();
     endtask
 
     static task automatic check_rates();
