@@ -10,6 +10,16 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-35    top      part-route-10's views, commit  global    -48.9    -228        -13  45       n/a   trial: core reset inverter,
+                         098cdcf, 4 threads; core                                                          flag and synchronizer in the
+                         reset inverter in the control                                                     control block; commit 7b67107
+                         block
+top-route-34    top      as top-route-33, port flag     global    -171.1   n/a         -11  41       n/a   trial
+                         back in the control block
+top-route-33    top      part-route-10's views, commit  global    -202.9   n/a         -7   45       n/a   trial
+                         098cdcf, 4 threads; isolation
+                         enable and its gates at the
+                         high resets
 part-route-12   part     commit c61cd48 (frozen         ECO 1,    -27.2    n/a         +8.1 0        0     not kept: second ECO round
                          outline), 14 threads           routed                                             stopped (GRT-0228); scan
                                                                                                            chains unbalanced

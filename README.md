@@ -293,7 +293,10 @@ cannot change a port under legal stimulus. On each of them the top's
 outputs in all ten runs that the bench then had match those of the real RTL in every cycle. With
 these tests the partition's mutants
 (`signoff run signoff/edec_part.toml --only lock,design,bench,mutants`)
-are caught 29 of 30 and 19 of 20, and only 23 and 90 survive. The top's
+are caught 29 of 30 and 19 of 20, and only 23 and 90 survive; the draw
+of the RTL with the rANS loop's substream registers also left 8, which
+the test in its row now catches (the draw on that bench, at commit
+e27c911 with the bench and RTL of commit 3aa48e8). The top's
 draw at commit 9765f52 (`make mutants`) is caught 26 of 30 and 18 of 20.
 Its six survivors are those below, and mutant 92, which survived the draw
 of the RTL with the rANS loop's substream registers, is caught by the
@@ -306,6 +309,7 @@ test in its row.
 | 14: `s1_symbol` loaded in every cycle (`edec_rans_lane`) | partition | visible | While the lane waits for bitstream units, the held symbol is replaced by the one searched for the next symbol, and a wrong latent leaves. Run `backpressure` has a third decode with 97% gaps in the bitstream words, which fails at lane 6, latent 102. |
 | 93: `!west_wait` stuck at 1 in `west_ask` (`edec_ctx_fetch`) | partition | visible | The west request repeats every cycle until its answer comes, and a late copy of the answer is taken for the next odd row. Run `edges` decodes the new case `narrow` (C = 2 and 3 beside C = 64), which fails at lane 1, latent 105 (row 5, column 0). |
 | 103: reset of `east_wait` inverted (`edec_ctx_fetch`) | partition | visible | The east request repeats until its answer comes. The copies take the neighbor's banks while its first non-anchor reads wait. In `edges` the case `narrow` is offered every parameter word ahead of its pass, and each non-anchor pass must then leave one latent a cycle. The mutant leaves a gap of 5 cycles on lane 1. |
+| 8: bit 3 of `read_class` stuck at 0 (`edec_cdf_stage`) | partition | visible | While a row waits in the row register, the SRAM re-reads it at the wrong class. Since the lane takes a symbol as soon as its row is ready, rows wait only when bitstream words are held back, and `backpressure` did that only for `small8`, whose two classes leave bit 3 clear. Its last decode now starves lanes 0 to 3 on case `iso` as well, which fails at lane 2, latent 202. |
 | 23: row bit 0 of the write bank inverted in `east_serve` (`edec_anchor_store`) | partition | masked | It changes only a gather read that meets an anchor write. Gathers come only in the non-anchor pass, which tile control starts after every member of the segment has written its last anchor, so the two never meet. |
 | 90: BIST write enable stuck at 1 (`edec_part_bist`) | partition | equivalent | Read cycles also write. The value is the one that the same element writes into that word a cycle later (in the last up(r0), the value the word already holds), and the SRAM returns the word as it was before the write, so fail bits and timing are unchanged. |
 | 92: `head_ready` stuck at 1 in `sym_take` (`u_part4.u_lane`) | top | visible | The lane takes a symbol before its substream's initial state is loaded, so a pass whose initial-state words come late decodes wrong. Run `backpressure` has two decodes that offer each pass's bitstream words only after the pass has started and its first parameter words have been taken, which fail at lane 0, latent 0. |
