@@ -49,7 +49,12 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 # are written out with the database for the repair session, with the
 # wires as extracted.
 set upsize_file $build_dir/${round}_clock_upsize.txt
-foreach {name default} {clock_split_parallel 0 eco_slew_margin 0} {
+# A split buffer's copy stands beside it, fed from its input, unless the
+# level says otherwise. Put behind it on part-route-13, the copy of
+# clkbuf_4_11_0_clk_regs delayed five of its leaf buffers by 38.7 ps, and
+# the worst path, launched from u_ctx_fetch/_6177_ behind one of them,
+# went from -18.5 to -30.4 ps.
+foreach {name default} {clock_split_parallel 1 eco_slew_margin 0} {
     if {![info exists $name]} {
         set $name $default
     }
