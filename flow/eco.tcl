@@ -326,7 +326,7 @@ foreach pair $copies {
     lassign $pair copy_name name
     dict unset old_cells $copy_name
     foreach inst_name $pair {
-        foreach iterm [[$block findInst $inst_name] getITerms] {
+        foreach iterm [[find_inst $inst_name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict unset old_pins [$net getName]
