@@ -687,3 +687,60 @@ splits the flops evenly (commit 12c48b5; 1,465, 1,465, 1,465 and 1,466 in
 the next CI dry run). part-route-12 is not kept, and no views of this RTL
 are recorded. ``doc/images/edec_part_route12.png`` is its first ECO round's
 database (``flow/picture.tcl`` on ``12_eco.odb``), in the frozen outline.
+
+The later ECO rounds and the split clock buffers (part-route-13)
+----------------------------------------------------------------
+
+part-route-13 is the partition from the kept synthesis on 14 threads, placed
+and routed at commit f910abb and taken through its ECO rounds at commit
+34f27f1, with the stitching of commit 12c48b5 (chains of 1,465,
+1,465, 1,465 and 1,466 flops). Placement ended at -4.0 ps on estimates with
+8.1% SLVT, the tree at -28.7 ps, and global routing with no overflow at
+-39.4 ps and hold +0.1 ps. Detailed routing ended with no violation in 25
+min (16,529, 2,723, 2,058, 36, 3, 2, 2 and 0; 21.2 GB).
+
+The second round's stop on GRT-0228 followed its buffer removal. On a copy
+of part-route-12's first round's database the round stopped again in the
+same place; with ``-skip_buffer_removal`` it updated its global routes and
+went on to route. A level routed by FastRoute now keeps its buffers after
+the first round (commit f910abb). On the same copy, a setup repair with
+every guide made afresh (each wire taken off, then global routing in a
+session of its own) stopped on RSZ-0074 as before, on the same net, so
+that stop does not come from the guides that a round writes.
+
+Two more faults of the ECO stage showed on this build:
+
+- The first round stopped in its clock slew session on
+  ``clkbuf_1_0__f_u_ctx_mac/_14642_``, a clock buffer named after a net of
+  ``u_ctx_mac``. The database holds the name with an escaped slash, and
+  ``findInst`` with the timer's name returned nothing. The stage now finds
+  such cells through the timer (commits 398d678 and 34f27f1); the slew
+  ladder had skipped such drivers without a word.
+- The buffer split for clock slew at TT put its copy behind the buffer, so
+  the five leaf buffers moved to it were clocked 38.7 ps later. The worst
+  path, from ``u_ctx_fetch/_6177_`` behind one of them into
+  ``u_ctx_mac/fs1_low[34]``, went from -18.5 to -31.5 ps before the
+  repair even began, and the rounds reached -30.4 and -27.1 ps. The copy
+  now stands beside the buffer by default, as the top's settings already
+  asked (commit 0827a30).
+
+The rounds, run again from the first with these fixes, in their own view:
+
+============ ======== ======== ======== ==========================================
+Round        Setup SS Hold SS  Hold FF  Minutes, changes
+============ ======== ======== ======== ==========================================
+routed       -18.5    +9.0     -1.2
+clock copies -10.0    -31.0    -18.3    two buffers split, copies beside them
+12_eco       -18.5    +21.1    +2.8     14; 413 cells added (152 hold buffers),
+                                        832 nets; DRT-1231 on one scan input,
+                                        its net routed again
+13_eco       -3.3     +21.1    +6.3     11; 43 added, 230 nets, no buffer
+                                        removal
+14_eco       +8.4     +21.2    +11.1    7; 5 registers clocked later, 19 added
+============ ======== ======== ======== ==========================================
+
+The first round's repair ended at +3.3 ps in its own estimate and read
+-18.5 ps once routed and extracted, so that round's routing cost about 20
+ps on the ``u_ctx_mac`` paths. The third round clocked
+``u_ctx_mac/f1_mean_high[15:18]`` and ``fs1_low[34]`` later by one
+buffer each; the paths that they launch had 399 to 542 ps to spare.
