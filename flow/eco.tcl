@@ -54,7 +54,7 @@ set upsize_file $build_dir/${round}_clock_upsize.txt
 # clkbuf_4_11_0_clk_regs delayed five of its leaf buffers by 38.7 ps, and
 # the worst path, launched from u_ctx_fetch/_6177_ behind one of them,
 # went from -18.5 to -30.4 ps.
-foreach {name default} {clock_split_parallel 1 eco_slew_margin 0 gate_feed_reach 125.0} {
+foreach {name default} {clock_split_parallel 1 eco_slew_margin 0} {
     if {![info exists $name]} {
         set $name $default
     }
@@ -197,45 +197,9 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
         puts "eco: clock buffer $name split, [llength $pins] loads to $copy_name beside it"
         return $copy_name
     }
-    # Move each clock gate's feed buffer that stands far from its gate
-    # halfway to it. The tree stage puts the buffer beside the driver of the
-    # register-tree net that it taps, up to 200 um from the gate. On
-    # part-route-13 the 143 um wire from clock_gate_feed_66 to
-    # u_pass_ctrl/_401_ clocked the 14 prm_spare port registers 72 ps after
-    # the port registers' mean at SS, against sign-off's port skew limit of
-    # 50 ps. The next farthest, 110 to 120 um from u_dequant/u_queue's
-    # gates, kept their registers within it.
-    set moved_feeds {}
-    foreach inst [$block getInsts] {
-        if {![string match clock_gate_feed_* [$inst getName]]} {
-            continue
-        }
-        set gate ""
-        foreach term [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$term getInst] ne $inst} {
-                set gate [$term getInst]
-            }
-        }
-        if {$gate eq ""} {
-            continue
-        }
-        lassign [$inst getLocation] feed_x feed_y
-        lassign [$gate getLocation] gate_x gate_y
-        set distance [ord::dbu_to_microns [expr {abs($gate_x - $feed_x) + abs($gate_y - $feed_y)}]]
-        if {$distance <= $gate_feed_reach} {
-            continue
-        }
-        $inst setLocation [expr {($feed_x + $gate_x) / 2}] [expr {($feed_y + $gate_y) / 2}]
-        lappend moved_feeds [$inst getName]
-        puts [format "eco: %s moved halfway to %s, %.1f um from it" [$inst getName] [$gate getName] $distance]
-    }
-
     set out [open $upsize_file w]
     foreach inst [lsort -unique $changed] {
         puts $out [list size $inst]
-    }
-    foreach inst $moved_feeds {
-        puts $out [list move $inst]
     }
     dict for {inst split} $splits {
         if {$clock_split_parallel} {
@@ -344,14 +308,12 @@ remove_fillers
 set upsized {}
 set splits {}
 set copies {}
-set moved_feeds {}
 set upsize_in [open $upsize_file]
 foreach line [split [read $upsize_in] \n] {
     switch -- [lindex $line 0] {
         size { lappend upsized [lindex $line 1] }
         split { lappend splits [lrange $line 1 end] }
         copy { lappend copies [lrange $line 1 2] }
-        move { lappend moved_feeds [lindex $line 1] }
     }
 }
 close $upsize_in
@@ -373,19 +335,6 @@ foreach pair $copies {
     }
     progress "clock buffer $name split, its farther loads to $copy_name beside it"
 }
-
-# A feed buffer moved by the clock session is placed and routed again
-# with the new cells, its nets with it
-foreach name $moved_feeds {
-    dict unset old_cells $name
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict unset old_pins [$net getName]
-        }
-    }
-}
-progress "[llength $moved_feeds] clock gate feed buffers moved toward their gates"
 
 # Follow the repairs with incremental global routing, and load its routes
 # from the guides in the database. The repairs estimate the nets they
