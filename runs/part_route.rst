@@ -744,3 +744,51 @@ The first round's repair ended at +3.3 ps in its own estimate and read
 ps on the ``u_ctx_mac`` paths. The third round clocked
 ``u_ctx_mac/f1_mean_high[15:18]`` and ``fs1_low[34]`` later by one
 buffer each; the paths that they launch had 399 to 542 ps to spare.
+
+Its whole sign-off run at commit ff883e9 (``signoff run
+signoff/edec_part.toml -j 3 --record``, 59 min beside the top's layout)
+ended ``SIGNOFF FAIL edec_part (not signed off): 27 passed; failed:
+clocks``::
+
+    fail port_skew/func/SS/clk: 0.071973 ns (at most 0.05),
+      u_pass_ctrl/prm_spare[7]$_DFFE_PP_/CLK at 0.4233, mean 0.3513;
+      14 of 3743 port registers over
+
+The 14 registers are ``u_pass_ctrl/prm_spare``, behind the clock gate
+``u_pass_ctrl/_401_``. The tree stage fed that gate from the register-tree
+net of ``clkbuf_1_1_0_clk_regs`` through ``clock_gate_feed_66``, placed
+beside that net's driver at (125.7, 45.1) um, 143 um from the gate at
+(4.8, 67.2) um by the west ports. The wire between them (33.4 fF) made the
+gate's delay 121 ps at SS. Every other check passed, among them:
+
+=========================== ==============================================
+Check                       Result
+=========================== ==============================================
+setup at SS                 +1.6 ps (func), +6,711 ps (shift)
+hold                        +21.2 ps at SS, +14.6 ps at TT, +11.1 ps at FF
+clock slew at TT            56.9 ps
+power                       43.63 mW (clock 5.86 mW, SRAMs 20.14 mW)
+static IR drop              0.423%
+mutants                     96.7% (29 of 30), 95% (19 of 20), survivors
+                            23 and 90
+coverage                    99.4% of lines, 99.4% of branches
+DRC, LVS, routing           pass, pass, 0 violations
+=========================== ==============================================
+
+The run wrote its figures to ``runs/signoff.csv``; that file was put back,
+as the run is not signed off. The views of part-route-13 are the views of
+record (commit ff883e9), so the top could start from them.
+
+part-route-14 tried a fix in the ECO stage (commit 098c406): a gate's feed
+buffer more than 125 um from its gate moved halfway to it. In a what-if on
+part-route-13's database, sizing the feed buffer up took the registers'
+clock only 13.5 ps earlier (BUFx12f), and the gate up, nothing more. The
+move, on part-route-13's routed database, added the feed buffer's input
+wire to the net of ``clkbuf_1_1_0_clk_regs``, which also clocks the
+``u_ctx_fetch`` registers that launch the ``u_ctx_mac`` paths. The first
+round then ended at -31.5 ps at SS (-18.5 ps without the move), at
+``u_ctx_mac/fs1_low[53]``, with a hold buffer on that path, and the run
+was stopped. The move was reverted (commit 692a3d7), and the partition's
+port skew stays open: the gate needs a feed from a tree net near it, which
+the tree stage has to choose, so the partition must be built again from
+its tree stage.

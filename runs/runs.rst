@@ -10,6 +10,14 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-36    top      part-route-13's views, commit  routed    +21.0    n/a         -14  45       11    ECO rounds running when
+                         ff883e9, 12 threads                                                               the records were written
+part-route-14   part     part-route-13's routed         ECO 1,    -31.5    n/a         -4.5 0        0     not kept: feed buffer move
+                         database, ECO at commit        routed                                             reverted
+                         098c406
+part-route-13   part     commit f910abb placed and      ECO 3,    +8.4     n/a         +11  0        0     views of record; sign-off
+                         routed, 14 threads; ECO at     routed                                             FAIL on port skew (72 ps
+                         commit 34f27f1                                                                    at SS), 27 passed
 top-route-35    top      part-route-10's views, commit  global    -48.9    -228        -13  45       n/a   trial: core reset inverter,
                          098cdcf, 4 threads; core                                                          flag and synchronizer in the
                          reset inverter in the control                                                     control block; commit 7b67107

@@ -72,47 +72,56 @@ stream meets the latency bound (section "RTL freeze"), and commits
 request and a core reset. Each change has a bench run that fails without
 it.
 
-The partition is not signed off at the new RTL. part-route-11 laid it
-out at commit 76c7193 and closed timing in its three ECO rounds (setup
-+2.8 ps at SS, hold +12.6 ps at FF in their own view), after a fix of the
-ECO stage for a setup repair that stopped on RSZ-0074 (commit 7683975).
-Its floorplan, though, derived the outline from the synthesized area, and
-the new registers widened it by one 0.432 um step, over the frozen
-outline. The floorplan now takes the frozen outline (commit c61cd48), and
-part-route-12 laid the partition out in it on 14 threads: detailed
-routing ended with no violation in 29 min (11,893 to 0), and its first ECO
-round took setup at SS from -16.4 to -27.2 ps and hold at FF from -6.2 to
-+8.1 ps, but its second round stopped in the incremental global routing
-(GRT-0228, an edge's usage at 65,535), so the partition is not closed.
-Its scan chains were split 1,466, 1,466, 1,466 and 1,463, which the
-floorplan check fails, and the stitching now splits them evenly (commit
-12c48b5, 1,465, 1,465, 1,465 and 1,466 in the CI dry run). So no layout
-of the current RTL and flow exists yet, and the views of record in
-`views/edec_part/` are still part-route-10's, of the RTL before commit
-76c7193: `make -f flow/Makefile part-views-check` fails until a rebuilt
-partition's views are recorded. The partition's last signed-off layout is
-part-route-10, whose whole sign-off run at commit 4db2793 ended `SIGNOFF
-PASS edec_part: 29 passed` (runs record "Partition routing", sections
-"The partition's views of record" and "The rANS loop's substream
-registers").
+The partition is not signed off, on one check. part-route-13 laid it out
+at the current RTL in the frozen outline on 14 threads (placed and routed
+at commit f910abb, ECO rounds at commit 34f27f1), and its views are the
+views of record in `views/edec_part/` (commit ff883e9). Three faults of
+the ECO stage were mended on the way: a later round's buffer removal,
+which stopped the incremental global routing (GRT-0228), clock buffers
+whose names hold an escaped slash, and a clock buffer's copy put behind
+it, which clocked five leaf buffers 38.7 ps late. The rounds then took
+setup at SS from -18.5 to +8.4 ps and hold at FF from -1.2 to +11.1 ps in
+their own view. Its whole sign-off run at commit ff883e9 ended
+`SIGNOFF FAIL edec_part (not signed off): 27 passed; failed: clocks`:
+setup +1.6 ps at SS, hold +11.1 ps at FF, clock slew 56.9 ps, mutants 29
+of 30 and 19 of 20, DRC and LVS clean, but port skew 72.0 ps at SS against
+50 ps, on the 14 `u_pass_ctrl/prm_spare` registers. Their clock gate hangs
+on the tree through a feed buffer 143 um away, which the tree stage placed
+beside the tree net's driver. A move of that buffer in the ECO stage
+delayed the `u_ctx_mac` paths' launch clock and was reverted
+(part-route-14), so the fix belongs in the tree stage. The figures in the
+table above are still those of part-route-8, the last signed-off layout,
+whose RTL predates commit 76c7193 (runs record "Partition routing",
+sections "The later ECO rounds and the split clock buffers" and "The
+rANS loop's substream registers"). `doc/images/edec_part_route13.png` is
+part-route-13's routed database.
 
 The top is not signed off. top-route-31 laid the mended top out against
-part-route-10's views on 12 threads and went through three of its four
-ECO rounds. Detailed routing ended with no violation in 45 min, and the
-rounds took hold at FF from -13.8 to +3.2 ps, but setup at SS stayed
-between -53.0 and -85.6 ps on two paths of the power state: the port
-flag of lanes 4 to 7 (`u_power/ports_open`), whose input takes the core
-reset from the middle of the column through the control block's
-next-state logic, and the isolation enable (`u_power/isolation`), which
-leaves the control block through two gates before it crosses the column
-to the clamps of partitions 4 to 7. Placing both registers in the middle
-of the column made both worse at global routing (top-route-32), and they
-went back. The top's figures in the table above come from top-route-26,
-whose RTL is the one before the mends. Its whole sign-off run ended
-`SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`, and every
-own check passed on its netlists (runs record "Top clock tree and
-routing", sections "The fourth round's whole run" and "The mended top's
-ECO rounds").
+part-route-10's views and went through three of its four ECO rounds with
+setup at SS held at -53.0 to -85.6 ps by two paths of the power state:
+the port flag of lanes 4 to 7 (`u_power/ports_open`) and the isolation
+enable (`u_power/isolation`). Three trial placements through global
+routing (top-route-33 to -35) traced both to the placement around them.
+The core reset's inverter after its synchronizer sat in the middle of the
+column, so the reset ran up to it and down again to the control block's
+next-state logic, and the flag's output inverter stayed in the control
+block while the flag sat in the north. The synchronizer, its inverter and
+the flag now stay in the control block, and the isolation enable goes
+north with its inverter and test-mode gate (commit 7b67107). Against
+part-route-10's views, global routing then gave a worst setup at SS of
+-48.9 ps (TNS -228 ps), against -155.2 ps on top-route-31, with the flag
+at +162 ps and more and the enable's clamped paths at +38.6 ps and more.
+top-route-36, the top against part-route-13's views from synthesis at
+commit ff883e9, met setup at SS with +21.0 ps on its extracted routing
+before any ECO round, with hold at -20.6 ps at SS and -13.7 ps at FF and
+11 violations left by the router. Its ECO rounds were running when these
+records were written, so it has no sign-off run. The top's figures in
+the table above come from top-route-26, whose RTL is the one before the mends. Its whole sign-off
+run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
+and every own check passed on its netlists (runs record "Top clock tree
+and routing", sections "The fourth round's whole run", "The mended top's
+ECO rounds" and "The core reset's inverter and the power state's
+registers").
 
 There is no release. A whole `make signoff` lays the two levels out side
 by side, since the top reads the partition's views of record, and runs
@@ -123,22 +132,19 @@ It has not yet run whole in this form.
 
 What is open:
 
-- A layout of the partition at the current RTL and flow, closed in its
-  ECO rounds, its whole sign-off run (with the mutant draw of the new
-  RTL) and its views as the views of record.
-- The partition's ECO rounds after the first, which read the guides
-  that a round wrote: a setup repair that stops on RSZ-0074 is repeated
-  with sizing and swaps only, but part-route-12's second round stopped in
-  the incremental global routing update (GRT-0228), not yet traced.
-- The top's layout with the mends against the partition's new views,
-  with the two power-state paths above closed, its whole sign-off run, the
-  own checks on its netlists (flat timing, scan, reset, MBIST, isolation,
-  IR maps and spread, layout figures) and the hand-off set.
+- The partition's port skew (72.0 ps at SS on part-route-13 against
+  50 ps): the tree stage must feed each clock gate from a tree net near
+  it, and the partition must be built again from its tree stage, then
+  signed off with `--record`. The top then reads its new views.
+- The top's layout against the partition's views of record, through its
+  ECO rounds (top-route-36 was in them), its whole sign-off run, the own
+  checks on its netlists (flat timing, scan, reset, MBIST, isolation, IR
+  maps and spread, layout figures) and the hand-off set.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
   of every rail (VSS 3.152% on top-route-26), still so in signoff 1.6d
   (`tool:` row, tried again on top-route-22, -24 and -26, and not on
-  top-route-30 and -31, whose sign-off did not run). The own check that
+  top-route-30, -31 and -36, whose sign-off did not run). The own check that
   stands in, `make ir-spread`, passes on the same database (VDD 1.125%,
   VDD_SW 1.879%, VSS 1.429%), and `make ir-maps` draws it.
 - The router's own count of 79 violations after the top's fourth ECO
@@ -166,6 +172,9 @@ What is open:
   - The decodes of `backpressure` that hold each pass's bitstream words
     back work only for a case of one tile step (`small8`), and offer all
     lanes their words in the same cycles.
+- Synthesis writes each cell's source path into the netlist, so a build
+  from a checkout in another folder gives a netlist of other content, and
+  each layout stage after it runs again there instead of being kept.
 - Every open item of sign-off is a row of `signoff/pending`.
 
 ## RTL freeze
@@ -295,8 +304,8 @@ these tests the partition's mutants
 (`signoff run signoff/edec_part.toml --only lock,design,bench,mutants`)
 are caught 29 of 30 and 19 of 20, and only 23 and 90 survive; the draw
 of the RTL with the rANS loop's substream registers also left 8, which
-the test in its row now catches (the draw on that bench, at commit
-e27c911 with the bench and RTL of commit 3aa48e8). The top's
+the test in its row now catches (part-route-13's sign-off run at commit
+ff883e9). The top's
 draw at commit 9765f52 (`make mutants`) is caught 26 of 30 and 18 of 20.
 Its six survivors are those below, and mutant 92, which survived the draw
 of the RTL with the rANS loop's substream registers, is caught by the
