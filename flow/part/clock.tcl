@@ -174,6 +174,16 @@ proc gated_mean {inst} {
     return [clock_arrival $pins]
 }
 set gate_feed_master [[ord::get_db] findMaster $gate_feed_buffer]
+
+# Count the wire from the feed buffer to its gate into the feed's delay.
+# On part-route-13, u_pass_ctrl/_401_ hung on a net 143 um away, and its
+# feed's wire made the gate's delay 121 ps at SS: its 14 port registers
+# were clocked 72 ps after the port registers' mean, where sign-off allows
+# 50 ps. An earlier net is chosen for a far gate, and the balancing below
+# delays its branch if it is then early.
+if {![info exists gate_feed_wire_delay]} {
+    set gate_feed_wire_delay 0.5
+}
 set rehung 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
@@ -197,7 +207,8 @@ foreach inst [$block getInsts] {
             lassign $entry net driver arrival
             lassign [$driver getLocation] dx dy
             set distance [ord::dbu_to_microns [expr {abs($dx - $gx) + abs($dy - $gy)}]]
-            if {$distance > $reach || $arrival > $wanted - $gate_feed_delay || $arrival <= $best_arrival} {
+            set feed_delay [expr {$gate_feed_delay + $gate_feed_wire_delay * $distance}]
+            if {$distance > $reach || $arrival > $wanted - $feed_delay || $arrival <= $best_arrival} {
                 continue
             }
             set best $net
