@@ -792,3 +792,35 @@ was stopped. The move was reverted (commit 692a3d7), and the partition's
 port skew stays open: the gate needs a feed from a tree net near it, which
 the tree stage has to choose, so the partition must be built again from
 its tree stage.
+
+The clock gates' feed in the tree stage (part-route-15)
+-------------------------------------------------------
+
+The tree stage hangs each clock gate on the latest register-tree net near
+it whose arrival leaves room for the feed buffer, reckoned at 45 ps. On
+part-route-13 the nearest such net for ``u_pass_ctrl/_401_`` was 143 um
+away, and the stage's own balancing already found that gate's 18
+registers 58.0 ps late; only a late branch can't be balanced. The stage
+now counts the feed's wire at 0.5 ps/um into that delay (commit ef8a3c6),
+so that a far gate hangs on an earlier net and the balancing delays it.
+
+part-route-15 rebuilt part-route-13 from its tree stage with that change,
+through global routing, on 8 threads instead of 14. The gate went on
+``delaynet_24_clk`` at 160.2 ps instead of ``clknet_1_1_0_clk_regs`` at
+235.5 ps. A probe on the global routes at SS, which takes the registers on
+paths from the inputs or to the outputs as port registers (5,929, more
+than sign-off's 3,743), gave:
+
+=========================== ================ ================
+Global routing              part-route-13    part-route-15
+=========================== ================ ================
+``prm_spare[7]`` clock,     +68.2 ps         -4.4 ps
+against the registers' mean
+setup at SS                 -39.4 ps         -43.3 ps
+total negative slack        -337 ps          -1,050 ps
+hold at FF                  +0.1 ps          +9.6 ps
+=========================== ================ ================
+
+The run was not routed. The views of record are still part-route-13's, so
+a partition rebuilt at commit ef8a3c6 will differ from them until it is
+laid out, signed off and recorded.

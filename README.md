@@ -89,7 +89,13 @@ of 30 and 19 of 20, DRC and LVS clean, but port skew 72.0 ps at SS against
 on the tree through a feed buffer 143 um away, which the tree stage placed
 beside the tree net's driver. A move of that buffer in the ECO stage
 delayed the `u_ctx_mac` paths' launch clock and was reverted
-(part-route-14), so the fix belongs in the tree stage. The figures in the
+(part-route-14). The tree stage now counts the feed's wire when it picks
+the net (commit ef8a3c6): rebuilt from that stage through global routing
+(part-route-15), the registers' clock came 4.4 ps ahead of the mean,
+from 68.2 ps after it. That build was not routed, so a partition rebuilt
+at the current flow differs from the views of record, and
+`make -f flow/Makefile part-views-check` fails until it is laid out,
+signed off and recorded. The figures in the
 table above are still those of part-route-8, the last signed-off layout,
 whose RTL predates commit 76c7193 (runs record "Partition routing",
 sections "The later ECO rounds and the split clock buffers" and "The
@@ -114,8 +120,11 @@ at +162 ps and more and the enable's clamped paths at +38.6 ps and more.
 top-route-36, the top against part-route-13's views from synthesis at
 commit ff883e9, met setup at SS with +21.0 ps on its extracted routing
 before any ECO round, with hold at -20.6 ps at SS and -13.7 ps at FF and
-11 violations left by the router. Its ECO rounds were running when these
-records were written, so it has no sign-off run. The top's figures in
+11 violations left by the router, all on one net (`ga_esrv_rsp_data[47]`,
+routed across `u_part1` on M6 and M7). Its first ECO round routed the
+whole top again and ended at +0.9 ps at SS and -5.3 ps at FF with the same
+11 violations. Its later rounds were running when these records were
+written, so it has no sign-off run. The top's figures in
 the table above come from top-route-26, whose RTL is the one before the mends. Its whole sign-off
 run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
 and every own check passed on its netlists (runs record "Top clock tree
@@ -133,11 +142,12 @@ It has not yet run whole in this form.
 What is open:
 
 - The partition's port skew (72.0 ps at SS on part-route-13 against
-  50 ps): the tree stage must feed each clock gate from a tree net near
-  it, and the partition must be built again from its tree stage, then
-  signed off with `--record`. The top then reads its new views.
+  50 ps): the partition laid out again from its tree stage with commit
+  ef8a3c6, signed off with `--record`, and its views recorded. The top
+  then reads the new views.
 - The top's layout against the partition's views of record, through its
-  ECO rounds (top-route-36 was in them), its whole sign-off run, the own
+  ECO rounds (top-route-36 was in them), with the net that crosses
+  `u_part1` on its blocked layers routed clean, its whole sign-off run, the own
   checks on its netlists (flat timing, scan, reset, MBIST, isolation, IR
   maps and spread, layout figures) and the hand-off set.
 - The static drop at the top in sign-off: sign-off draws each
