@@ -95,12 +95,12 @@ the net (commit ef8a3c6): rebuilt from that stage through global routing
 from 68.2 ps after it. That build was not routed, so a partition rebuilt
 at the current flow differs from the views of record, and
 `make -f flow/Makefile part-views-check` fails until it is laid out,
-signed off and recorded. The figures in the
-table above are still those of part-route-8, the last signed-off layout,
-whose RTL predates commit 76c7193 (runs record "Partition routing",
-sections "The later ECO rounds and the split clock buffers" and "The
-rANS loop's substream registers"). `doc/images/edec_part_route13.png` is
-part-route-13's routed database.
+signed off and recorded. The figures in the table above are still those
+of part-route-8, the last signed-off layout, whose RTL predates commit
+76c7193 (runs record "Partition routing", sections "The rANS loop's
+substream registers", "The later ECO rounds and the split clock buffers"
+and "The clock gates' feed in the tree stage").
+`doc/images/edec_part_route13.png` is part-route-13's routed database.
 
 The top is not signed off. top-route-31 laid the mended top out against
 part-route-10's views and went through three of its four ECO rounds with
@@ -124,9 +124,9 @@ before any ECO round, with hold at -20.6 ps at SS and -13.7 ps at FF and
 routed across `u_part1` on M6 and M7). Its first ECO round routed the
 whole top again and ended at +0.9 ps at SS and -5.3 ps at FF with the same
 11 violations. Its later rounds were running when these records were
-written, so it has no sign-off run. The top's figures in
-the table above come from top-route-26, whose RTL is the one before the mends. Its whole sign-off
-run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
+written, so it has no sign-off run. The top's figures in the table above
+come from top-route-26, whose RTL is the one before the mends. Its whole
+sign-off run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
 and every own check passed on its netlists (runs record "Top clock tree
 and routing", sections "The fourth round's whole run", "The mended top's
 ECO rounds" and "The core reset's inverter and the power state's
@@ -137,7 +137,8 @@ by side, since the top reads the partition's views of record, and runs
 the partition's sign-off and the gate-level checks beside the top's
 stages. By the stage times of top-route-31, the top's layout takes about
 four hours and its sign-off run and the checks that follow about two more.
-It has not yet run whole in this form.
+It has not yet run whole in this form, and until the partition's views
+are recorded again it stops at the check of the rebuilt partition's views.
 
 What is open:
 
