@@ -13,7 +13,7 @@ Run             Level    Source                         Stage     WNS (ps) TNS (
 part-route-15   part     part-route-13 from its tree    global    -43.3    -1,050      +9.6 0        n/a   trial: gate feed with its
                          stage, commit ef8a3c6, 8                                                          wire counted; prm_spare[7]
                          threads                                                                           -4.4 ps from the mean
-top-route-36    top      part-route-13's views, commit  ECO 1,    +0.9     n/a         -5.3 45       11    ECO rounds running when
+top-route-36    top      part-route-13's views, commit  ECO 2,    -26.5    n/a         -3.1 45       11    ECO rounds running when
                          ff883e9, 12 threads; +21.0     routed                                             the records were written;
                          ps routed before the rounds                                                       11 violations on one net
 part-route-14   part     part-route-13's routed         ECO 1,    -31.5    n/a         -4.5 0        0     not kept: feed buffer move

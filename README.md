@@ -123,8 +123,9 @@ before any ECO round, with hold at -20.6 ps at SS and -13.7 ps at FF and
 11 violations left by the router, all on one net (`ga_esrv_rsp_data[47]`,
 routed across `u_part1` on M6 and M7). Its first ECO round routed the
 whole top again and ended at +0.9 ps at SS and -5.3 ps at FF with the same
-11 violations. Its later rounds were running when these records were
-written, so it has no sign-off run. The top's figures in the table above
+11 violations, and its second at -26.5 ps at SS and -3.1 ps at FF. Its
+later rounds were running when these records were written, so it has no
+sign-off run. The top's figures in the table above
 come from top-route-26, whose RTL is the one before the mends. Its whole
 sign-off run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
 and every own check passed on its netlists (runs record "Top clock tree
