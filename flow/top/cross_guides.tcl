@@ -90,7 +90,7 @@ proc cross_guides {} {
                 set x [expr {([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
             }
-            lappend points [list $x $y]
+            lappend points [list $x $y [[[$term getInst] getMaster] isBlock]]
         }
         lassign $points first second
         lassign $first x1 y1
@@ -126,7 +126,11 @@ proc cross_guides {} {
         }
 
         # Cross in the column of one pin, outside the M7 keep-out, and jog
-        # on M6 in the other pin's channel
+        # on M6 in the other pin's channel. A partition's pin takes the
+        # column, so that the jog runs at the cell: along a partition's
+        # edge it crosses the via stacks of that partition's other pins, and
+        # on top-route-36 the 13.7 um jog of ga_esrv_rsp_data[47] there kept
+        # 11 router violations through every ECO round.
         set order {}
         foreach point [list $first $second] other [list $second $first] {
             set x [lindex $point 0]
@@ -134,6 +138,7 @@ proc cross_guides {} {
                 lappend order [list $point $other]
             }
         }
+        set order [lsort -integer -decreasing -index {0 2} $order]
         if {[llength $order] == 0} {
             puts "cross_guides: [$net getName] detours [ord::dbu_to_microns [expr {$length - $distance}]] um, both pins in the M7 keep-out, left"
             continue
