@@ -125,13 +125,14 @@ set eco_setup_case {scan_en 0}
 # so the first round routes the whole top again on new guides. The
 # later ones route only the nets that they changed.
 set eco_route_whole {12_eco 1 13_eco 0 14_eco 0 15_eco 0}
-# The third round keeps every buffer in its setup repair (on
-# top-route-24 the buffer removals left the repair's own worst path, a
-# scan input into u_part6, at -100.0 and -93.7 ps after the first two
-# rounds, from -21.3 and -18.4), and repairs hold with a margin that
-# covers what the second round's routing took (5 ps repaired, -4.7 to
-# -6.9 ps read by sign-off after routing)
-set eco_buffer_removal {12_eco 1 13_eco 1 14_eco 0 15_eco 0}
+# Only the first round removes buffers in its setup repair. On
+# top-route-24 the removals left the repair's own worst path, a scan
+# input into u_part6, at -100.0 and -93.7 ps after the first two rounds,
+# from -21.3 and -18.4, and on top-route-36 the second round removed 55
+# buffers and went from +0.9 to -26.5 ps. The third round repairs hold
+# with a margin that covers what the second round's routing took (5 ps
+# repaired, -4.7 to -6.9 ps read by sign-off after routing)
+set eco_buffer_removal {12_eco 1 13_eco 0 14_eco 0 15_eco 0}
 set eco_hold_margin {12_eco 5.0 13_eco 5.0 14_eco 15.0 15_eco 10.0}
 # A fourth round takes what the third round's routing left: its repair
 # passes rerouted nets beside the new ones, and on top-route-26 one of
