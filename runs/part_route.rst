@@ -824,3 +824,57 @@ hold at FF                  +0.1 ps          +9.6 ps
 The run was not routed. The views of record are still part-route-13's, so
 a partition rebuilt at commit ef8a3c6 will differ from them until it is
 laid out, signed off and recorded.
+
+The partition built again at the current flow (part-route-16)
+-------------------------------------------------------------
+
+part-route-16 is the partition from synthesis to its ECO rounds on 14
+threads at commit b65c775, whose partition flow is that of commit
+ef8a3c6. Up to global routing it repeats part-route-15 (the tree stage's
+gate on ``delaynet_24_clk`` at 160.2 ps, setup at SS -43.3 ps, TNS -1,050
+ps, hold at FF +9.6 ps, ``prm_spare[7]`` 4.4 ps ahead of the port
+registers' mean on the global routes), though it ran on 14 threads
+instead of 8.
+
+========== ====== ============================================================
+Stage      Ended  Result
+========== ====== ============================================================
+synthesis  19:50  3 min
+8_place    20:02  51,754 cells, SLVT 8.1%; setup at SS -4.0 ps on estimates
+9_cts      20:42  6,545 hold buffers, 87 balancing buffers; setup -34.4 ps
+10_grt     20:59  no overflow; setup at SS -43.3 ps, hold at FF +9.6 ps
+11_route   21:57  57 min; 15,963, 2,833, 1,975, 60, 8, 6, 6 and 0 violations;
+                  21.4 GB
+12_eco     22:35  32 min, beside a trial of the top's routing on 6 threads
+13_eco     23:10  35 min
+14_eco     23:26  16 min
+========== ====== ============================================================
+
+The rounds, in their own view:
+
+============ ======== ======== ======== ==========================================
+Round        Setup SS Hold SS  Hold FF  Minutes, changes
+============ ======== ======== ======== ==========================================
+routed       -23.4    -9.1     -8.4
+12_eco       -27.5    +16.9    +8.9     32; 435 cells added, 2 clock buffers
+                                        split, 888 nets, 0 violations
+13_eco       -6.7     +17.1    +12.4    35; 72 added, 1,027 nets, DRT-1231 on
+                                        ``u_ctx_mac/fusion_set[82]/SI``
+14_eco       +7.1     +17.1    +13.0    16; 10 registers clocked later, 19
+                                        added, 33 nets, 0 violations
+============ ======== ======== ======== ==========================================
+
+In the second round the router stopped at 80% of its first pass on a pin
+without an access point (DRT-1231). The stage took the wire off that
+pin's net (``u_ctx_mac/_00065_``) and routed again: 2,622 violations
+after the new nets, then 1,814 and 1,191 after two repair passes, and
+each of the remaining eighteen passes ended at once at 1,191. The round
+wrote its database with that count. The third round, in a session of its
+own, counted 60 violations after its first pass and 0 after two repair
+passes, so the 1,191 were not on the database that it read. Why the
+later passes of the second attempt did nothing was not traced, and the
+stage still writes a database whatever the router's last count.
+
+The views of record are part-route-16's (commit 3392a39). Only the LEF
+is equal to part-route-13's. ``doc/images/edec_part_route16.png`` is its
+routed database.

@@ -100,7 +100,7 @@ of part-route-8, the last signed-off layout, whose RTL predates commit
 76c7193 (runs record "Partition routing", sections "The rANS loop's
 substream registers", "The later ECO rounds and the split clock buffers"
 and "The clock gates' feed in the tree stage").
-`doc/images/edec_part_route13.png` is part-route-13's routed database.
+`doc/images/edec_part_route16.png` is part-route-16's routed database.
 
 The top is not signed off. top-route-31 laid the mended top out against
 part-route-10's views and went through three of its four ECO rounds with
