@@ -40,6 +40,15 @@ top-route: $(BUILD)/top/final.odb
 top-gds: $(BUILD)/top/final.gds
 top-views: $(BUILD)/top/views.done
 
+# The top reads the routed partition's views of record from synthesis on:
+# its abstract, its Liberty and its registers' mean clock arrival per
+# corner. They are set ahead of the rules that name them, since make
+# expands a rule's prerequisites as it reads the rule. Only the top's GDS waits for the rebuilt partition, whose views
+# must equal the record.
+RECORD_VIEWS := views/edec_part
+PART_VIEWS := $(RECORD_VIEWS)/edec_part.lef \
+	$(foreach corner,slow typical fast,$(RECORD_VIEWS)/edec_part_$(corner).lib $(RECORD_VIEWS)/edec_part_$(corner).clock)
+
 # Synthesis
 $(BUILD)/part/synth.v: flow/part/config.mk flow/synth.tcl $(PART_RTL) $(PART_SDC)
 	mkdir -p $(@D)
@@ -90,13 +99,6 @@ $(BUILD)/top/8_place.odb: flow/top/stages.tcl flow/top/partition_clock.tcl
 $(BUILD)/top/9_cts.odb: flow/top/partition_clock.tcl
 $(foreach stage,10_grt 12_eco 13_eco 14_eco 15_eco,$(BUILD)/top/$(stage).odb): flow/top/cross_guides.tcl
 
-# The top reads the routed partition's views of record from synthesis on:
-# its abstract, its Liberty and its registers' mean clock arrival per
-# corner. Only the top's GDS waits for the rebuilt partition, whose views
-# must equal the record.
-RECORD_VIEWS := views/edec_part
-PART_VIEWS := $(RECORD_VIEWS)/edec_part.lef \
-	$(foreach corner,slow typical fast,$(RECORD_VIEWS)/edec_part_$(corner).lib $(RECORD_VIEWS)/edec_part_$(corner).clock)
 # Every stage reads them, so their content is among each stage's inputs
 $(foreach stage,1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn 8_place 9_cts 10_grt 11_route 12_eco final,\
 	$(BUILD)/top/$(stage).odb): $(PART_VIEWS)
