@@ -72,86 +72,66 @@ stream meets the latency bound (section "RTL freeze"), and commits
 request and a core reset. Each change has a bench run that fails without
 it.
 
-The partition is not signed off, on one check. part-route-13 laid it out
-at the current RTL in the frozen outline on 14 threads (placed and routed
-at commit f910abb, ECO rounds at commit 34f27f1), and its views are the
-views of record in `views/edec_part/` (commit ff883e9). Three faults of
-the ECO stage were mended on the way: a later round's buffer removal,
-which stopped the incremental global routing (GRT-0228), clock buffers
-whose names hold an escaped slash, and a clock buffer's copy put behind
-it, which clocked five leaf buffers 38.7 ps late. The rounds then took
-setup at SS from -18.5 to +8.4 ps and hold at FF from -1.2 to +11.1 ps in
-their own view. Its whole sign-off run at commit ff883e9 ended
-`SIGNOFF FAIL edec_part (not signed off): 27 passed; failed: clocks`:
-setup +1.6 ps at SS, hold +11.1 ps at FF, clock slew 56.9 ps, mutants 29
-of 30 and 19 of 20, DRC and LVS clean, but port skew 72.0 ps at SS against
-50 ps, on the 14 `u_pass_ctrl/prm_spare` registers. Their clock gate hangs
-on the tree through a feed buffer 143 um away, which the tree stage placed
-beside the tree net's driver. A move of that buffer in the ECO stage
-delayed the `u_ctx_mac` paths' launch clock and was reverted
-(part-route-14). The tree stage now counts the feed's wire when it picks
-the net (commit ef8a3c6): rebuilt from that stage through global routing
-(part-route-15), the registers' clock came 4.4 ps ahead of the mean,
-from 68.2 ps after it. That build was not routed, so a partition rebuilt
-at the current flow differs from the views of record, and
-`make -f flow/Makefile part-views-check` fails until it is laid out,
-signed off and recorded. The figures in the table above are still those
-of part-route-8, the last signed-off layout, whose RTL predates commit
-76c7193 (runs record "Partition routing", sections "The rANS loop's
-substream registers", "The later ECO rounds and the split clock buffers"
-and "The clock gates' feed in the tree stage").
+The partition is signed off at the current RTL. part-route-16 laid it out
+from synthesis in the frozen outline on 14 threads at commit b65c775, and
+its views are the views of record in `views/edec_part/` (commit 3392a39).
+The tree stage now counts the wire from a clock gate's feed buffer to the
+gate when it picks the tree net for that gate (commit ef8a3c6). On
+part-route-13 the feed of `u_pass_ctrl/_401_` stood 143 um from the gate,
+and its 14 `prm_spare` port registers were clocked 72.0 ps after the port
+registers' mean at SS, against the limit of 50 ps. The ECO rounds took
+setup at SS from -23.4 to +7.1 ps and hold at FF from -8.4 to +13.0 ps in
+their own view. Its whole sign-off run (`--record`) ended
+`SIGNOFF PASS edec_part`. The partition's figures in the table above come
+from that run (runs record "Partition routing", sections "The clock
+gates' feed in the tree stage" and "The partition built again at the
+current flow").
 `doc/images/edec_part_route16.png` is part-route-16's routed database.
 
-The top is not signed off. top-route-31 laid the mended top out against
-part-route-10's views and went through three of its four ECO rounds with
-setup at SS held at -53.0 to -85.6 ps by two paths of the power state:
-the port flag of lanes 4 to 7 (`u_power/ports_open`) and the isolation
-enable (`u_power/isolation`). Three trial placements through global
-routing (top-route-33 to -35) traced both to the placement around them.
-The core reset's inverter after its synchronizer sat in the middle of the
-column, so the reset ran up to it and down again to the control block's
-next-state logic, and the flag's output inverter stayed in the control
-block while the flag sat in the north. The synchronizer, its inverter and
-the flag now stay in the control block, and the isolation enable goes
-north with its inverter and test-mode gate (commit 7b67107). Against
-part-route-10's views, global routing then gave a worst setup at SS of
--48.9 ps (TNS -228 ps), against -155.2 ps on top-route-31, with the flag
-at +162 ps and more and the enable's clamped paths at +38.6 ps and more.
-top-route-36, the top against part-route-13's views from synthesis at
-commit ff883e9, met setup at SS with +21.0 ps on its extracted routing
-before any ECO round, with hold at -20.6 ps at SS and -13.7 ps at FF and
-11 violations left by the router, all on one net (`ga_esrv_rsp_data[47]`,
-routed across `u_part1` on M6 and M7). Its first ECO round routed the
-whole top again and ended at +0.9 ps at SS and -5.3 ps at FF with the same
-11 violations, and its second at -26.5 ps at SS and -3.1 ps at FF. Its
-later rounds were running when these records were written, so it has no
-sign-off run. The top's figures in the table above
-come from top-route-26, whose RTL is the one before the mends. Its whole
-sign-off run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
+The top is not signed off. Its placement keeps the core reset's
+synchronizer, its inverter and the port flag of lanes 4 to 7 in the
+control block, and takes the isolation enable north with its inverter
+and test-mode gate (commit 7b67107), which cleared the two power-state
+paths that held top-route-31 at -53.0 to -85.6 ps. top-route-36, against
+part-route-13's views, then met setup at SS with +21.0 ps on its extracted
+routing before any ECO round, but the router left 11 violations on one net
+(`ga_esrv_rsp_data[47]`) through every round, and its second round's
+buffer removal took setup to -26.5 ps. The net's guide over M7 now crosses
+in the column of the partition's pin and jogs on M6 at the cell, away
+from the partition's other pins (commit be6b4cd), and only the first ECO
+round removes buffers (commit b916645). top-route-38, the top against
+part-route-16's views from synthesis at commit 3392a39, reached global
+routing with setup at SS at -15.8 ps, hold at FF at -8.5 ps and an
+overflow of 46. Its detailed routing was stopped in its second pass,
+so the top has no layout at the current views and no sign-off run. The top's figures in the table above come from
+top-route-26, whose RTL is the one before the mends. Its whole sign-off
+run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
 and every own check passed on its netlists (runs record "Top clock tree
-and routing", sections "The fourth round's whole run", "The mended top's
-ECO rounds" and "The core reset's inverter and the power state's
-registers").
+and routing", sections "The fourth round's whole run", "The top against
+part-route-13's views" and "The top against part-route-16's views").
 
 There is no release. A whole `make signoff` lays the two levels out side
 by side, since the top reads the partition's views of record, and runs
 the partition's sign-off and the gate-level checks beside the top's
 stages. By the stage times of top-route-31, the top's layout takes about
 four hours and its sign-off run and the checks that follow about two more.
-It has not yet run whole in this form, and until the partition's views
-are recorded again it stops at the check of the rebuilt partition's views.
+It has not yet run whole in this form.
 
 What is open:
 
-- The partition's port skew (72.0 ps at SS on part-route-13 against
-  50 ps): the partition laid out again from its tree stage with commit
-  ef8a3c6, signed off with `--record`, and its views recorded. The top
-  then reads the new views.
-- The top's layout against the partition's views of record, through its
-  ECO rounds (top-route-36 was in them), with the net that crosses
-  `u_part1` on its blocked layers routed clean, its whole sign-off run, the own
-  checks on its netlists (flat timing, scan, reset, MBIST, isolation, IR
-  maps and spread, layout figures) and the hand-off set.
+- The top's layout against part-route-16's views through its ECO rounds
+  (top-route-38 stopped in detailed routing), with `ga_esrv_rsp_data[47]`
+  routed clean on its new guide, its whole sign-off run, the own checks on
+  its netlists (flat timing, scan, reset, MBIST, isolation, IR maps and
+  spread, layout figures) and the hand-off set.
+- When the ECO stage's router stops on a pin without an access point
+  (DRT-1231), the stage takes that net's wire off and routes again. On
+  part-route-16's second round the repair passes of that second attempt
+  ended at once from their third on, and the round wrote its database at
+  the router's count of 1,191 violations. The next round counted 60 after
+  its first pass and 0 after two, and sign-off's routing check passed, so
+  the count was not on the database, but the cause is not traced and the
+  stage writes a database whatever the router's last count.
 - The static drop at the top in sign-off: sign-off draws each
   partition's power at one node at its centre, which is the worst node
   of every rail (VSS 3.152% on top-route-26), still so in signoff 1.6d
