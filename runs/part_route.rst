@@ -878,3 +878,27 @@ stage still writes a database whatever the router's last count.
 The views of record are part-route-16's (commit 3392a39). Only the LEF
 is equal to part-route-13's. ``doc/images/edec_part_route16.png`` is its
 routed database.
+
+Its whole sign-off run (``signoff run signoff/edec_part.toml -j 3
+--record``, 100 min beside the top's layout and a CI run) ended
+``SIGNOFF PASS edec_part: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``:
+
+=========================== ==============================================
+Check                       Result
+=========================== ==============================================
+setup at SS                 +5.9 ps (func), +6,713 ps (shift)
+hold                        +17.1 ps at SS, +14.2 ps at TT, +13.0 ps at FF
+port skew                   46.7 ps at SS, 31.9 ps at TT, 24.5 ps at FF
+clock slew at TT            52.9 ps
+power                       43.80 mW (clock 6.01 mW, SRAMs 20.14 mW)
+static IR drop              VDD 0.392%, VSS 0.394%
+mutants                     96.7% (29 of 30), 95% (19 of 20), survivors
+                            23 and 90
+coverage                    99.4% of lines, 99.4% of branches
+DRC, LVS, routing           pass, pass, 0 violations
+=========================== ==============================================
+
+The port skew's latest register at SS is now
+``u_regs/table_stage[113]``, 46.7 ps ahead of the mean; the
+``prm_spare`` registers are no longer among the extremes.

@@ -1,21 +1,21 @@
 name,figure,value
 edec_part,bench_anchor_rate_permille,1000
-edec_part,bench_latency_cycles,19
-edec_part,bench_nonanchor_end_ns,102106
+edec_part,bench_latency_cycles,17
+edec_part,bench_nonanchor_end_ns,102104
 edec_part,bench_nonanchor_rate_permille,1000
-edec_part,bench_nonanchor_start_ns,98071
-edec_part,cell_area_um2,7082.95
+edec_part,bench_nonanchor_start_ns,98070
+edec_part,cell_area_um2,7229.13
 edec_part,core_area_um2,18811.7
 edec_part,die_area_um2,19444.4
 edec_part,excepted_endpoints,0
 edec_part,exceptions,2
-edec_part,hold_slack_ns,0.00804
+edec_part,hold_slack_ns,0.012998
 edec_part,period_ns,1
-edec_part,power_mw,43.0904
-edec_part,setup_slack_ns,0.006168
-edec_part,synth_cells,46645
-edec_part,timed_endpoints,24486
-edec_part,wire_length_um,325402
+edec_part,power_mw,43.7963
+edec_part,setup_slack_ns,0.005899
+edec_part,synth_cells,47075
+edec_part,timed_endpoints,25030
+edec_part,wire_length_um,327937
 edec_top,bench_anchor_rate_permille,1000
 edec_top,bench_latency_cycles,18
 edec_top,bench_nonanchor_end_ns,102106

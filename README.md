@@ -24,27 +24,27 @@ crossing them, the channels between them.
 
 ## Targets and results
 
-Neither level is signed off at the current RTL (see Status). The
-partition's figures below come from its last signed-off layout, whose RTL
-predates the rANS loop change of commit 76c7193, and the top's from
-top-route-26, whose RTL predates the four mends of commits 208a07e and
-34a08a1 (section "RTL freeze"). Each figure names the run that made it.
+The partition is signed off at the current RTL, and its figures below
+come from that sign-off run (part-route-16, main at commit 3392a39). The
+top is not (see Status): its figures come from top-route-26, whose RTL
+predates the four mends of commits 208a07e and 34a08a1 (section "RTL
+freeze"). Each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-8 run |
+| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-16 run |
 | Non-anchor rate per lane | 1000 per mille | 1000 | same |
 | West-to-east latency | at most 21 cycles | 17 (`workload`), 20 (worst, `edges`, and `pauses` with words behind pauses of 1 to 3 cycles) | sign-off bench at commit 9ecce35 |
-| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-8 sign-off |
-| Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-8 sign-off |
-| Setup at SS, partition | met | +6.2 ps (func and shift) | part-route-8 sign-off |
-| Hold, partition | met at SS and FF | +13.6 ps at SS, +8.0 ps at FF | part-route-8 sign-off |
-| Router violations, DRC, LVS, partition | none | 0, pass, pass | part-route-8 sign-off |
-| Clock slew at TT, partition | at most 60 ps | 54.7 ps | part-route-8 sign-off |
-| Port skew, partition | at most 50 ps | 43.8 ps at SS, 34.2 ps at TT and FF | part-route-8 sign-off |
-| Static IR drop, partition | 0.5% | VDD 0.411%, VSS 0.382% | part-route-8 sign-off |
-| Partition power (workload, non-anchor pass) | | 43.09 mW (43.09 mW, of which clock 5.55 mW and SRAMs 20.13 mW, on part-route-7) | part-route-8 sign-off |
-| Cells, partition | 81,000 ceiling, buffers and ties aside | 42,776 logic cells | part-route-8 sign-off |
+| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-16 sign-off |
+| Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-16 sign-off |
+| Setup at SS, partition | met | +5.9 ps (`func`), +6,713 ps (`shift`) | part-route-16 sign-off |
+| Hold, partition | met at SS and FF | +17.1 ps at SS, +13.0 ps at FF | part-route-16 sign-off |
+| Router violations, DRC, LVS, partition | none | 0, pass, pass | part-route-16 sign-off |
+| Clock slew at TT, partition | at most 60 ps | 52.9 ps | part-route-16 sign-off |
+| Port skew, partition | at most 50 ps | 46.7 ps at SS, 31.9 ps at TT, 24.5 ps at FF | part-route-16 sign-off |
+| Static IR drop, partition | 0.5% | VDD 0.392%, VSS 0.394% | part-route-16 sign-off |
+| Partition power (workload, non-anchor pass) | | 43.80 mW, of which clock 6.01 mW and SRAMs 20.14 mW | part-route-16 sign-off |
+| Cells, partition | 81,000 ceiling, buffers and ties aside | 43,193 logic cells | part-route-16 sign-off |
 | Top power (workload, non-anchor pass) | | 358.29 mW with the partitions at 43.09 mW each | top-route-26 sign-off, fourth round |
 | Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
 | Setup at SS, top | met | +3.2 ps (`bs_data[249]` into `u_lane_in7`); -0.43 ps after the third round | top-route-26 sign-off, fourth round |
@@ -65,7 +65,8 @@ top-route-26, whose RTL predates the four mends of commits 208a07e and
 
 ## Status
 
-Neither level is signed off at the current RTL. Commit 76c7193 changes
+The partition is signed off at the current RTL, and the top is not.
+Commit 76c7193 changes
 the partition's rANS loop, so that a parameter word behind a pause in its
 stream meets the latency bound (section "RTL freeze"), and commits
 208a07e and 34a08a1 mend four faults of the top at a power-down, a power
