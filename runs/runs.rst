@@ -13,8 +13,8 @@ Run             Level    Source                         Stage     WNS (ps) TNS (
 top-route-38    top      part-route-16's views, commit  global    -15.8    -383        -8.5 46       n/a   detailed routing stopped in
                          3392a39, 12 threads                                                               its second pass (5,525
                                                                                                            violations after the first)
-part-route-16   part     commit b65c775 from            ECO 3,    +7.1     0           +13  0        0     views of record
-                         synthesis, 14 threads          routed
+part-route-16   part     commit b65c775 from            ECO 3,    +7.1     0           +13  0        0     views of record; SIGNOFF
+                         synthesis, 14 threads          routed                                             PASS
 top-route-37    top      top-route-36 from global       global    -142.6   n/a         -20  45       n/a   trial: cross guide at the
                          routing, commit be6b4cd                                                           partition's pin; routing
                                                                                                            stopped in its first pass
