@@ -17,10 +17,10 @@ edec_part,synth_cells,47075
 edec_part,timed_endpoints,25030
 edec_part,wire_length_um,327937
 edec_top,bench_anchor_rate_permille,1000
-edec_top,bench_latency_cycles,18
-edec_top,bench_nonanchor_end_ns,102106
+edec_top,bench_latency_cycles,17
+edec_top,bench_nonanchor_end_ns,102104
 edec_top,bench_nonanchor_rate_permille,1000
-edec_top,bench_nonanchor_start_ns,98071
+edec_top,bench_nonanchor_start_ns,98070
 edec_top,cell_area_um2,4380.09
 edec_top,core_area_um2,203865
 edec_top,die_area_um2,208725
