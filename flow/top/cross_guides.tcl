@@ -111,9 +111,21 @@ proc cross_guides {} {
             continue
         }
 
-        # A partition must lie between the two pins' channels
-        set y_low [expr {min($y1, $y2)}]
-        set y_high [expr {max($y1, $y2)}]
+        # A partition must lie between the two pins' channels. A
+        # partition's pin counts at its partition's nearer edge, so that a
+        # net from a channel to a pin on the far edge of that pin's own
+        # partition crosses that partition.
+        set edge_ys {}
+        foreach term $terms point $points {
+            lassign $point x y block
+            if {$block} {
+                set box [[$term getInst] getBBox]
+                set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] : [$box yMax]}]
+            }
+            lappend edge_ys $y
+        }
+        set y_low [tcl::mathfunc::min {*}$edge_ys]
+        set y_high [tcl::mathfunc::max {*}$edge_ys]
         set between 0
         foreach part $parts {
             lassign $part px0 py0 px1 py1
