@@ -53,8 +53,9 @@ set upsize_file $build_dir/${round}_clock_upsize.txt
 # level says otherwise. Put behind it on part-route-13, the copy of
 # clkbuf_4_11_0_clk_regs delayed five of its leaf buffers by 38.7 ps, and
 # the worst path, launched from u_ctx_fetch/_6177_ behind one of them,
-# went from -18.5 to -30.4 ps.
-foreach {name default} {clock_split_parallel 1 eco_slew_margin 0} {
+# went from -18.5 to -30.4 ps. The split session below puts its buffers
+# in front of loads across a partition (slew_split_buffer).
+foreach {name default} {clock_split_parallel 1 eco_slew_margin 0 slew_split_buffer BUFx6f_ASAP7_75t_R} {
     if {![info exists $name]} {
         set $name $default
     }
@@ -213,6 +214,189 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     exit
 }
 
+# Give the loads over the slew target that lie across a partition from
+# their driver a buffer chain of their own, in a session of its own on the
+# clock session's database with the routed wires at SS, for a level with
+# its own guides over M7 (route_guides). The global router takes such a
+# load round the partition on the low layers, and guides over M7 are
+# made for two-pin nets only. A first buffer beside the driver takes
+# the net's such loads behind the same partitions; a single load hangs on
+# it, a group gets a second buffer among them, so that the net that
+# crosses has two pins. The new cells are listed for the repair session,
+# which places them with the other new cells and routes their nets. They
+# are kept as the port buffers are, so that no setup repair takes them
+# out again.
+if {[info exists ::env(ECO_SLEW_SPLIT)]} {
+    set library_corners {SS}
+    set clock_tree_built 1
+    set input_db $clock_db
+    source flow/load.tcl
+    read_spef $routed_spef
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    set split_master [[ord::get_db] findMaster $slew_split_buffer]
+
+    # The partitions' spans, and a y that counts a partition's pin at
+    # that partition's nearer edge
+    set parts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend parts [list [$box yMin] [$box yMax]]
+        }
+    }
+    proc term_point {term} {
+        set inst [$term getInst]
+        set box [$inst getBBox]
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] : [$box yMax]}]
+        }
+        return [list $x $y]
+    }
+    # The partitions that lie wholly between two heights, as one key
+    proc parts_between {y1 y2} {
+        global parts
+        set low [expr {min($y1, $y2)}]
+        set high [expr {max($y1, $y2)}]
+        set found {}
+        foreach part $parts {
+            lassign $part py0 py1
+            if {$py0 >= $low && $py1 <= $high} {
+                lappend found $py0
+            }
+        }
+        return [lsort -integer $found]
+    }
+    # A new buffer at a place, on the given input net, driving a new net
+    # that takes that net's guides, as incremental global routing wants
+    # guides on every net
+    proc new_buffer {name x y input_net} {
+        global block split_master
+        set inst [odb::dbInst_create $block $split_master $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input_net
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType SIGNAL
+        [$inst findITerm Y] connect $net
+        foreach guide [$input_net getGuides] {
+            odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+        }
+        return $inst
+    }
+    # A place outside every partition: a point inside one moves to the
+    # nearer of its south and north edges, a row's height out
+    proc outside_parts {x y} {
+        global block
+        set row [ord::microns_to_dbu 0.27]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $row : [$box yMax] + $row}]
+            }
+        }
+        return [list $x $y]
+    }
+
+    set target [expr {$eco_slew_limit * (1.0 - $eco_slew_margin / 100.0)}]
+    set_max_transition $target [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition 1e6 [current_design]
+
+    # Group the loads over the target by net and by the partitions between
+    # them and their driver
+    set groups [dict create]
+    foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] != 1 || [get_property $found direction] ne "input"} {
+            continue
+        }
+        set load [sta::sta_to_db_pin $found]
+        if {$load eq "NULL"} {
+            continue
+        }
+        set net [$load getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+            || [llength [$net getITerms]] < 3} {
+            continue
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [term_point $driver] driver_x driver_y
+        lassign [term_point $load] load_x load_y
+        set between [parts_between $driver_y $load_y]
+        if {[llength $between] == 0} {
+            continue
+        }
+        dict lappend groups [list [$net getName] $between] [list $load $load_x $load_y]
+    }
+
+    set out [open $upsize_file a]
+    set count 0
+    dict for {key loads} $groups {
+        lassign $key net_name between
+        set net [$block findNet $net_name]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        lassign [outside_parts {*}[term_point $driver]] x y
+        set name slew_split_${round}_$count
+        set first [new_buffer $name $x $y $net]
+        puts $out [list new $name]
+        set target_net [[$first findITerm Y] getNet]
+        if {[llength $loads] > 1} {
+            set x_sum 0
+            set y_sum 0
+            foreach load $loads {
+                incr x_sum [lindex $load 1]
+                incr y_sum [lindex $load 2]
+            }
+            lassign [outside_parts [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]] load_x load_y
+            set second [new_buffer ${name}_far $load_x $load_y $target_net]
+            puts $out [list new ${name}_far]
+            set target_net [[$second findITerm Y] getNet]
+        }
+        set names {}
+        foreach load $loads {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $target_net
+            lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+        }
+        puts "eco: [llength $loads] loads of $net_name across [llength $between] partitions from its driver [[$driver getInst] getName] to $name: [join $names {, }]"
+        incr count
+    }
+    close $out
+    # Kept once connected, since a kept cell's pins can't be connected
+    foreach inst [$block getInsts] {
+        if {[string match slew_split_${round}_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    puts "eco: $count nets split for loads across a partition"
+    write_db $clock_db
+    exit
+}
+
 # Report a step with the minutes since the start
 set start [clock seconds]
 proc progress {text} {
@@ -224,6 +408,10 @@ exec env ECO_EXTRACT=1 openroad -exit -no_splash -threads [thread_count] [info s
 
 progress "sizing clock buffers for clock slew at TT"
 exec env ECO_CLOCK_SLEW=1 openroad -exit -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
+if {[info exists route_guides]} {
+    progress "splitting nets for loads across a partition"
+    exec env ECO_SLEW_SPLIT=1 openroad -exit -no_splash -threads [thread_count] [info script] >@ stdout 2>@ stderr
+}
 
 set input_db $clock_db
 set library_corners {SS FF}
@@ -308,12 +496,14 @@ remove_fillers
 set upsized {}
 set splits {}
 set copies {}
+set new_cells {}
 set upsize_in [open $upsize_file]
 foreach line [split [read $upsize_in] \n] {
     switch -- [lindex $line 0] {
         size { lappend upsized [lindex $line 1] }
         split { lappend splits [lrange $line 1 end] }
         copy { lappend copies [lrange $line 1 2] }
+        new { lappend new_cells [lindex $line 1] }
     }
 }
 close $upsize_in
@@ -335,6 +525,19 @@ foreach pair $copies {
     }
     progress "clock buffer $name split, its farther loads to $copy_name beside it"
 }
+
+# The buffers that the split session put in front of loads across a
+# partition are new here too, and so are the nets of their pins
+foreach name $new_cells {
+    dict unset old_cells $name
+    foreach iterm [[find_inst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict unset old_pins [$net getName]
+        }
+    }
+}
+progress "[llength $new_cells] buffers new from the split session"
 
 # Follow the repairs with incremental global routing, and load its routes
 # from the guides in the database. The repairs estimate the nets they
@@ -502,7 +705,8 @@ if {$level eq "top" && [$block findInst clock_tap_0] ne "NULL"} {
     progress "port budgets against [get_full_name [lindex $reference 3]]"
 }
 
-# Keep the port buffers out of the repairs. Kept, they stop repair_design
+# Keep the port buffers, and the buffers of the split session, out of the
+# setup repairs. Kept, they stop repair_design
 # (RSZ-3006) and hold repair (RSZ-3009) on a net whose load is one of them.
 set kept {}
 foreach inst [$block getInsts] {
@@ -976,6 +1180,17 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_spef
 read_wires $eco_spef
 set after [worst_slacks]
+
+# The pins over their slew limit on the round's own wires, which the next
+# round or sign-off will find
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set over [regexp -all -inline -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text]
+progress "[llength $over] pins over their slew limit on the new wires"
+foreach line [lrange $over 0 19] {
+    puts "eco: over the slew limit: $line"
+}
 
 # Report before and after
 puts [format "eco: %-18s %8s %8s" "worst slack (ps)" before after]
