@@ -10,6 +10,15 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
+top-route-41    top      top-route-40's tree stage,     ECO 2,    -3.6     n/a         -10  46       0     split session for loads
+                         commits f4903a2 and 93fcd3b,   routed                                             across a partition; sign-off
+                         12 threads                                                                        electrical passes
+part-route-18   part     commit f2eaf14 from            ECO 1,    -27.5    n/a         +8.9 0        0     part-route-16's figures;
+                         synthesis, 14 threads          routed                                             stopped in its second ECO
+                                                                                                           round for the top
+top-route-40    top      commit f2eaf14 from            global    -15.8    -383        -8.5 46       n/a   diagnosis of d2bf94d's slew
+                         synthesis, 12 threads                                                             pins; stopped in detailed
+                                                                                                           routing
 top-route-38    top      part-route-16's views, commit  global    -15.8    -383        -8.5 46       n/a   detailed routing stopped in
                          3392a39, 12 threads                                                               its second pass (5,525
                                                                                                            violations after the first)

@@ -51,7 +51,7 @@ freeze"). Each figure names the run that made it.
 | Hold, top | met | +12.9 ps at SS, +9.4 ps at TT, +3.6 ps at FF | top-route-26 sign-off, fourth round |
 | Port skew, top | at most 50 ps | 44.7 ps at SS, 34.6 ps at TT, 28.3 ps at FF | top-route-26 sign-off, fourth round |
 | Clock slew at TT, top | at most 60 ps | 54.7 ps | top-route-26 sign-off, fourth round |
-| Slew, top | at most 320 ps | no pin over (worst 0.305 ns at FF, `u_clock_enable/_262_/A`) | top-route-26 sign-off, fourth round |
+| Slew, top | at most 320 ps | no pin over (worst 0.305 ns at FF, `u_clock_enable/_262_/A`); top-route-41 after its second ECO round: no pin over (worst 0.2868 ns at SS, `u_cfg_bus/u_stage0/_114_/B`) | top-route-26 sign-off, fourth round; sign-off's `electrical` check alone on top-route-41's second round |
 | Global routing of the top | no overflow | 45 (CUGR) on top-route-24, against 4,678 on top-route-20 and 5,969 on top-route-23 | top-route-24 |
 | Detailed routing of the top | no violation | sign-off's routing check: 0 violations, 0 shorts, 0 opens (the router's own count at the end of the fourth round was 79; the difference is not traced) | top-route-26 sign-off, fourth round |
 | DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-26 sign-off, fourth round |
@@ -89,42 +89,46 @@ gates' feed in the tree stage" and "The partition built again at the
 current flow").
 `doc/images/edec_part_route16.png` is part-route-16's routed database.
 
-The top is not signed off. Its placement keeps the core reset's
-synchronizer, its inverter and the port flag of lanes 4 to 7 in the
-control block, and takes the isolation enable north with its inverter
-and test-mode gate (commit 7b67107), which cleared the two power-state
-paths that held top-route-31 at -53.0 to -85.6 ps. top-route-36, against
-part-route-13's views, then met setup at SS with +21.0 ps on its extracted
-routing before any ECO round, but the router left 11 violations on one net
-(`ga_esrv_rsp_data[47]`) through every round, and its second round's
-buffer removal took setup to -26.5 ps. The net's guide over M7 now crosses
-in the column of the partition's pin and jogs on M6 at the cell, away
-from the partition's other pins (commit be6b4cd), and only the first ECO
-round removes buffers (commit b916645). top-route-38, the top against
-part-route-16's views from synthesis at commit 3392a39, reached global
-routing with setup at SS at -15.8 ps, hold at FF at -8.5 ps and an
-overflow of 46. Its detailed routing was stopped in its second pass,
-so the top has no layout at the current views and no sign-off run. The top's figures in the table above come from
-top-route-26, whose RTL is the one before the mends. Its whole sign-off
-run ended `SIGNOFF OPEN edec_top (not signed off): 27 passed; open: ir`,
-and every own check passed on its netlists (runs record "Top clock tree
-and routing", sections "The fourth round's whole run", "The top against
-part-route-13's views" and "The top against part-route-16's views").
+The top is not signed off. A whole `make signoff` from a clean checkout
+of commit d2bf94d failed the top's sign-off on two checks outside the
+pending list: `electrical`, with two pins over the slew limit of 0.32 ns
+in every mode and corner (`u_part4/ga_wrsp_data[48]` at 0.4929 ns and
+`u_cfg_bus/u_stage1/out_data[31]$_DFF_P_/SE` at 0.352 ns at SS, and a
+third pin at FF), and `record`, with the bench's latency of 17 cycles
+against 18 recorded from top-route-26. The bench's figures in
+`runs/signoff.csv` are now those of the current RTL (commit f2eaf14).
+Both slews were wires that the global router took round a partition:
+a two-pin net to a pin on the far edge of that pin's own partition,
+which the M7 guides missed (commit f4903a2), and a load across a
+partition on a net of seven pins (commit 93fcd3b, a buffer chain of its
+own in each ECO round, so that the crossing net has two pins).
+top-route-41, the top with both changes from global routing (runs record
+"Top clock tree and routing", section "Slew across the partitions"),
+routed with 0 violations, and its first two ECO rounds reported no pin
+over the slew limit on their own wires. Sign-off's `electrical` check
+alone (`--only lock,design,electrical`) on its second round's database
+passed in every mode and corner, worst 0.2868 ns at SS
+(`doc/images/edec_top_route41.png` is that database). Its third ECO round
+was running when these figures were written; its fourth round, its final
+stage and a whole sign-off run with both changes have not run.
+The table's other figures for the top come from top-route-26, whose RTL
+is the one before the mends; its whole sign-off run ended `SIGNOFF OPEN
+edec_top (not signed off): 27 passed; open: ir`, and every own check
+passed on its netlists (runs record "Top clock tree and routing",
+sections "The fourth round's whole run" and "Slew across the partitions").
 
 There is no release. A whole `make signoff` lays the two levels out side
 by side, since the top reads the partition's views of record, and runs
 the partition's sign-off and the gate-level checks beside the top's
-stages. By the stage times of top-route-31, the top's layout takes about
-four hours and its sign-off run and the checks that follow about two more.
-It has not yet run whole in this form.
+stages.
 
 What is open:
 
-- The top's layout against part-route-16's views through its ECO rounds
-  (top-route-38 stopped in detailed routing), with `ga_esrv_rsp_data[47]`
-  routed clean on its new guide, its whole sign-off run, the own checks on
-  its netlists (flat timing, scan, reset, MBIST, isolation, IR maps and
-  spread, layout figures) and the hand-off set.
+- The top's whole sign-off run at the current RTL and flow, the own
+  checks on its netlists (flat timing, scan, reset, MBIST, isolation, IR
+  maps and spread, layout figures) and the hand-off set.top-route-41, the
+  layout at the current flow, has run through its second of four ECO
+  rounds.
 - When the ECO stage's router stops on a pin without an access point
   (DRT-1231), the stage takes that net's wire off and routes again. On
   part-route-16's second round the repair passes of that second attempt
