@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-8}
-part_jobs=${PART_JOBS:-3}
+part_jobs=${PART_JOBS:-8}
 results=()
 status=0
 logs=build/signoff/steps
@@ -90,20 +90,26 @@ if grep -q passed "$logs/part-layout.result" 2>/dev/null; then
     step bumps openroad -exit -no_splash flow/top/bumps.tcl
 
     # The gate-level checks read the layouts' netlists, so they run beside
-    # the top's sign-off
+    # the two levels' sign-off
     background "iso-sim:make --no-print-directory iso-sim"
     isolation=$!
     background "scan-sim:make --no-print-directory scan-sim" "reset-sim:make --no-print-directory reset-sim" \
         "mbist-sim:make --no-print-directory mbist-sim" "layout-figures:make --no-print-directory layout-figures"
     gates=$!
+
+    # The top's power and IR drop count each partition with the power of
+    # the partition's own sign-off run, and its levels check needs that
+    # run's result, so the top's sign-off waits for it. Without it the
+    # partitions count only what their Liberty states.
+    collect "$partition" part-layout edec_part
     step edec_top signoff run signoff/edec_top.toml -j "$jobs" --out build/signoff/edec_top
     collect "$gates" scan-sim reset-sim mbist-sim layout-figures
     collect "$isolation" iso-sim
 else
     results+=("top-gds: FAILED, the partition's layout or the check of its views failed")
     status=1
+    collect "$partition" part-layout edec_part
 fi
-collect "$partition" part-layout edec_part
 
 # Checks that read both levels' sign-off results
 for check in flat-timing ir-spread ir-maps; do
