@@ -5,7 +5,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-8}
-part_jobs=${PART_JOBS:-8}
+# The partition's sign-off runs on 3 jobs: on 8, sign-off's rtl check
+# leaves 27 registers of the partition's netlist unpaired and fails, where
+# on 3 it pairs them and proves the netlist
+part_jobs=${PART_JOBS:-3}
 results=()
 status=0
 logs=build/signoff/steps
