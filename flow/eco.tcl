@@ -784,6 +784,85 @@ if {[info exists eco_slew_limit]} {
             break
         }
     }
+
+    # A pin still over the target whose driver is the ladder's largest
+    # buffer or inverter gets a buffer of its own beside it, which takes
+    # every load over the target off the long net. On top-route-42 the
+    # BUFx24 wire11255, sized up to the ladder's end in an earlier round,
+    # drove 160 um of wire from channel 0 to three loads in the west
+    # column, and two of them read 0.3317 and 0.3299 ns at FF in sign-off
+    # after the fourth round, against 0.32.
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set far [dict create]
+    foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+        set found [get_pins -quiet $pin]
+        if {[llength $found] != 1 || [get_property $found direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $found]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [get_cells -quiet -of_objects $driver] eq ""} {
+            continue
+        }
+        set inst [find_inst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set output [$inst findITerm [regsub {.*/} [get_full_name $driver] {}]]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set db_net [$output getNet]
+        if {[$db_net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(INV|BUF)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> family size suffix]
+            || $size ne [lindex [dict get $ladders $family] end]} {
+            continue
+        }
+        set load [find_inst [get_full_name [get_cells -of_objects $found]]]
+        if {$load eq "NULL"} {
+            continue
+        }
+        set iterm [$load findITerm [regsub {.*/} [get_full_name $found] {}]]
+        if {$iterm ne "NULL"} {
+            dict lappend far [$db_net getName] $iterm
+        }
+    }
+    set count 0
+    set buffer_master [[ord::get_db] findMaster $slew_split_buffer]
+    dict for {name iterms} $far {
+        set iterms [lsort -unique $iterms]
+        set net [$block findNet $name]
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] px py
+            incr x $px
+            incr y $py
+        }
+        set x [expr {$x / [llength $iterms]}]
+        set y [expr {$y / [llength $iterms]}]
+        incr count
+        set inst [odb::dbInst_create $block $buffer_master slew_buffer_${round}_$count]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block slew_buffer_${round}_${count}_net]
+        $new_net setSigType SIGNAL
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        $inst setDoNotTouch 1
+        lappend kept $inst
+        puts "eco: $name: [llength $iterms] loads over [format %.0f $target] ps to [$inst getName] beside them"
+    }
+    progress "$count buffers for loads over the slew target beyond the largest driver"
     # No design-wide limit is left behind: the kit's pins keep their own,
     # and the ports had none
     set_max_transition 1e6 [current_design]
