@@ -10,12 +10,25 @@ figures are the flow's own; sign-off's are in the records and the README.
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
 Run             Level    Source                         Stage     WNS (ps) TNS (ps)    Hold Overflow DRC   Area (um2)
 =============== ======== ============================== ========= ======== =========== ==== ======== ===== ==========================
-top-route-41    top      top-route-40's tree stage,     ECO 2,    -3.6     n/a         -10  46       0     split session for loads
-                         commits f4903a2 and 93fcd3b,   routed                                             across a partition; sign-off
-                         12 threads                                                                        electrical passes
-part-route-18   part     commit f2eaf14 from            ECO 1,    -27.5    n/a         +8.9 0        0     part-route-16's figures;
-                         synthesis, 14 threads          routed                                             stopped in its second ECO
-                                                                                                           round for the top
+top-route-42    top      the whole make signoff at      final     +4.3     0           +9.1 46       0     sign-off FAIL on slew: 2
+                         commit f6fcfd7, 12 threads                                                        pins of one net over 0.32 ns
+                                                                                                           (0.3317 ns at FF); a fifth
+                                                                                                           round with commit 4985e58
+                                                                                                           as a what-if
+part-route-19   part     the whole make signoff at      final     +7.1     0           +13  0        0     part-route-16's figures at
+                         commit f6fcfd7, 14 threads                                                        every stage; views equal to
+                                                                                                           the record; SIGNOFF PASS
+top-route-41    top      top-route-40's tree stage,     final     -0.4     -0.4        +4.2 46       0     split session for loads
+                         commits f4903a2 and 93fcd3b,                                                      across a partition; four ECO
+                         12 threads                                                                        rounds; make signoff at
+                                                                                                           commit 6cb8721: setup +1.3
+                                                                                                           ps, levels failed on the
+                                                                                                           partition's verdict
+part-route-18   part     commit f2eaf14 from            final     +7.1     0           +13  0        0     part-route-16's figures at
+                         synthesis, 14 threads; its                                                        every stage; views equal to
+                         second ECO round on from                                                          the record; make signoff at
+                         commit 39c8b46                                                                    commit 6cb8721: rtl failed
+                                                                                                           on 8 jobs
 top-route-40    top      commit f2eaf14 from            global    -15.8    -383        -8.5 46       n/a   diagnosis of d2bf94d's slew
                          synthesis, 12 threads                                                             pins; stopped in detailed
                                                                                                            routing
