@@ -14,139 +14,150 @@ installed `signoff` command (section "Tools").
 
 ![Routed lane partition](doc/images/edec_part_routed.png)
 
-The routed lane partition of run part-route-6 (part-route-5's routed
-database through the ECO stage of commit bc52c3d): the CDF SRAM west of
-centre, the four anchor banks along the north edge in two pairs,
-parameters and bitstream entering on the west, latents leaving on the
-east. The routed top of top-route-26 (after four ECO rounds) is in
+The routed lane partition of part-route-19, the partition of the whole
+`make signoff` at commit f6fcfd7: the CDF SRAM west of centre, the four
+anchor banks along the north edge in two pairs, parameters and bitstream
+entering on the west, latents leaving on the east. The routed top of the
+same run (top-route-42, after its four ECO rounds) is in
 `doc/images/edec_top_routed.png`: the partitions in one column, M7
 crossing them, the channels between them.
 
 ## Targets and results
 
-The partition is signed off at the current RTL, and its figures below
-come from that sign-off run (part-route-16, main at commit 3392a39). The
-top is not (see Status): its figures come from top-route-26, whose RTL
-predates the four mends of commits 208a07e and 34a08a1 (section "RTL
-freeze"). Each figure names the run that made it.
+Every figure below comes from the whole `make signoff` from a clean
+checkout of commit f6fcfd7 on a new machine (part-route-19 and
+top-route-42), unless its row names another run. The later commits
+change the records, this file, the pictures, the reason text of the
+pending row and the ECO stage (section "Status").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload`, part-route-16 run |
+| Anchor rate per lane | 1000 per mille | 1000 | sign-off bench `workload` |
 | Non-anchor rate per lane | 1000 per mille | 1000 | same |
-| West-to-east latency | at most 21 cycles | 17 (`workload`), 20 (worst, `edges`, and `pauses` with words behind pauses of 1 to 3 cycles) | sign-off bench at commit 9ecce35 |
-| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | part-route-16 sign-off |
-| Coverage, partition | 90% lines and branches | 99.4%, 99.4% | part-route-16 sign-off |
-| Setup at SS, partition | met | +5.9 ps (`func`), +6,713 ps (`shift`) | part-route-16 sign-off |
-| Hold, partition | met at SS and FF | +17.1 ps at SS, +13.0 ps at FF | part-route-16 sign-off |
-| Router violations, DRC, LVS, partition | none | 0, pass, pass | part-route-16 sign-off |
-| Clock slew at TT, partition | at most 60 ps | 52.9 ps | part-route-16 sign-off |
-| Port skew, partition | at most 50 ps | 46.7 ps at SS, 31.9 ps at TT, 24.5 ps at FF | part-route-16 sign-off |
-| Static IR drop, partition | 0.5% | VDD 0.392%, VSS 0.394% | part-route-16 sign-off |
-| Partition power (workload, non-anchor pass) | | 43.80 mW, of which clock 6.01 mW and SRAMs 20.14 mW | part-route-16 sign-off |
-| Cells, partition | 81,000 ceiling, buffers and ties aside | 43,193 logic cells | part-route-16 sign-off |
-| Top power (workload, non-anchor pass) | | 358.29 mW with the partitions at 43.09 mW each | top-route-26 sign-off, fourth round |
-| Top clock, placed tree | slots meet their partitions' mean register arrival | slot means -3 to +6 ps from their partitions at SS, 8 to 17 ps ahead at FF | top-route-7 tree stage |
-| Setup at SS, top | met | +3.2 ps (`bs_data[249]` into `u_lane_in7`); -0.43 ps after the third round | top-route-26 sign-off, fourth round |
-| Hold, top | met | +12.9 ps at SS, +9.4 ps at TT, +3.6 ps at FF | top-route-26 sign-off, fourth round |
-| Port skew, top | at most 50 ps | 44.7 ps at SS, 34.6 ps at TT, 28.3 ps at FF | top-route-26 sign-off, fourth round |
-| Clock slew at TT, top | at most 60 ps | 54.7 ps | top-route-26 sign-off, fourth round |
-| Slew, top | at most 320 ps | no pin over (worst 0.305 ns at FF, `u_clock_enable/_262_/A`); top-route-41 after its second ECO round: no pin over (worst 0.2868 ns at SS, `u_cfg_bus/u_stage0/_114_/B`) | top-route-26 sign-off, fourth round; sign-off's `electrical` check alone on top-route-41's second round |
-| Global routing of the top | no overflow | 45 (CUGR) on top-route-24, against 4,678 on top-route-20 and 5,969 on top-route-23 | top-route-24 |
-| Detailed routing of the top | no violation | sign-off's routing check: 0 violations, 0 shorts, 0 opens (the router's own count at the end of the fourth round was 79; the difference is not traced) | top-route-26 sign-off, fourth round |
-| DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top-route-26 sign-off, fourth round |
-| Crossings, top | every crossing listed | 11 of 11 (the scan inputs listed as static in `func` and `func_iso`) | top-route-26 sign-off, fourth round |
-| Static IR drop, top | 1.9% | sign-off: VSS 3.152%, VDD_SW 2.900%, VDD 2.066%, each at one partition's centre, where sign-off draws that partition's whole 43.09 mW at one node (`tool:` row in `signoff/pending`, tried again with signoff 1.6d); the own check with the power spread (`make ir-spread`): VDD 1.125%, VDD_SW 1.879%, VSS 1.429%, all met | top-route-26 sign-off, fourth round; `make ir-spread` on the same database |
-| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top-route-26 sign-off, fourth round |
-| Scan shift, reset, MBIST | pass | pass: 37 chains with all 51,073 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` on the netlists of part-route-7 and top-route-26's fourth round |
-| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,165 flops watched) | `make iso-sim` on the netlists of part-route-7 and top-route-26's fourth round |
-| Flat timing, SS and FF | met | pass in all six sessions: setup +3.2 ps at SS, hold +12.9 ps at SS and +2.7 ps at FF, across partition boundaries setup +28.4 ps and hold +2.7 ps at FF; the scan inputs' false path proven (37 of 37 endpoints) | `make flat-timing` on part-route-7 and top-route-26's fourth round |
-| IR maps per rail | each limit met; both levels at most 3% at 1.25 times the power | met: partition VDD 0.411% and VSS 0.382% from sign-off's drop files (part-route-7); top VDD 1.125%, VDD_SW 1.879%, VSS 1.429% from `make ir-spread`'s solution; both levels at 1.25 times the power VDD 1.920%, VDD_SW 2.863% (the switched partitions' own VDD added), VSS 2.264%; pictures in `doc/images/` | `make ir-maps` on top-route-26's fourth round |
+| West-to-east latency | at most 21 cycles | 17 (`workload`, recorded 17), 20 (worst, `edges`, and `pauses` with words behind pauses of 1 to 3 cycles) | sign-off bench; the worst case at commit 9ecce35 |
+| Mutants, partition | 85% all, 70% control | 96.7% (29 of 30), 95% (19 of 20) | partition sign-off |
+| Coverage, partition | 90% lines and branches | 99.44%, 99.42% | partition sign-off |
+| Setup at SS, partition | met | +5.9 ps (`func`), +6,713 ps (`shift`) | partition sign-off |
+| Hold, partition | met at SS and FF | +17.1 ps at SS, +13.0 ps at FF | partition sign-off |
+| Router violations, DRC, LVS, partition | none | 0, pass, pass | partition sign-off |
+| Clock slew at TT, partition | at most 60 ps | 52.9 ps | partition sign-off |
+| Port skew, partition | at most 50 ps | 46.7 ps at SS, 31.9 ps at TT, 24.5 ps at FF | partition sign-off |
+| Static IR drop, partition | 0.5% | VDD 0.392%, VSS 0.394% | partition sign-off |
+| Partition power (workload, non-anchor pass) | | 43.80 mW, of which clock 6.01 mW and SRAMs 20.14 mW | partition sign-off |
+| Cells, partition | 81,000 ceiling, buffers and ties aside | 43,193 logic cells; 57,802 standard cells in the layout, SLVT 11.2% | partition sign-off; `make layout-figures` |
+| Top power (workload, non-anchor pass) | | 363.88 mW with the partitions at 43.80 mW each | top sign-off |
+| Top clock tree | the partitions' clock pins together | `u_part0` to `u_part7` clock pins 529.0 to 543.1 ps at SS, 341.7 to 355.7 ps at FF; the top's own registers within 46.4 ps at SS | `make layout-figures` |
+| Setup at SS, top | met | +5.4 ps (`bs_data[28]` into `u_lane_in0`), in `func` and `func_iso`; +752 ps (`shift`) | top sign-off |
+| Hold, top | met | +19.6 ps at SS, +15.5 ps at TT, +8.9 ps at FF | top sign-off |
+| Port skew, top | at most 50 ps | 17.7 ps at SS, 19.7 ps at TT, 22.7 ps at FF | top sign-off |
+| Clock slew at TT, top | at most 60 ps | 46.4 ps | top sign-off |
+| Slew, top | at most 320 ps | **not met**: 2 pins over in every mode and corner, `u_part_reset/wire11254/A` 0.3317 ns and `u_clock_enable/_262_/A` 0.3299 ns at FF (0.3218 and 0.3202 ns at SS); load: no pin over (worst 9.02 fF at FF against 23.04 fF) | top sign-off |
+| Global routing of the top | no overflow | 46 (CUGR), which detailed routing cleared | top-route-42 |
+| Detailed routing of the top | no violation | 0 violations, 0 shorts, 0 opens | top sign-off |
+| DRC and LVS, top | pass | pass (the deck on 432 of the die's 2,160 windows, as sign-off samples them; LVS traced to the cells' and partitions' pins) | top sign-off |
+| Crossings, top | every crossing listed | 11 of 11 (the scan inputs listed as static in `func` and `func_iso`) | top sign-off |
+| Mutants and coverage, top | 85% all, 70% control; 90% lines and branches | 86.7% (26 of 30), 90% (18 of 20); 99.04%, 98.83% | top sign-off |
+| Static IR drop, top | 1.9% | sign-off: VSS 3.204%, VDD_SW 2.948%, VDD 2.100%, each at one partition's centre, where sign-off draws that partition's whole power at one node (`tool:` row in `signoff/pending`); the own check with the power spread (`make ir-spread`): VDD 1.105%, VDD_SW 1.879%, VSS 1.410%, all met | top sign-off; `make ir-spread` |
+| Switched grid | every partition on one VSS and one VDD_SW mesh | pass (`grid`, `macros`) | top sign-off |
+| Scan shift, reset, MBIST | pass | pass: 37 chains with all 52,155 scan flops, no control output unknown in 1,200 cycles after reset, every SRAM's fail bits clear after 6,999 cycles | `make scan-sim`, `make reset-sim`, `make mbist-sim` |
+| Isolation test | bit-exact, no unknown in always-on logic | pass: 81,920 latents exact in 37,940 cycles with partitions 4 to 7 unpowered, 379 always-on flop checks clean (28,711 flops watched) | `make iso-sim` |
+| Flat timing, SS and FF | met | **not met**: `func` at FF misses hold by 1.6 ps (`u_part3/u_anchor_store/ga_esrv_rsp_data[51]` into `u_gather3/high_wrsp_data[51]`), setup +198.5 ps; `func` at SS passes (setup +5.4 ps, hold +9.3 ps, across partition boundaries +25.4 and +9.3 ps); `func_iso` and `shift` had not ended when these figures were written | `make flat-timing` |
+| IR maps per rail | each limit met; both levels at most 3% at 1.25 times the power | met: partition VDD 0.392% and VSS 0.394% from sign-off's drop files; top VDD 1.105%, VDD_SW 1.879%, VSS 1.410% from `make ir-spread`'s solution; both levels at 1.25 times the power VDD 1.871%, VDD_SW 2.839% (the switched partitions' own VDD added), VSS 2.255%; pictures in `doc/images/` | `make ir-maps` |
 
 ## Status
 
-The partition is signed off at the current RTL, and the top is not.
-Commit 76c7193 changes
-the partition's rANS loop, so that a parameter word behind a pause in its
-stream meets the latency bound (section "RTL freeze"), and commits
-208a07e and 34a08a1 mend four faults of the top at a power-down, a power
-request and a core reset. Each change has a bench run that fails without
-it.
+The partition is signed off at the current RTL, and the top is not. The
+whole `make signoff` from a clean checkout of commit f6fcfd7 on a new
+machine ended `SIGNOFF PASS edec_part: 28 passed` and `SIGNOFF FAIL
+edec_top (not signed off): 27 passed; failed: electrical; open: ir`.
 
-The partition is signed off at the current RTL. part-route-16 laid it out
-from synthesis in the frozen outline on 14 threads at commit b65c775, and
-its views are the views of record in `views/edec_part/` (commit 3392a39).
-The tree stage now counts the wire from a clock gate's feed buffer to the
-gate when it picks the tree net for that gate (commit ef8a3c6). On
-part-route-13 the feed of `u_pass_ctrl/_401_` stood 143 um from the gate,
-and its 14 `prm_spare` port registers were clocked 72.0 ps after the port
-registers' mean at SS, against the limit of 50 ps. The ECO rounds took
-setup at SS from -23.4 to +7.1 ps and hold at FF from -8.4 to +13.0 ps in
-their own view. Its whole sign-off run (`--record`) ended
-`SIGNOFF PASS edec_part`. The partition's figures in the table above come
-from that run (runs record "Partition routing", sections "The clock
-gates' feed in the tree stage" and "The partition built again at the
-current flow").
-`doc/images/edec_part_route16.png` is part-route-16's routed database.
+The partition of that run (part-route-19) repeated part-route-16 at every
+stage, and its views equal the views of record in `views/edec_part/`
+(commit 3392a39). Its sign-off ran on 3 jobs and passed with
+part-route-16's figures (runs record "Partition routing", section "The
+partition in the whole run at commit f6fcfd7").
 
-The top is not signed off. A whole `make signoff` from a clean checkout
-of commit d2bf94d failed the top's sign-off on two checks outside the
-pending list: `electrical`, with two pins over the slew limit of 0.32 ns
-in every mode and corner (`u_part4/ga_wrsp_data[48]` at 0.4929 ns and
-`u_cfg_bus/u_stage1/out_data[31]$_DFF_P_/SE` at 0.352 ns at SS, and a
-third pin at FF), and `record`, with the bench's latency of 17 cycles
-against 18 recorded from top-route-26. The bench's figures in
-`runs/signoff.csv` are now those of the current RTL (commit f2eaf14).
-Both slews were wires that the global router took round a partition:
-a two-pin net to a pin on the far edge of that pin's own partition,
-which the M7 guides missed (commit f4903a2), and a load across a
-partition on a net of seven pins (commit 93fcd3b, a buffer chain of its
-own in each ECO round, so that the crossing net has two pins).
-top-route-41, the top with both changes from global routing (runs record
-"Top clock tree and routing", section "Slew across the partitions"),
-routed with 0 violations, and its first two ECO rounds reported no pin
-over the slew limit on their own wires. Sign-off's `electrical` check
-alone (`--only lock,design,electrical`) on its second round's database
-passed in every mode and corner, worst 0.2868 ns at SS
-(`doc/images/edec_top_route41.png` is that database). Its third ECO round
-was running when these figures were written; its fourth round, its final
-stage and a whole sign-off run with both changes have not run.
-The table's other figures for the top come from top-route-26, whose RTL
-is the one before the mends; its whole sign-off run ended `SIGNOFF OPEN
-edec_top (not signed off): 27 passed; open: ir`, and every own check
-passed on its netlists (runs record "Top clock tree and routing",
-sections "The fourth round's whole run" and "Slew across the partitions").
+The top of that run (top-route-42) is the top from synthesis at the
+current RTL, which holds the mends of section "RTL freeze", with the two
+slew changes of commits f4903a2 and 93fcd3b. Its global routing repeated
+top-route-41's, its detailed routing did not, and after four ECO rounds
+its own report read setup at SS +4.33 ps and hold +9.12 ps. Its sign-off
+passed every check but two. `record` passed (latency 17 cycles, recorded
+17), and neither of the two slew pins of commit d2bf94d is over the
+limit. `electrical` failed on two other pins, in every mode and corner:
+`u_part_reset/wire11254/A` (0.3317 ns at FF) and `u_clock_enable/_262_/A`
+(0.3299 ns), against 0.32 ns. Both are loads of one net, 160 um of wire
+from a `BUFx24` that the second ECO round had sized to the end of its
+slew ladder, so no later round could repair them. `ir` is open under its
+`tool:` row (below). Of the own checks on the two layouts' netlists,
+`scan-sim`, `reset-sim`, `mbist-sim`, `layout-figures`, `ir-spread` and
+`ir-maps` passed, and `flat-timing` failed hold at FF by 1.6 ps in
+`func`, on a path out of `u_part3` (below), and passed at SS; `iso-sim` passed (81,920 latents exact in 37,940 cycles with partitions 4
+to 7 unpowered, 379 always-on flop checks clean, 28,711 flops watched);
+the other four `flat-timing` sessions had not ended when these figures
+were written.
+`make signoff` was stopped once the top's verdict was in, with `iso-sim`
+left running, and `make ir-spread`, `make ir-maps` and `make
+flat-timing`, which it runs next, were run by hand in the same checkout.
+The hand-off set was not built, since the top is not signed off (runs
+record "Top clock tree and routing", section "The top in
+the whole run at commit f6fcfd7").
 
-There is no release. A whole `make signoff` lays the two levels out side
-by side, since the top reads the partition's views of record, and runs
-the partition's sign-off and the gate-level checks beside the top's
-stages.
+The ECO stage now gives the loads over the slew target of a driver at
+the end of its ladder a buffer of their own beside them (commit 4985e58).
+A fifth ECO round with
+that stage on top-route-42's fourth round's database, in a scratch
+folder, moved both loads onto a buffer beside them, and was stopped in
+its first repair pass to leave the machine to the own checks, so the
+change is not yet seen routed or signed off. No layout has been made with that stage, so no top layout at
+the current RTL is signed off. The last top layout that finished its
+whole sign-off run is top-route-26 (fourth ECO round, commit 179196d),
+whose RTL is from before the mends; it ended `SIGNOFF OPEN edec_top: 27
+passed; open: ir`. No script or patch of an earlier ECO or metal change
+is left out of the flow: each layout is made by the committed stages
+alone.
+
+There is no release.
 
 What is open:
 
-- The top's whole sign-off run at the current RTL and flow, the own
-  checks on its netlists (flat timing, scan, reset, MBIST, isolation, IR
-  maps and spread, layout figures) and the hand-off set.top-route-41, the
-  layout at the current flow, has run through its second of four ECO
-  rounds.
+- The top is not signed off at the current RTL. The next whole
+  `make signoff` lays it out again with the ECO stage of commit 4985e58,
+  and its sign-off and own checks decide it. The top's detailed routing
+  does not repeat from run to run on 12 threads (top-route-41 and -42
+  from the same global routes), so a new layout can meet or miss by a
+  few picoseconds or millivolts where top-route-42 did not.
+- Sign-off's static drop at the top draws each partition's whole power at
+  one node at its centre, which is the worst node of every rail (VSS
+  3.204% on top-route-42 against 1.9%), still so in signoff 1.6d (the
+  `tool:` row of `signoff/pending`, tried again on this run). The own
+  check that stands in, `make ir-spread`, passes on top-route-42 (VDD
+  1.105%, VDD_SW 1.879%, VSS 1.410%, against 1.9%), and `make ir-maps`
+  draws it (both levels at 1.25 times the power: VDD 1.871%, VDD_SW
+  2.839%, VSS 2.255%, against 3%).
+- Flat timing at FF on top-route-42 misses hold by 1.6 ps in `func`, from
+  `u_part3/u_anchor_store/ga_esrv_rsp_data[51]` through the partition's
+  output to `u_gather3/high_wrsp_data[51]` in channel 4. In the flat
+  analysis that register is clocked 181 ps after the partition's clock
+  pin, against the mean register arrival of 207 ps at FF that the
+  partition's views of record give the top, so the top's hold repair,
+  which times the partition by its views, left the path short; sign-off,
+  which reads the same views, reads hold at FF +8.9 ps. The top's ECO
+  rounds do not yet allow for the partitions' early port registers.
 - When the ECO stage's router stops on a pin without an access point
   (DRT-1231), the stage takes that net's wire off and routes again. On
-  part-route-16's second round the repair passes of that second attempt
-  ended at once from their third on, and the round wrote its database at
-  the router's count of 1,191 violations. The next round counted 60 after
-  its first pass and 0 after two, and sign-off's routing check passed, so
-  the count was not on the database, but the cause is not traced and the
-  stage writes a database whatever the router's last count.
-- The static drop at the top in sign-off: sign-off draws each
-  partition's power at one node at its centre, which is the worst node
-  of every rail (VSS 3.152% on top-route-26), still so in signoff 1.6d
-  (`tool:` row, tried again on top-route-22, -24 and -26, and not on
-  top-route-30, -31 and -36, whose sign-off did not run). The own check that
-  stands in, `make ir-spread`, passes on the same database (VDD 1.125%,
-  VDD_SW 1.879%, VSS 1.429%), and `make ir-maps` draws it.
-- The router's own count of 79 violations after the top's fourth ECO
-  round on top-route-26, against 0 in sign-off's routing check and LVS;
-  not traced.
+  the partition's second round (part-route-16, -18 and -19 alike) the
+  repair passes of that second attempt end at once from their third on,
+  and the round writes its database at the router's count of 1,191
+  violations. The next round counts 60 after its first pass and 0 after
+  two, and sign-off's routing check passes, so the count is not on the
+  database; the cause is not traced, and the stage writes a database
+  whatever the router's last count.
+- Sign-off's `rtl` check on the partition left 27 registers of the same
+  netlist unpaired and failed on 8 jobs, and paired them and passed on 3
+  (runs record "Partition routing", section "The partition built again
+  at commit f2eaf14"). `make signoff` runs the partition's sign-off on 3
+  jobs. Why the job count changes the pairing is not traced.
 - Weaknesses of the bench:
   - After a power-up it allows the ports of lanes 4 to 7 to open from the
     18th cycle after the first `clk` edge that samples `sw_ack` high, the
@@ -161,7 +172,8 @@ What is open:
     to place up requests to the `clk` cycle.
   - No run places an APB access at the boundary cycle of the core
     reset's rising side, or a `sw_ack` edge within a flop's setup time.
-  - The top's mutant draw is caught 26 of 30, exactly at its bar.
+  - The top's mutant draw is caught 26 of 30: one survivor more would
+    miss its bar of 85%.
   - The `pauses` run measures lane 0 alone in its segment, on one tile
     shape (case `small`), with every later decode reusing the weights.
     Segments of several partitions, whose non-anchor pass waits for
@@ -243,10 +255,16 @@ depends on it. After a change of the partition, `make -f flow/Makefile
 part-views-record` makes its new views the record, and the top is laid
 out again. The partition routes once the top has routed, because the
 top's routing (22 to 28 GB) beside the partition's routing (18 GB) or
-its ECO rounds (20 GB) would overrun the machine's 47 GB. The top's ECO
-rounds (21 GB) run beside them, and the partition's sign-off beside the
-top's last ECO rounds. The gate-level checks run beside the top's
-sign-off.
+its ECO rounds (20 GB) would overrun the machine's 47 GB; the top's first
+ECO round (24 GB) beside the partition's routing (21 GB) leaves about
+3 GB. The partition's sign-off runs on 3 jobs: on 8, its `rtl` check
+left 27 registers of the same netlist unpaired and failed (section
+"Status"). The gate-level checks start once the top's GDS is written and
+run beside the two sign-off runs. The top's sign-off waits for the
+partition's, since it counts each partition's power from that run in
+the top's power and IR drop and its `levels` check reads that run's
+verdict. The checks that read both levels' results (`flat-timing`,
+`ir-spread`, `ir-maps`) and the hand-off set come last.
 
 | Target | Check |
 |---|---|
@@ -262,11 +280,13 @@ sign-off.
 Each has a `-bad` variant that damages its input and must fail. The
 partition's layout stages run on 14 threads, its synthesis on 8, and the
 top's stages on 12 (`flow/Makefile` pins them, because the router's result
-depends on them). The partition's sign-off run took 82 minutes on 3 jobs
-(part-route-10). The top's stages from synthesis to global routing took
-20 min, its detailed routing 45 min and its first three ECO rounds 43, 34
-and 52 min (top-route-31, beside the partition's layout). `iso-sim` takes
-about an hour.
+depends on them; the top's detailed routing still does not repeat from
+run to run). In the whole run at commit f6fcfd7 on a new machine the
+top's layout took 4 h 21 min (synthesis to global routing 9 min, detailed
+routing 35 min, ECO rounds 58, 57, 51 and 49 min), the partition's 2 h
+31 min with its wait for the top's routing, the partition's sign-off 65
+min on 3 jobs and the top's 74 min, so the top's verdict came 5 h 40 min
+after the start. `iso-sim` took 99 min beside the sign-off runs.
 
     make handoff
 
